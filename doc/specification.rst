@@ -1,0 +1,407 @@
+Stonecrop-PSU specification
+===========================
+
+Stonecrop-PSU sets up triangles for one graphics processing cluster. It takes
+clipped, viewport-transformed primitives from the distributor, computes exact
+integer edge equations, a bounding box and an FP32 depth plane for each, writes
+each primitive's attributes into an attribute ring as vertex-zero values and
+deltas, and sends descriptors to the rasterizer in primitive order. Shaders
+read the ring directly. The block also carries the texture unit's 272-bit
+return bus from the east edge to the west edge.
+
+The block is one flat ASAP7 hard macro, ``psu``, closed at 1.0 GHz at SS
+(0.63 V, 100 C). It holds six ``fakeram_256x128`` ring macros, two
+``fakeram7_64x256`` queue macros and about 50,000 standard cells. Ports,
+registers and the outcome of colliding requests are in :doc:`interface`. This
+document fixes the function bit by bit, the pipeline, the clocks and resets,
+and the floorplan.
+
+Data flow
+---------
+
+A primitive enters on the primitive port and an attribute beat on the
+attribute port. The two streams meet only at allocation.
+
+#. The input stage accepts a primitive, gives it the next ring tag and its ring
+   rows, and pushes tag, base row and row count into the allocation FIFO.
+#. Position setup snaps the vertices to fixed point, forms the edges, the
+   determinant and the box, and decides the cull.
+#. The depth plane computes the reciprocal of the determinant and the z plane.
+#. The descriptor is written into the commit queue.
+#. In parallel, each attribute beat of the primitive is accepted against the
+   allocation FIFO's head entry, broadcast to the lanes, turned into vertex-zero
+   values and deltas, and written into one ring row.
+#. The queue issues the head descriptor to the rasterizer once all its rows are
+   in the ring macros. A culled head is dropped at that point instead.
+#. Warps launch against the primitive's tag and release it, out of order. The
+   ring retires tags in order once their reference count reaches zero, and frees
+   their rows.
+
+Throughput is one primitive every max(4, 16/``LANES``) cycles. ``LANES`` is a
+parameter of ``psu`` that takes 4 or 2. With four lanes that is 250 M
+primitives per second.
+
+Number formats
+--------------
+
+FP32 is IEEE binary32 with round to nearest, ties to even, and subnormals
+flushed to zero.
+
+- A subnormal operand is taken as a zero of the same sign.
+- The exact result is rounded to a 24-bit significand with an unbounded
+  exponent. A rounded magnitude of 2^128 or more gives an infinity, and one
+  below 2^-126 gives a zero, both with the sign of the result (flush after
+  rounding).
+- A NaN operand, inf * 0 and inf - inf give the quiet NaN 0x7FC00000.
+- An exact zero sum is +0, unless both addends are zeros with a negative sign.
+
+Every floating-point operation of the block is a fused multiply-add,
+FMA(a, b, c) = a * b + c rounded once. A product is FMA(a, b, -0) and a
+difference a - b is FMA(1.0, a, -b), so both match the correctly rounded IEEE
+operation with the rules above.
+
+Fixed point coordinates are signed 16.8 values, held as 24-bit two's
+complement integers in units of 1/256 pixel.
+
+Position setup
+--------------
+
+Snapping
+~~~~~~~~
+
+Vertex v has ``x_v``, ``y_v``, ``z_v`` and ``w_v`` (1/w) in ``prim_data``. Each
+of x and y is snapped to X = RNE(x * 256), an integer. A coordinate is invalid
+if it is a NaN or an infinity, or if X lies outside [-2^23, 2^23 - 1]. A
+subnormal coordinate snaps to 0. The 1/w fields are accepted and not used by
+this revision of the block, because its descriptor carries no 1/w plane.
+
+Edges and determinant
+~~~~~~~~~~~~~~~~~~~~~
+
+Edge i lies opposite vertex i and runs from vertex j = (i + 1) mod 3 to vertex
+k = (i + 2) mod 3. With snapped coordinates:
+
+==========  ==================================  ======
+term        definition                          width
+==========  ==================================  ======
+A_i         Y_j - Y_k                           25
+B_i         X_k - X_j                           25
+C_i         X_j * Y_k - X_k * Y_j               49
+det         C_0 + C_1 + C_2                     50
+==========  ==================================  ======
+
+All are exact two's complement integers. E_i(X, Y) = A_i X + B_i Y + C_i is
+zero on the edge. The determinant equals A_1 B_2 - A_2 B_1, twice the signed
+area in units of 1/65536 square pixel, and is positive for vertices that run
+counter-clockwise with y pointing up. The six products run on two signed
+24 x 24 multipliers, time-shared over the four-cycle interval.
+
+Bounding box
+~~~~~~~~~~~~
+
+``xmin = floor(min(X_v) / 256)`` and ``xmax = floor(max(X_v) / 256)``, each a
+16-bit signed pixel index, and the same for y. The box covers every pixel whose
+area the triangle can touch, both ends inclusive.
+
+Cull
+~~~~
+
+A primitive is culled for the first of these causes that applies, and each
+cause has its own counter.
+
+#. Invalid: any of the six x and y coordinates is invalid.
+#. Zero area: det = 0.
+#. Face: the cull mode (``CONFIG.cull_mode``, sampled when the primitive is
+   accepted) is 1 and det < 0, or 2 and det > 0, or 3.
+
+Cull mode 0 culls no face. A culled primitive still takes its ring tag and
+rows, and its attributes are still written, because the distributor sends them
+regardless. Its descriptor goes through the queue with the cull flag set and is
+dropped at the head.
+
+Depth plane
+-----------
+
+The plane is z(x, y) = z_ref + dzdx (x - xmin) + dzdy (y - ymin) in pixels,
+with its reference point at the box corner (xmin, ymin). It is computed by
+these operations, in this order of operands, each rounded once as above. FA,
+FB, FD, FX and FY are conversions of integers to FP32 with round to nearest
+even, and 2^k scalings are exact changes of the exponent.
+
+===  ============================================  ==============================
+op   definition                                    note
+===  ============================================  ==============================
+1    dz1 = FMA(1.0, z_1, -z_0)                     z_1 - z_0
+2    dz2 = FMA(1.0, z_2, -z_0)                     z_2 - z_0
+3    FD = float(det)                               50-bit integer
+4    s = seed(FD)                                  table below
+5    e = FMA(-FD, s, 1.0)                          Newton step
+6    r = FMA(s, e, s)                              reciprocal of FD
+7    px1 = FMA(dz1, float(A_1), -0)
+8    px = FMA(dz2, float(A_2), px1)
+9    py1 = FMA(dz1, float(B_1), -0)
+10   py = FMA(dz2, float(B_2), py1)
+11   dzdx = FMA(px, r * 2^8, -0)                   per pixel
+12   dzdy = FMA(py, r * 2^8, -0)                   per pixel
+13   t = FMA(dzdx, FX, z_0)                        FX = float(256 xmin - X_0) * 2^-8
+14   z_ref = FMA(dzdy, FY, t)                      FY = float(256 ymin - Y_0) * 2^-8
+===  ============================================  ==============================
+
+The factor 2^8 turns edge terms in 1/256 pixel over a determinant in 1/65536
+square pixel into a gradient per pixel. r is a normal number for every
+non-culled primitive, so the scaling is exact. The A and B conversions are
+exact, since each term is below 2^24 in magnitude.
+
+The reciprocal seed for a finite, normal FD = (-1)^s 1.f 2^E takes the top seven
+fraction bits, idx = f[22:16], and
+
+    T[idx] = floor(2^17 / (257 + 2 idx) + 1/2),   seed = (-1)^s T[idx] 2^(-9-E)
+
+T runs from 510 down to 257, so the seed is exact in FP32 with eight fraction
+bits. For a zero, infinite or NaN FD the seed is +0. Only culled primitives
+meet that case, and their planes are never seen.
+
+Twelve of the operations are multiply-adds. They run on three pipelined FMA
+units with a latency of four cycles, time-shared in a modulo schedule over the
+four-cycle interval, so that all twelve FMA slots of each interval are in use.
+The conversions and the seed are separate logic.
+
+Attribute lanes
+---------------
+
+An attribute beat holds four scalars of each vertex: scalar i of vertex v is
+``attr_data[128v + 32i + 31 : 128v + 32i]``. Lane i takes scalar i of the three
+vertices. It passes a0 through unchanged (bit for bit, not flushed) and computes
+d1 = a1 - a0 and d2 = a2 - a0 with two subtractors. With two lanes a beat takes
+two cycles, lanes 0 and 1 taking scalars 0 and 1 first, and a row register
+collects both halves before the write.
+
+A primitive with a configured count of n scalars per vertex (4 to 16) sends
+ceil(n/4) beats and takes as many rows. Beat b goes to row (base + b) mod 512.
+The unused scalars of a last, partial beat are written like the others.
+
+Ring
+----
+
+Rows and banks
+~~~~~~~~~~~~~~
+
+The ring holds 512 rows of 384 bits. Row r lives in half r mod 2 at macro
+address r div 2. Each half has three banks: v0, d1 and d2, one
+``fakeram_256x128`` each. A row's 384 bits read as
+``{d2[127:0], d1[127:0], v0[127:0]}``, where scalar i occupies bits
+[32i + 31 : 32i] of each bank.
+
+Allocation and ring-full
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A primitive is given the next tag of 256 and the next ceil(n/4) rows, in
+primitive order, when it is accepted. The ring-full term is a register. It sets
+when fewer free rows remain than the assert level, or no tag is free, and it
+clears when at least the release level of rows and at least one tag are free.
+The levels come from the ``RING_ASSERT`` and ``RING_RELEASE`` registers,
+clamped by hardware:
+
+- assert level = min(max(``RING_ASSERT``, 4), 448)
+- release level = min(max(``RING_RELEASE``, assert level), 448)
+
+The lower clamp makes every acceptance find four free rows, the most that any
+count can take. The upper clamp makes ring-full clear once the issued
+primitives retire: primitives frozen in the pipeline and in the allocation FIFO
+hold fewer than 64 rows. Primitives are accepted at most once every four cycles
+and the term is registered one cycle after each allocation, so no acceptance
+sees a stale term.
+
+Reference counts and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tag has a state (free, allocated, issued, dropped) and an 8-bit reference
+count in flip-flops.
+
+- Allocation moves a free tag to allocated.
+- Issue, when the descriptor enters the output buffer, moves it to issued and
+  sets the count to 1, the rasterizer's reference.
+- A culled head dropped by the queue moves its tag to dropped, count 0.
+- Each launch adds one and each release subtracts one. One launch and one
+  release are taken per cycle, on any tags, the same tag allowed.
+- A launch on a tag that is not issued, and a release on a tag that is not
+  issued or whose count is 0, are dropped and counted as protocol errors.
+- The head tag (the oldest allocated) retires when it is dropped, or issued
+  with a count of 0. Its rows become free. One tag retires per cycle at most.
+
+``launch_ready`` is a register that is low while any count is 254 or more. A
+launch accepted in the cycle in which a count reaches 254 brings it to 255,
+so no count overflows and no launch is lost.
+
+Write port and the deferred register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half does one access per cycle, a read or a write, and reads have
+priority. The lanes' last stage is the ring write register W. A one-row
+deferred register D sits beside it. At each clock edge:
+
+#. D drains into its half if it holds a row and that half is not being read.
+#. W, if it holds a row and the lanes are not stalled, writes into its half if
+   that half is neither read nor the target of D's drain.
+#. Otherwise W's row moves into D. D can take it when empty or when it drains
+   at this same edge.
+#. If W's row can be neither written nor taken by D, the conflict term has
+   already stalled the lanes for this edge, so W holds.
+
+The conflict term is computed a cycle ahead from the first read request
+register and registered, so it reaches every stall copy from a register. It is
+exact: it stalls only an edge at which rule 4 would apply. D drains during a
+stall, because the stall freezes only the lane side.
+
+A conflict cycle is a cycle in which D holds a row and its half is read. Such
+a cycle is counted in ``CONFLICT_CYCLES``. A row that moves into D is counted
+in ``DEFERRED_WRITES``.
+
+Attribute latency
+~~~~~~~~~~~~~~~~~
+
+Let E0 be the clock edge at which a beat is accepted. The beat is in the input
+register after E0, in the broadcast copy registers after E1, in the three
+subtract stages after E2, E3 and E4 (the last being W), and is written into the
+macros at E5. With two lanes the second pair of scalars arrives one edge later
+and the row is written at E6. A deferral adds one edge. A row is in the macros
+no later than E7 plus the number of conflict cycles and stalled cycles between
+E0 and its write. A read whose macro access is at or after that edge returns
+the row.
+
+Read port
+~~~~~~~~~
+
+``ring_rd_ready`` is high outside reset. A request accepted at edge R0 is held
+in the first read register after R0 and in the second after R1, the macros of
+its half read at R2, the half-select result is registered beside the pair at
+R3, and ``ring_rd_rdata`` leaves from its output register with
+``ring_rd_rvalid`` for one cycle after R4. The latency is four cycles. A read
+returns the row as the macros hold it at R2. A row still in W or D is not
+forwarded, and a row that is not live returns whatever the row holds.
+
+Commit queue
+------------
+
+Storage and layout
+~~~~~~~~~~~~~~~~~~
+
+Descriptor n is held at address n mod 64, beat 0 in ``cq0`` and beat 1 in
+``cq1``, both ``fakeram7_64x256``. The macros have one port. A write register
+holds a descriptor from the depth plane for at most one cycle while the macros
+serve a read, so neither side stalls the other. The 512-bit descriptor is laid
+out as follows, beat 0 being bits [255:0].
+
+==============  =========  =====================================================
+bits            width      field
+==============  =========  =====================================================
+24:0            25         A_0
+49:25           25         B_0
+98:50           49         C_0
+123:99          25         A_1
+148:124         25         B_1
+197:149         49         C_1
+222:198         25         A_2
+247:223         25         B_2
+296:248         49         C_2 (crosses into beat 1)
+312:297         16         xmin
+328:313         16         xmax
+344:329         16         ymin
+360:345         16         ymax
+392:361         32         z_ref
+424:393         32         dzdx
+456:425         32         dzdy
+464:457         8          tag
+473:465         9          base row
+475:474         2          row count minus one
+491:476         16         ``prim_data[399:384]`` (ID and flags), unchanged
+492             1          cull flag, zero in every descriptor that leaves
+511:493         19         zero
+==============  =========  =====================================================
+
+Issue
+~~~~~
+
+The head is taken when all rows of its primitive are in the ring macros (not in
+W or D) and the output buffer's registered count of free beats shows room for
+both beats. Taking it reads both macros at one address into a four-beat output
+buffer. A non-culled head is issued, which sets its tag's count, and its two
+beats leave in order with ``rast_last`` on the second. A culled head is
+dropped, and its tag is marked dropped. Queue reads never wait for the stall.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The queue-full term is a register that is high while the queue holds 62 or
+more descriptors, the write register included. The depth plane delivers at most
+one descriptor in four cycles, so the two spare entries cover the term's delay.
+
+Global stall
+------------
+
+stall = ring_full | conflict | queue_full, each term a register. A stall
+freezes, at the same edge, the input stages and both distributor readies, the
+position setup and depth plane pipelines, the attribute lanes including W, and
+the queue's write port. It never stops descriptor issue, the ring read path,
+D's drain, launch and release, retirement, the register port or the
+pass-through.
+
+The term registers are duplicated per region: input stage, setup, depth,
+lanes, each ring pair and the queue. Each copy drives only its region's clock
+gate and SRAM enables, so no stall net spans the block.
+
+Deadlock freedom rests on three facts. Positions lead attributes by at most the
+four entries of the allocation FIFO. Descriptors issue in primitive order,
+which is also the order of retirement, so every issued primitive is older than
+every unissued one. The primitives that a stall can hold unissued own fewer than
+64 rows, and the release level is at most 448 free rows.
+
+Register port and clock crossing
+--------------------------------
+
+Every register lives in the ``clk_core`` domain beside the logic that uses it.
+The ``clk_reg`` side holds only the port's request and acknowledge logic.
+
+An access is a four-phase handshake on ``clk_reg``: the host raises
+``reg_req`` with address, direction and data, the block raises ``reg_ack``
+with read data, the host drops ``reg_req``, and the block drops ``reg_ack``.
+The request is registered at the port and crosses to ``clk_core`` through a
+two-flop synchronizer. The address, direction and write data stay in their
+port registers while the request is up, so the core samples them as held data.
+The core performs the access once, holds the read data in a register and
+returns an acknowledge through a two-flop synchronizer to ``clk_reg``. The read
+data is sampled there as held data. A write takes effect at the core edge at
+which the synchronized request is first seen, before its acknowledge is
+raised.
+
+Resets
+------
+
+Each reset passes through a reset synchronizer in its own domain, with
+asynchronous assertion and release on the second rising edge at which the
+reset pin is seen high. Core flip-flops use a synchronous reset from the
+synchronizer's output, because ASAP7 scan flip-flops have no asynchronous
+reset. Datapath registers have no reset. The pass-through has no reset.
+
+- ``rst_core_n`` alone clears all core state that has a reset: the pipelines'
+  valid bits, the ring's tags, counts and pointers, the queue, the stall terms,
+  the configuration and the counters. Every core ready and valid output is
+  gated by the synchronizer's asynchronously asserted output, so it falls as
+  the reset is asserted and no transfer is taken at the edge that the reset
+  reaches first.
+- ``rst_reg_n`` alone resets the register port's handshake. Core traffic and the
+  configuration are untouched.
+
+Clocks
+------
+
+``clk_core`` runs at 1.0 GHz and ``clk_reg`` at 250 MHz, asynchronous to it.
+Every crossing sits in the register-port unit behind synchronizer wrappers,
+bounded in the constraints by a maximum delay with the hold check cut. Clock
+gates, behind an ICG wrapper, sit on every register group that has an enable.
+Their enable is the group's advance condition, and their test enable is
+``scan_en``.
+
+In the scan shift mode, ``shift``, ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 100 MHz. Every flip-flop except those of the reset synchronizers
+is a scan flip-flop, in 16 chains, each within one clock domain.
