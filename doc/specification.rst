@@ -152,14 +152,25 @@ square pixel into a gradient per pixel. r is a normal number for every
 non-culled primitive, so the scaling is exact. The A and B conversions are
 exact, since each term is below 2^24 in magnitude.
 
-The reciprocal seed for a finite, normal FD = (-1)^s 1.f 2^E takes the top seven
-fraction bits, idx = f[22:16], and
+The reciprocal seed is a linear interpolation in a 64-entry table. For a
+finite, normal FD = (-1)^s 1.f 2^E it takes idx = f[22:17] and u = f[16:7],
+and with
 
-    T[idx] = floor(2^17 / (257 + 2 idx) + 1/2),   seed = (-1)^s T[idx] 2^(-9-E)
+    K[i] = floor(2^22 / (64 + i) + 1/2)   for i = 0 to 64
+    D[i] = K[i] - K[i + 1]
+    q = K[idx] - floor(D[idx] u / 2^10)
 
-T runs from 510 down to 257, so the seed is exact in FP32 with eight fraction
-bits. For a zero, infinite or NaN FD the seed is +0. Only culled primitives
-meet that case, and their planes are never seen.
+the seed is (-1)^s q 2^(-16-E). K runs from 65536 down to 32768 and D from
+1008 down to 258, so q has at most 17 bits and the seed is exact in FP32. The
+chord lies within 2^-13.6 of 1/FD in relative terms, and the Newton step takes
+r to within about one unit in the last place. A seed from a plain 7-bit table
+would leave r, and with it both gradients, with only about 15 correct bits,
+which is too coarse for a 24-bit depth buffer. For a zero, infinite or NaN FD
+the seed is +0. Only culled primitives meet that case, and their planes are
+never seen.
+
+A conversion of the integer 0 gives +0. |det| is below 2^48, so FD, the seed
+and r are always normal for a primitive that is not culled.
 
 Twelve of the operations are multiply-adds. They run on three pipelined FMA
 units with a latency of four cycles, time-shared in a modulo schedule over the
