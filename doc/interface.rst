@@ -6,7 +6,11 @@ protocols, its registers, and the outcome wherever two requests meet on one
 address or resource. Every valid/ready port transfers at a rising edge of its
 clock at which both valid and ready are high. Every input lands in a register
 and every output leaves from a register, gated only by the stall and the reset
-where this page says so, so no path runs from an input port to an output port.
+where this page says so. The only path from an input port to an output port is
+the asynchronous assertion of ``rst_core_n`` through the reset synchronizer to
+the gated ready and valid outputs, which the constraints bound as an
+asynchronous path. The 96 bits of 1/w in ``prim_data`` have no register and no
+timing, because nothing uses them.
 
 Ports
 -----
@@ -69,9 +73,11 @@ port by ceil(n/4) beats. The attribute stream carries no framing, so beats are
 assigned to primitives in acceptance order by the count that was sampled when
 each primitive was accepted.
 
-- ``prim_ready`` is high at most once in four cycles with four lanes. It is low
+- At most one primitive is accepted in any four cycles. ``prim_ready`` is low
   during a stall, during reset, while the allocation FIFO is full, and in the
-  three cycles after an acceptance.
+  three cycles after an acceptance, and high otherwise. With two lanes the
+  attribute port sets the rate at 16 scalars, one primitive in eight cycles,
+  through the allocation FIFO.
 - ``attr_ready`` is high only while an accepted primitive still expects beats,
   and low during a stall and during reset. A primitive's first beat can be
   accepted from the edge after the primitive's own acceptance. With two lanes
@@ -139,7 +145,7 @@ address  name                kind  reset         contents
 0x0002   RING_ASSERT         RW    0x00000008    [9:0] free-row level at which ring-full asserts
 0x0003   RING_RELEASE        RW    0x00000040    [9:0] free-row level at which ring-full releases
 0x0004   COUNTER_CONTROL     RW    0x00000001    [0] enable; [1] write 1 to clear every counter, reads 0
-0x0005   STATUS              RO    0x00000001    [0] idle, [1] ring_full term, [2] conflict term,
+0x0005   STATUS              RO    0x00000011    [0] idle, [1] ring_full term, [2] conflict term,
                                                  [3] queue_full term, [4] launch_ready
 0x0006   FREE                RO    0x01000200    [9:0] free rows, [24:16] free tags
 0x0010   PRIM_ACCEPTED       RO    0             primitives accepted
@@ -156,6 +162,10 @@ address  name                kind  reset         contents
 0x001B   PROTOCOL_ERRORS     RO    0             launches and releases dropped (two can count in one cycle)
 =======  ==================  ====  ============  ==============================================================
 
+The reset value of ``STATUS`` is what a read returns once the block is out of
+reset and idle. An access held over a core reset and performed at Q3 reads
+bit 4 as 0, because ``launch_ready`` rises after Q3.
+
 ``idle`` is 1 when no primitive or beat is between acceptance and issue or
 drop, and the output buffer is empty. Primitives waiting for their releases do
 not count. The cull counters count at the edge at which the descriptor enters
@@ -169,20 +179,27 @@ case                                            outcome
 ==============================================  ==================================================================
 a read and a write on one ring half             the read is served; the row waits in the deferred register
 a read of a row still in W or D                 returns the macros' old contents; the row is not forwarded
-launch and release on one tag at one edge       both apply; the count changes by zero
+launch and release on one tag at one edge       the launch applies first, then the release is tested against the
+                                                count that includes it, so the count is unchanged and nothing is
+                                                dropped
 a launch or release at the tag's issue edge     issue applies first, then the launch or release
-a launch or release at the tag's retire edge    the retire is decided on the count before the edge; the launch or
-                                                release is dropped and counted as a protocol error
+a launch or release at the tag's retire edge    the retire is decided on the count before the edge and takes
+                                                precedence over the rows above; the launch or release is dropped
+                                                and counted as a protocol error
 a launch at a count of 254 or 255               cannot happen, because ``launch_ready`` is low
 a release at count 0, or on a tag not issued    dropped and counted as a protocol error
 a launch on a tag that is not issued            dropped and counted as a protocol error
 a write of ``CONFIG`` while traffic runs        applies from the first primitive accepted after ``reg_ack`` rises
 a watermark write while traffic runs            applies to the next evaluation of the ring-full term
-a register access during ``rst_core_n``         not acknowledged until the core leaves reset, then performed
-                                                on the reset values
-``rst_reg_n`` during an access                  the access is abandoned. A write takes effect if the core had
-                                                seen its request before the reset reached the port register, and
-                                                not otherwise, so software must read it back
+a register access during ``rst_core_n``         not acknowledged until the core leaves reset, then performed on
+                                                the reset values
+``rst_core_n`` during an access that the core   the acknowledge may still reach ``reg_ack`` with the write's
+has already performed                           effect cleared by the reset, or the access may be performed a
+                                                second time after the reset, so software rewrites the
+                                                configuration after every core reset
+``rst_reg_n`` during an access                  the access is abandoned. A write takes effect if the core had seen
+                                                its request before the reset reached the port register, and not
+                                                otherwise, so software must read it back
 a counter event in the cycle of a clear         the clear wins; the event is not counted
 ==============================================  ==================================================================
 
@@ -220,3 +237,6 @@ Integration notes
   between draws, because the attribute stream carries no framing.
 - The shader crossbar takes a ring read response in every cycle.
 - The 1/w fields of ``prim_data`` are not used by this revision.
+- Software rewrites the configuration after every core reset.
+- A rasterizer takes the inside of a clockwise primitive (bit 493 of the
+  descriptor) as the region where all three edge functions are negative.

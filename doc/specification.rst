@@ -12,7 +12,8 @@ return bus from the east edge to the west edge.
 The block is one flat ASAP7 hard macro, ``psu``, closed at 1.0 GHz at SS
 (0.63 V, 100 C). It holds six ``fakeram_256x128`` ring macros, two
 ``fakeram7_64x256`` queue macros and about 50,000 standard cells. Ports,
-registers and the outcome of colliding requests are in :doc:`interface`. This
+registers and the outcome of colliding requests are in the interface
+document. This
 document fixes the function bit by bit, the pipeline, the clocks and resets,
 and the floorplan.
 
@@ -91,7 +92,9 @@ det         C_0 + C_1 + C_2                     50
 ==========  ==================================  ======
 
 All are exact two's complement integers. E_i(X, Y) = A_i X + B_i Y + C_i is
-zero on the edge. The determinant equals A_1 B_2 - A_2 B_1, twice the signed
+zero on the edge. Inside the triangle every E_i has the sign of det, so for a
+clockwise primitive (det < 0, flagged in the descriptor) the inside is where
+all three are negative. The determinant equals A_1 B_2 - A_2 B_1, twice the signed
 area in units of 1/65536 square pixel, and is positive for vertices that run
 counter-clockwise with y pointing up. The six products run on two signed
 24 x 24 multipliers, time-shared over the four-cycle interval.
@@ -162,14 +165,14 @@ and with
 
 the seed is (-1)^s q 2^(-16-E). K runs from 65536 down to 32768 and D from
 1008 down to 258, so q has at most 17 bits and the seed is exact in FP32. The
-chord lies within 2^-13.6 of 1/FD in relative terms, and the Newton step takes
+seed lies within 2^-13.4 of 1/FD in relative terms, and the Newton step takes
 r to within about one unit in the last place. A seed from a plain 7-bit table
 would leave r, and with it both gradients, with only about 15 correct bits,
 which is too coarse for a 24-bit depth buffer. For a zero, infinite or NaN FD
 the seed is +0. Only culled primitives meet that case, and their planes are
 never seen.
 
-A conversion of the integer 0 gives +0. |det| is below 2^48, so FD, the seed
+A conversion of the integer 0 gives +0. The magnitude of det is below 2^48, so FD, the seed
 and r are always normal for a primitive that is not culled.
 
 Twelve of the operations are multiply-adds. They run on three pipelined FMA
@@ -327,7 +330,8 @@ bits            width      field
 475:474         2          row count minus one
 491:476         16         ``prim_data[399:384]`` (ID and flags), unchanged
 492             1          cull flag, zero in every descriptor that leaves
-511:493         19         zero
+493             1          clockwise: det < 0
+511:494         18         zero
 ==============  =========  =====================================================
 
 Issue

@@ -133,9 +133,11 @@ Ring and queue
 =======================  =====  =================================================
 signal                   width  meaning
 =======================  =====  =================================================
-attr_complete_count      9      the number of primitives, counted from reset
-                                modulo 512, whose rows are all in the macros;
-                                primitives complete in order
+attr_complete_count      9      the length, modulo 512, of the longest run of
+                                primitives from reset, in acceptance order, whose
+                                rows are all in the macros. A primitive whose rows
+                                are written while an older one still has a row in
+                                D does not count until D drains
 issue_valid, issue_tag   1, 8   the queue takes a non-culled head into the
                                 output buffer at this edge
 drop_valid, drop_tag     1, 8   the queue drops a culled head at this edge
