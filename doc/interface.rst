@@ -219,7 +219,7 @@ handshake in place. An access in flight waits for the core.
 
 A register-port reset alone returns the port's handshake to idle and drops
 ``reg_ack``. The port takes a new request after it has seen the core's
-acknowledge low, at the earliest at the third ``clk_reg`` edge after
+acknowledge low, at the earliest at the fifth ``clk_reg`` edge after
 ``rst_reg_n`` is seen high. Core traffic and the configuration are untouched.
 
 Integration notes
