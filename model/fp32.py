@@ -153,9 +153,20 @@ def int_to_float(value):
 # RECIPROCAL
 
 def seed_entry(index):
-    """floor(2**17 / (257 + 2*index) + 1/2), from 510 down to 257."""
-    divisor = 257 + 2 * index
-    return (2 ** 18 + divisor) // (2 * divisor)
+    """K[index] = floor(2**22 / (64 + index) + 1/2), from 65536 down to 32768."""
+    return (2 ** 23 + 64 + index) // (2 * (64 + index))
+
+
+def seed_difference(index):
+    """D[index] = K[index] - K[index + 1], from 1008 down to 258."""
+    return seed_entry(index) - seed_entry(index + 1)
+
+
+def seed_significand(fraction):
+    """q, the seed in units of 2**(-16-E), interpolated in the segment fraction[22:17]."""
+    index = fraction >> 17
+    position = (fraction >> 7) & 0x3FF
+    return seed_entry(index) - ((seed_difference(index) * position) >> 10)
 
 
 def recip_seed(divisor):
@@ -163,12 +174,13 @@ def recip_seed(divisor):
     if is_zero(divisor) or exponent_of(divisor) == 0xFF:
         return POSITIVE_ZERO
     sign = sign_of(divisor)
-    # A divisor of 2**126 or more has a seed below 2**-126, which flushes.
-    seed_exponent = 253 - exponent_of(divisor)
+    significand = seed_significand(fraction_of(divisor))
+
+    # q is 2**16 or has bit 15 set, so the seed is exact. Below 2**-126 it flushes.
+    seed_exponent = 253 - exponent_of(divisor) + (significand >> 16)
     if seed_exponent <= 0:
         return zero(sign)
-    entry = seed_entry(fraction_of(divisor) >> 16)
-    return (sign << 31) | (seed_exponent << 23) | ((entry - 256) << 15)
+    return (sign << 31) | (seed_exponent << 23) | ((significand & 0x7FFF) << 8)
 
 
 def recip(divisor):

@@ -48,6 +48,7 @@ DESCRIPTOR_FIELDS = (
     ("rows_minus_one", 474, 2, False),
     ("id_flags", 476, 16, False),
     ("cull", 492, 1, False),
+    ("clockwise", 493, 1, False),
 )
 DESCRIPTOR_BITS = 512
 
@@ -290,6 +291,7 @@ def descriptor_values(setup, plane, tag, base_row, rows, identifier):
         "z_ref": plane.z_ref, "dzdx": plane.dzdx, "dzdy": plane.dzdy,
         "tag": tag, "base_row": base_row, "rows_minus_one": rows - 1,
         "id_flags": identifier, "cull": int(setup.cause != CAUSE_NONE),
+        "clockwise": int(setup.det < 0),
     }
 
 

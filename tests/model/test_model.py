@@ -197,20 +197,69 @@ def test_cause_precedence():
 
 # RECIPROCAL SEED
 
+def knot(index):
+    return math.floor(Fraction(2 ** 22, 64 + index) + Fraction(1, 2))
+
+
+def interpolated(index, position):
+    """q for segment index and position u, from the definition."""
+    return knot(index) - math.floor(Fraction((knot(index) - knot(index + 1)) * position, 2 ** 10))
+
+
+def seed_pattern(sign, exponent, index, position, low):
+    return (sign << 31) | ((exponent + 127) << 23) | (index << 17) | (position << 7) | low
+
+
 def test_seed_table():
-    table = [math.floor(Fraction(1 << 17, 257 + 2 * index) + Fraction(1, 2)) for index in range(128)]
-    assert table[0] == 510 and table[127] == 257
-    assert all(256 < entry < 512 for entry in table)
+    assert knot(0) == 65536 and knot(64) == 32768
+    differences = [knot(index) - knot(index + 1) for index in range(64)]
+    assert differences[0] == 1008 and differences[63] == 258
+    assert all(258 <= difference <= 1008 for difference in differences)
+    assert [fp32.seed_entry(index) for index in range(65)] == [knot(index) for index in range(65)]
+    assert [fp32.seed_difference(index) for index in range(64)] == differences
+
+    # every segment and position, exponents and signs in turn
     rng = random.Random(12)
-    for index, entry in enumerate(table):
-        for exponent in (0, 1, 17, 49, -1, -100, 100, 125):
-            for sign in (0, 1):
-                fraction = (index << 16) | rng.getrandbits(16)
-                pattern = (sign << 31) | ((exponent + 127) << 23) | fraction
-                seed = fp32.recip_seed(pattern)
-                expected = (sign << 31) | ((126 - exponent) << 23) | ((entry - 256) << 15)
-                assert seed == expected, (index, exponent, sign)
-                assert rational(seed) == (-1) ** sign * Fraction(entry) * Fraction(2) ** (-9 - exponent)
+    exponents = (0, 1, 17, 49, -1, -100, 100, 125, -126)
+    full = []
+    for index in range(64):
+        for position in range(1024):
+            q = interpolated(index, position)
+            assert knot(index + 1) < q <= knot(index)
+            if q == 65536:
+                full.append((index, position))
+            else:
+                assert 32768 <= q < 65536
+            exponent = exponents[(index + position) % len(exponents)]
+            sign = (index ^ position) & 1
+            pattern = seed_pattern(sign, exponent, index, position, rng.getrandbits(7))
+            seed = fp32.recip_seed(pattern)
+            assert rational(seed) == (-1) ** sign * Fraction(q) * Fraction(2) ** (-16 - exponent), (index, position)
+            assert seed >> 31 == sign
+    assert full == [(0, 0), (0, 1)]
+
+
+def test_seed_flush_limit():
+    # The seed of 2^E (1 + f) is below 2^-126 from E = 126 on, except where q = 2^16.
+    for sign in (0, 1):
+        for index, position, low in ((0, 0, 0), (0, 1, 0x7F), (0, 2, 0), (31, 500, 3), (63, 1023, 0x7F)):
+            q = interpolated(index, position)
+            seeds = {exponent: fp32.recip_seed(seed_pattern(sign, exponent, index, position, low))
+                     for exponent in (124, 125, 126, 127)}
+            for exponent in (124, 125):
+                assert rational(seeds[exponent]) == (-1) ** sign * Fraction(q) * Fraction(2) ** (-16 - exponent)
+            assert seeds[126] == ((sign << 31) | 0x00800000 if q == 65536 else sign << 31)
+            assert seeds[127] == sign << 31
+
+
+def test_seed_worked_example():
+    # FD = 3 sits at segment 32, u = 0, so q = K[32] = 43691
+    fd = generate.f32(3.0)
+    seed = fp32.recip_seed(fd)
+    assert rational(seed) == Fraction(43691, 2 ** 17)
+    error = fp32.fma(psu_model.negate(fd), seed, psu_model.ONE)
+    assert rational(error) == -Fraction(1, 2 ** 17)
+    assert fp32.fma(seed, error, seed) == generate.f32(1.0 / 3.0)
 
 
 @pytest.mark.parametrize("pattern", [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00001,
@@ -219,17 +268,44 @@ def test_seed_special(pattern):
     assert fp32.recip_seed(pattern) == 0
 
 
-def test_reciprocal_accuracy():
-    # one Newton step from a 7-bit seed leaves about 15 correct bits
+def test_seed_accuracy():
+    # The relative error is linear in FD over the 2^7 fractions that share a
+    # segment and position, so the two ends of each run give its worst case.
     worst = Fraction(0)
-    for index in range(128):
-        for low in (0, 0x1234, 0x8000, 0xFFFF):
-            fd = ((127 + 20) << 23) | (index << 16) | low
-            seed = fp32.recip_seed(fd)
-            error = fp32.fma(psu_model.negate(fd), seed, psu_model.ONE)
-            reciprocal = fp32.fma(seed, error, seed)
-            worst = max(worst, abs(rational(reciprocal) * rational(fd) - 1))
-    assert worst < Fraction(1, 2 ** 14)
+    for index in range(64):
+        for position in range(1024):
+            seed = rational(fp32.recip_seed(seed_pattern(0, 0, index, position, 0)))
+            for low in (0, 0x7F):
+                fd = 1 + Fraction((index << 17) | (position << 7) | low, 2 ** 23)
+                worst = max(worst, abs(seed * fd - 1))
+    assert worst <= 2 ** -13.4
+    assert worst > 2 ** -13.5
+
+
+def reciprocal_error(fd):
+    """|r - 1/FD| in units in the last place of 1/FD."""
+    seed = fp32.recip_seed(fd)
+    error = fp32.fma(psu_model.negate(fd), seed, psu_model.ONE)
+    reciprocal = fp32.fma(seed, error, seed)
+    assert reciprocal == fp32.recip(fd)
+    exact = 1 / rational(fd)
+    assert reciprocal >> 31 == fd >> 31
+    return abs(rational(reciprocal) - exact) / Fraction(ulp(float(abs(exact))))
+
+
+def test_reciprocal_accuracy():
+    rng = random.Random(15)
+    fractions = [rng.getrandbits(23) for _ in range(60000)]
+    for index in range(64):
+        for position in (0, 1, 511, 1022, 1023):
+            fractions += [(index << 17) | (position << 7) | low for low in (0, 0x7F)]
+    worst = Fraction(0)
+    for fraction in fractions:
+        exponent = rng.randint(-120, 120)
+        fd = (rng.getrandbits(1) << 31) | ((exponent + 127) << 23) | fraction
+        worst = max(worst, reciprocal_error(fd))
+    assert worst <= 1
+    assert worst > Fraction(1, 2)
 
 
 def test_determinant_conversion_and_reciprocal(cases):
@@ -270,14 +346,14 @@ def test_plane_against_float64(cases):
         dzdx = 256.0 * (dz1 * setup.a[1] + dz2 * setup.a[2]) / setup.det
         dzdy = 256.0 * (dz1 * setup.b[1] + dz2 * setup.b[2]) / setup.det
         floor = 2.0 ** -100
-        assert abs(to_float(plane.dzdx) - dzdx) <= 2.0 ** -13 * scale_x + floor, name
-        assert abs(to_float(plane.dzdy) - dzdy) <= 2.0 ** -13 * scale_y + floor, name
+        assert abs(to_float(plane.dzdx) - dzdx) <= 2.0 ** -21 * scale_x + floor, name
+        assert abs(to_float(plane.dzdy) - dzdy) <= 2.0 ** -21 * scale_y + floor, name
 
         offset_x = setup.xmin - setup.x[0] / 256.0
         offset_y = setup.ymin - setup.y[0] / 256.0
         assert to_float(plane.fx) == offset_x and to_float(plane.fy) == offset_y
         z_corner = z0 + dzdx * offset_x + dzdy * offset_y
-        tolerance = 2.0 ** -12 * (abs(z0) + abs(offset_x) * scale_x + abs(offset_y) * scale_y) + floor
+        tolerance = 2.0 ** -20 * (abs(z0) + abs(offset_x) * scale_x + abs(offset_y) * scale_y) + floor
         assert abs(to_float(plane.z_ref) - z_corner) <= tolerance, name
 
         # the plane reproduces the vertex depths
@@ -286,9 +362,9 @@ def test_plane_against_float64(cases):
             y = setup.y[vertex] / 256.0 - setup.ymin
             value = to_float(plane.z_ref) + to_float(plane.dzdx) * x + to_float(plane.dzdy) * y
             spread = abs(z0) + (abs(offset_x) + x) * scale_x + (abs(offset_y) + y) * scale_y
-            assert abs(value - (z0, z1, z2)[vertex]) <= 2.0 ** -11 * spread + floor, name
+            assert abs(value - (z0, z1, z2)[vertex]) <= 2.0 ** -19 * spread + floor, name
             if spread < 4.0:
-                assert abs(value - (z0, z1, z2)[vertex]) <= 2.0 ** -12, name
+                assert abs(value - (z0, z1, z2)[vertex]) <= 2.0 ** -19, name
                 conditioned += 1
         checked += 1
     assert checked > 1500
@@ -307,14 +383,17 @@ def test_plane_worked_example():
     assert setup.det == 65536
     assert (setup.a[1], setup.a[2], setup.b[1], setup.b[2]) == (256, 0, 0, 256)
     assert plane.fd == generate.f32(65536.0)
-    assert rational(plane.seed) == Fraction(510, 2 ** 25)
-    assert rational(plane.error) == Fraction(1, 256)
-    assert rational(plane.reciprocal) == Fraction(65535, 2 ** 32)
+    assert rational(plane.seed) == Fraction(1, 2 ** 16)
+    assert plane.error == 0x00000000
+    assert rational(plane.reciprocal) == Fraction(1, 2 ** 16)
     assert rational(plane.dz1) == Fraction(1, 2 ** 23)
     assert rational(plane.dz2) == -Fraction(1, 2 ** 24)
+    assert rational(plane.px1) == Fraction(1, 2 ** 15)
+    assert rational(plane.px) == Fraction(1, 2 ** 15)
     assert plane.py1 == 0x00000000
-    assert rational(plane.dzdx) == Fraction(65535, 2 ** 39)
-    assert rational(plane.dzdy) == -Fraction(65535, 2 ** 40)
+    assert rational(plane.py) == -Fraction(1, 2 ** 16)
+    assert rational(plane.dzdx) == Fraction(1, 2 ** 23)
+    assert rational(plane.dzdy) == -Fraction(1, 2 ** 24)
     assert plane.fx == 0 and plane.fy == 0
     assert plane.z_ref == 0x3F800000
 
@@ -338,7 +417,7 @@ DESCRIPTOR_LAYOUT = {
     "a2": (222, 198), "b2": (247, 223), "c2": (296, 248), "xmin": (312, 297), "xmax": (328, 313),
     "ymin": (344, 329), "ymax": (360, 345), "z_ref": (392, 361), "dzdx": (424, 393), "dzdy": (456, 425),
     "tag": (464, 457), "base_row": (473, 465), "rows_minus_one": (475, 474), "id_flags": (491, 476),
-    "cull": (492, 492),
+    "cull": (492, 492), "clockwise": (493, 493),
 }
 
 
@@ -350,7 +429,7 @@ def test_descriptor_layout():
     for low, high in covered:
         assert low == position
         position = high + 1
-    assert position == 493
+    assert position == 494
 
 
 def random_descriptor_values(rng):
@@ -368,7 +447,7 @@ def test_descriptor_round_trip():
     for _ in range(2000):
         values = random_descriptor_values(rng)
         descriptor = psu_model.pack_descriptor(values)
-        assert descriptor >> 493 == 0
+        assert descriptor >> 494 == 0
         assert psu_model.unpack_descriptor(descriptor) == values
     for name, (high, low) in DESCRIPTOR_LAYOUT.items():
         values = {key: 0 for key in DESCRIPTOR_LAYOUT}
@@ -395,12 +474,49 @@ def test_descriptors_of_cases(cases):
             setup = outcome.setup
             assert values["tag"] == index % 256
             assert values["cull"] == int(setup.cause != 0)
+            assert values["clockwise"] == int(setup.det < 0)
+            assert outcome.descriptor >> 494 == 0
             assert values["rows_minus_one"] == outcome.rows - 1
             assert values["base_row"] == outcome.base_row
             if setup.valid:
                 assert (values["a0"], values["a1"], values["a2"]) == setup.a
                 assert (values["c0"], values["c1"], values["c2"]) == setup.c
                 assert values["xmin"] == setup.xmin and values["ymax"] == setup.ymax
+
+
+def test_clockwise_flag():
+    origin = (generate.f32(0.0), generate.f32(0.0), generate.f32(0.5), 0)
+    right = (generate.f32(4.0), generate.f32(0.0), generate.f32(0.25), 0)
+    up = (generate.f32(0.0), generate.f32(4.0), generate.f32(0.75), 0)
+    windings = {0: [origin, right, up], 1: [origin, up, right]}
+    for clockwise, vertices in windings.items():
+        primitive = psu_model.Primitive(psu_model.make_primitive(vertices, identifier=0x1234), [0])
+        for mode in range(4):
+            result = psu_model.evaluate_case([psu_model.Draw(4, mode, [primitive])])
+            outcome = result.primitives[0]
+            assert (outcome.setup.det < 0) == bool(clockwise)
+            assert abs(outcome.setup.det) == 16 * 65536
+            assert (outcome.descriptor >> 493) & 1 == clockwise, (clockwise, mode)
+            assert outcome.descriptor >> 494 == 0
+            culled = mode == 3 or (mode == 1 and clockwise) or (mode == 2 and not clockwise)
+            assert (outcome.descriptor >> 492) & 1 == int(culled)
+            assert result.descriptors == ([] if culled else [outcome.descriptor])
+
+    # Inside the triangle every edge function has the sign of det.
+    for clockwise, vertices in windings.items():
+        setup = psu_model.position_setup(psu_model.make_primitive(vertices), 0)
+        centre = (256, 256)
+        for i in range(3):
+            value = setup.a[i] * centre[0] + setup.b[i] * centre[1] + setup.c[i]
+            assert (value < 0) == bool(clockwise)
+
+    # A culled primitive still carries the flag. An invalid coordinate enters the edges as 0.
+    nan_origin = (0x7FC00000, generate.f32(0.0), generate.f32(0.5), 0)
+    point = (generate.f32(2.0), generate.f32(2.0), 0, 0)
+    for vertices, expected in (([nan_origin, up, right], 1), ([nan_origin, right, up], 0), ([point, point, point], 0)):
+        primitive = psu_model.Primitive(psu_model.make_primitive(vertices), [0])
+        outcome = psu_model.evaluate_case([psu_model.Draw(4, 0, [primitive])]).primitives[0]
+        assert (outcome.descriptor >> 493) & 1 == int(outcome.setup.det < 0) == expected
 
 
 # ATTRIBUTE LANES

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import re
@@ -26,13 +27,14 @@ SOURCES = [
     "rtl/psu_recip_seed.sv",
     "tests/unit/arith/tb_arith.sv",
 ]
-THREADS = 3
+THREADS = 2
 RUN_TIMEOUT = 300
 
 MAX_NORMAL = 0x7F7FFFFF
 MIN_NORMAL = 0x00800000
 OVERFLOW_THRESHOLD = Fraction(2) ** 128 - Fraction(2) ** 103
 SMALLEST_NORMAL = Fraction(2) ** -126
+SEED_BOUND = 2.0 ** -13.4
 
 CORNERS = [
     0x00000000, 0x80000000,  # zeros
@@ -202,14 +204,17 @@ def fma_corners(rng):
             c = make(rng.getrandbits(1), clamp_exponent(product_exponent + distance), rng.getrandbits(23))
             vectors.append((a, b, c))
 
-    # Reciprocal steps over all table entries
-    for index in range(128):
-        for exponent in (1, 2, 60, 126, 127, 128, 200, 252):
-            divisor = make(rng.getrandbits(1), exponent, (index << 16) | rng.getrandbits(16))
-            seed = fp32.recip_seed(divisor)
-            error = fp32.fma(fp32.negate(divisor), seed, fp32.ONE)
-            vectors.append((fp32.negate(divisor), seed, fp32.ONE))
-            vectors.append((seed, error, seed))
+    # Reciprocal steps over all table segments
+    divisors = [make(sign, 253, fraction) for sign in (0, 1) for fraction in (0, 0x80, 0x100)]
+    for index in range(64):
+        for position in (0, 1023, rng.getrandbits(10), rng.getrandbits(10)):
+            for exponent in (1, 2, 60, 126, 127, 128, 200, 252):
+                divisors.append(make(rng.getrandbits(1), exponent, (index << 17) | (position << 7) | rng.getrandbits(7)))
+    for divisor in divisors:
+        seed = fp32.recip_seed(divisor)
+        error = fp32.fma(fp32.negate(divisor), seed, fp32.ONE)
+        vectors.append((fp32.negate(divisor), seed, fp32.ONE))
+        vectors.append((seed, error, seed))
     return vectors
 
 
@@ -310,12 +315,28 @@ def convert_vectors(rng, width, count):
     return [(signed_bits(value, width), 0, 0, fp32.int_to_float(value)) for value in values]
 
 
+def seed_fraction(index, position, low):
+    return (index << 17) | (position << 7) | low
+
+
 def seed_vectors(rng):
     divisors = list(CORNERS)
-    for index in range(128):
-        for exponent in (1, 2, 3, 64, 126, 127, 128, 200, 251, 252, 253, 254):
-            for sign in (0, 1):
-                divisors.append(make(sign, exponent, (index << 16) | rng.getrandbits(16)))
+
+    # Segment ends and random positions at exponents near both ends of the range
+    exponents = (1, 2, 3, 64, 126, 127, 128, 200, 250, 251, 252, 253, 254)
+    for index in range(64):
+        positions = (0, 1, 2, 1022, 1023, rng.getrandbits(10), rng.getrandbits(10), rng.getrandbits(10))
+        for position in positions:
+            for low in (0, 0x7F, rng.getrandbits(7)):
+                for exponent in exponents:
+                    for sign in (0, 1):
+                        divisors.append(make(sign, exponent, seed_fraction(index, position, low)))
+
+    # Every segment and position once
+    for index in range(64):
+        for position in range(1024):
+            exponent = rng.choice((rng.randint(1, 254), rng.randint(248, 254)))
+            divisors.append(make(rng.getrandbits(1), exponent, seed_fraction(index, position, rng.getrandbits(7))))
     return [(divisor, 0, 0, fp32.recip_seed(divisor)) for divisor in divisors]
 
 
@@ -406,26 +427,38 @@ def cross_check(rng, fma_vectors, fadd_vectors):
             value = rng.randint(-(1 << (width - 1)), (1 << (width - 1)) - 1) >> rng.randrange(width)
             record(f"int{width}", (value & 0xFFFFFFFF,), fp32.int_to_float(value), float_bits(np.float32(float(value))))
 
-    # seed values against their definition
-    for index in range(128):
-        table = Fraction(2 ** 17, 257 + 2 * index) + Fraction(1, 2)
-        entry = table.numerator // table.denominator
-        for exponent in range(1, 253):
-            divisor = make(0, exponent, index << 16)
-            value = Fraction(entry, 256) * Fraction(2) ** (-(exponent - 127) - 1)
-            reference = float_bits(np.float32(float(value))) if value >= SMALLEST_NORMAL else 0
-            record("seed", (divisor,), fp32.recip_seed(divisor), reference)
+    # seed values against their definition, (-1)^s q 2^(-16-E)
+    def knot(index):
+        return math.floor(Fraction(2 ** 22, 64 + index) + Fraction(1, 2))
 
-    # reciprocal accuracy after one Newton step
-    worst = Fraction(0)
+    for index in range(64):
+        for position in (0, 1, 2, 1022, 1023, rng.getrandbits(10)):
+            step = math.floor(Fraction((knot(index) - knot(index + 1)) * position, 2 ** 10))
+            q = knot(index) - step
+            for exponent in range(1, 255):
+                sign = rng.getrandbits(1)
+                divisor = make(sign, exponent, seed_fraction(index, position, rng.getrandbits(7)))
+                value = Fraction(q) * Fraction(2) ** (-16 - (exponent - 127))
+                reference = sign << 31
+                if value >= SMALLEST_NORMAL:
+                    reference |= float_bits(np.float32(float(value)))
+                record("seed", (divisor,), fp32.recip_seed(divisor), reference)
+
+    # seed and reciprocal accuracy after one Newton step
+    worst_seed = Fraction(0)
+    worst_recip = Fraction(0)
     for _ in range(20000):
         divisor = make(rng.getrandbits(1), rng.randint(2, 250), rng.getrandbits(23))
-        reciprocal = fp32.recip(divisor)
-        error = abs(Fraction(fp32.to_float(reciprocal)) * Fraction(fp32.to_float(divisor)) - 1)
-        worst = max(worst, error)
-    bound = Fraction(1, 2 ** 15)
-    record("recip", (0,), 1 if worst <= bound else 0, 1)
-    print(f"model: worst relative error of recip {float(worst):.3e} (bound {float(bound):.3e})")
+        exact = 1 / Fraction(fp32.to_float(divisor))
+        seed = Fraction(fp32.to_float(fp32.recip_seed(divisor)))
+        reciprocal = Fraction(fp32.to_float(fp32.recip(divisor)))
+        unit = Fraction(2) ** (math.frexp(abs(float(exact)))[1] - 24)
+        worst_seed = max(worst_seed, abs(seed / exact - 1))
+        worst_recip = max(worst_recip, abs(reciprocal - exact) / unit)
+    record("seed bound", (0,), 1 if worst_seed <= SEED_BOUND else 0, 1)
+    record("recip bound", (0,), 1 if worst_recip <= 1 else 0, 1)
+    print(f"model: worst relative error of seed 2^{math.log2(worst_seed):.3f} (bound 2^-13.4)")
+    print(f"model: worst error of recip {float(worst_recip):.3f} ulp (bound 1 ulp)")
     return agreed, disagreed, skipped
 
 
