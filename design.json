@@ -15,10 +15,18 @@
     "rtl/psu_broadcast.sv",
     "rtl/psu_lane.sv",
     "rtl/psu_sram_256x128.sv",
+    "rtl/psu_ring_decision.sv",
+    "rtl/psu_ring_decode.sv",
+    "rtl/psu_ring_pair.sv",
+    "rtl/psu_ring_read.sv",
+    "rtl/psu_ring_schedule.sv",
+    "rtl/psu_ring_slot.sv",
+    "rtl/psu_ring_tags.sv",
     "rtl/psu_ring.sv",
     "rtl/psu_sram_64x256.sv",
     "rtl/psu_queue.sv",
     "rtl/psu_stall.sv",
+    "rtl/psu_regs_counter.sv",
     "rtl/psu_regs.sv",
     "rtl/psu_reg_port.sv",
     "rtl/psu_passthrough.sv",
@@ -26,24 +34,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "psu_tb",
-    "files": ["tb/psu_tb.sv"],
+    "files": [
+      "tb/psu_tb_pkg.sv",
+      "tb/psu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=read_conflict",
+      "+test=rast_drops",
+      "+test=row_deadline",
+      "+test=reg_reset",
+      "+test=watermarks",
+      "+test=core_reset",
+      "+test=launch_hold",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=mixed",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/psu_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_prims_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_prims_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
