@@ -107,8 +107,9 @@ Launch and release port
 
 ``launch_tag`` adds one reference to a tag, ``release_tag`` removes one. One
 launch and one release can transfer at each edge. ``release_ready`` is high
-outside reset. ``launch_ready`` is low during reset and while any tag's count is
-254 or more. A launch or release is applied at the edge after its transfer.
+outside reset. ``launch_ready`` is low during reset, and from the edge after any
+tag's count reaches 252 until the edge after every count is below 252. A launch
+or release is applied at the second edge after its transfer.
 
 Pass-through
 ------------
@@ -188,7 +189,8 @@ a launch or release at the tag's retire edge    the retire is decided on the cou
                                                 and counted as a protocol error
 a launch at a count of 254 or 255               cannot happen, because ``launch_ready`` is low
 a release at count 0, or on a tag not issued    dropped and counted as a protocol error
-a launch on a tag that is not issued            dropped and counted as a protocol error
+a launch on a tag that is not issued, or on an  dropped and counted as a protocol error
+issued tag whose count is 0
 a write of ``CONFIG`` while traffic runs        applies from the first primitive accepted after ``reg_ack`` rises
 a watermark write while traffic runs            applies to the next evaluation of the ring-full term
 a register access during ``rst_core_n``         not acknowledged until the core leaves reset, then performed on

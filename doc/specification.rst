@@ -238,14 +238,27 @@ count in flip-flops.
 - A culled head dropped by the queue moves its tag to dropped, count 0.
 - Each launch adds one and each release subtracts one. One launch and one
   release are taken per cycle, on any tags, the same tag allowed.
-- A launch on a tag that is not issued, and a release on a tag that is not
-  issued or whose count is 0, are dropped and counted as protocol errors.
+- A launch or release reads its tag's count through one 256-way select in the
+  cycle after its transfer, taking in whatever that edge writes to the tag,
+  and applies at the edge after that, two edges after its transfer. The new
+  value goes to all tags on a shared bus and is clocked in at that tag alone.
+  Each tag holds its count minus one, so issue sets a count of one without a
+  write.
+- A launch on a tag that is not issued or whose count is 0, and a release on a
+  tag that is not issued or whose count is 0, are dropped and counted as
+  protocol errors, at the edge after the one at which they would have applied.
 - The head tag (the oldest allocated) retires when it is dropped, or issued
-  with a count of 0. Its rows become free. One tag retires per cycle at most.
+  with a count of 0. The test is registered, with a look-ahead to the next
+  tag, so the head retires at the second edge after the edge at which it was
+  dropped or its count reached 0, and no earlier than the edge after the
+  previous tag's retirement. Its rows become free. One tag retires per edge at
+  most.
 
-``launch_ready`` is a register that is low while any count is 254 or more. A
-launch accepted in the cycle in which a count reaches 254 brings it to 255,
-so no count overflows and no launch is lost.
+``launch_ready`` is the registered OR of a test of every count. It falls at
+the edge after any count reaches 252 and rises at the edge after every count is
+below 252. Up to three launches can be in flight when it falls, so a count
+peaks at 255 and never overflows, and launches offered at every edge on one tag
+are taken exactly 254 times.
 
 Write port and the deferred register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,8 +293,9 @@ subtract stages after E2, E3 and E4 (the last being W), and is written into the
 macros at E5. With two lanes the second pair of scalars arrives one edge later
 and the row is written at E6. A deferral adds one edge. A row is in the macros
 no later than E7 plus the number of conflict cycles and stalled cycles between
-E0 and its write. A read whose macro access is at or after that edge returns
-the row.
+E0 and its write. With four lanes the row is in fact in the macros by E6 on
+the same terms, one edge inside the bound. A read whose macro access is at or
+after that edge returns the row.
 
 Read port
 ~~~~~~~~~
@@ -293,6 +307,73 @@ R3, and ``ring_rd_rdata`` leaves from its output register with
 ``ring_rd_rvalid`` for one cycle after R4. The latency is four cycles. A read
 returns the row as the macros hold it at R2. A row still in W or D is not
 forwarded, and a row that is not live returns whatever the row holds.
+
+Model checking of the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We checked the ring's slot protocol and its write pipeline in two Murphi
+models before the ring RTL was written, and again after the count path
+changed. ``make model`` translates both with rumur, compiles them with
+``cc -O2 -mcx16``, runs the write model at four and at two lanes, and fails on
+an error, a deadlock, a failed build or a run past five minutes. Each rule of
+either model is one clock edge, so the registers and their timing are those of
+the RTL.
+
+The slot model has three tags and five rows. A primitive takes one or two rows,
+standing for one to four, and a count reaches at most 5, standing for 255.
+These are the smallest sizes at which rows run out before tags for large
+primitives and tags run out before rows for small ones. Allocation uses the
+free-row test for the largest row count, and at most one primitive waits with
+rows unwritten, standing for the primitives that a stall freezes. Issue, drop
+and retirement are in order. A warp reads its primitive's last row at the edge
+of its release, the latest it can read. The launch side sends exactly one more
+release than launches for each issued primitive, and a separate rule sends a
+stray launch or release to a tag that is free, dropped, or issued and finished.
+The model checks in every state that no tag or row is allocated twice, that no
+row is freed while a write to it is due or a read of it is in flight, that
+every read of a live warp returns its own primitive's data, that issue and
+retirement stay in order, that no count overflows, that every stray message is
+dropped and counted, and that no state deadlocks with the watermarks at their
+clamps.
+
+The write model has the lane stages, W, D and the two read registers of one
+pair, with a read of either half or none at every edge. It checks that every
+row is written once and with its own data, that the registered conflict term
+equals the condition of rule 4 at every edge, that no row in W is blocked
+without a stall, that every row meets the latency bound, and that from every
+state the pipeline can drain and the stall clear.
+
+======================================  =========  ========
+run                                     states     seconds
+======================================  =========  ========
+slot model                              1,138,266  71
+write model, four lanes                 27,648     4
+write model, two lanes                  18,144     3
+======================================  =========  ========
+
+Each property was seen to fail on a variant of a model.
+
+=========================================================  ===========================================
+variant                                                    result
+=========================================================  ===========================================
+launch_ready low from a count of 253                       count overflow
+assert level below the largest row count                   free-row test passed without the rows
+release level above the upper clamp                        deadlock
+count read before the writes of its edge                   count differs from the launch side's
+launch taken on an issued tag whose count is 0             stray launch taken
+retire test without the next tag's look-ahead              retire of a tag that is not retirable
+conflict term from read register 2                         conflict term not exact
+D cannot take a row while it drains                        row in W blocked without a stall
+the stall also freezes D's drain                           the pipeline never drains
+latency bound of 6 at two lanes, or 5 at four              latency bound exceeded
+=========================================================  ===========================================
+
+The models leave out the commit queue and setup (issue and drop are free
+choices once a primitive's rows are written), reads other than at a warp's
+release edge, the read data path after the macro access, the conflict and
+queue-full terms in the slot model, acceptances closer than four edges apart
+in the design, more than five live warps, and states that differ only by a
+rotation of tag and row numbers.
 
 Commit queue
 ------------

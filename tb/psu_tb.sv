@@ -992,20 +992,21 @@ module psu_tb;
     end
 
     // LAUNCH READY
-    // A launch that reaches a count of 254 may still be followed by one more, since
-    // launch_ready is a register; from the second cycle on it must be low.
+    // The block applies a launch two edges after its transfer and registers the
+    // test of every count once more, so launch_ready follows this bench's counts
+    // three edges late, at a level of 252.
     highest = 0;
     foreach (active_tags[i]) begin
       if (tag_count[active_tags[i]] > highest) begin
         highest = tag_count[active_tags[i]];
       end
     end
-    if (x - q1_edge >= 3) begin
-      if (max_count_history[(x - 3) & 7] >= 254 && max_count_history[(x - 2) & 7] >= 254 && launch_ready) begin
-        fail("launch_ready is high while a count has been 254 or more for two cycles");
+    if (x - q1_edge >= 4) begin
+      if (max_count_history[(x - 4) & 7] >= 252 && max_count_history[(x - 3) & 7] >= 252 && launch_ready) begin
+        fail("launch_ready is high while a count has been 252 or more for two cycles");
       end
-      if (max_count_history[(x - 3) & 7] < 254 && max_count_history[(x - 2) & 7] < 254 && !launch_ready) begin
-        fail("launch_ready is low while every count has been below 254 for two cycles");
+      if (max_count_history[(x - 4) & 7] < 252 && max_count_history[(x - 3) & 7] < 252 && !launch_ready) begin
+        fail("launch_ready is low while every count has been below 252 for two cycles");
       end
     end
     max_count_history[x & 7] = highest;
