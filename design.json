@@ -22,6 +22,7 @@
     "rtl/psu_ring_schedule.sv",
     "rtl/psu_ring_slot.sv",
     "rtl/psu_ring_tags.sv",
+    "rtl/psu_ring_count_read.sv",
     "rtl/psu_ring.sv",
     "rtl/psu_sram_64x256.sv",
     "rtl/psu_queue.sv",
