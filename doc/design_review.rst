@@ -55,8 +55,9 @@ R12       a macro clocked 60 ps early shortens the paths      minor     plan tex
 The specification adds to the plan in a few places: the depth plane's
 reference point at the box corner, an interpolated reciprocal seed, the
 descriptor layout, the rules for colliding requests and the reset timing. Those
-additions were reviewed in the same way before the RTL was complete, with these
-findings, each now fixed in the specification.
+additions were reviewed in the same way before the RTL was complete, with
+findings R13 to R21, each now fixed in the specification. R22 is the lane
+count that the trial synthesis decided, which departs from the plan's rule.
 
 ========  ================================================  ========  ==================================================  ==================================
 finding   failing case                                      severity  fix                                                 covered by
@@ -89,6 +90,11 @@ R20       a clockwise triangle (det = -65536) has every     minor     descriptor
           descriptor did not say so
 R21       the 96 bits of 1/w drive nothing, so 'every       minor     the bits are stated as unused, with no register     structure check, with the inputs
           input lands in a register' was false                        and no timing                                       listed as unread
+R22       trial synthesis: 91,861 cells at four lanes and   major     keep four lanes; the rule assumed that both counts  bench run ``workload`` (``FIGURE
+          85,461 at two; the plan's rule picks two lanes,             meet the throughput                                 prims_per_kcycle``); trial
+          which give 125 primitives per 1,000 cycles at 16                                                                synthesis record
+          scalars against the specification's 245 and half
+          the chip's 2 billion primitives per second
 ========  ================================================  ========  ==================================================  ==================================
 
 Cases that were worked through with no fault: one 4-scalar primitive end to

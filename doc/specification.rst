@@ -39,8 +39,15 @@ attribute port. The two streams meet only at allocation.
    their rows.
 
 Throughput is one primitive every max(4, 16/``LANES``) cycles. ``LANES`` is a
-parameter of ``psu`` that takes 4 or 2. With four lanes that is 250 M
-primitives per second.
+parameter of ``psu`` that takes 4 or 2, and is 4. With four lanes that is 250 M
+primitives per second, and the eight units of the chip reach the 2 billion
+primitives per second of the statement of work at every attribute count.
+
+The trial synthesis gave 91,861 cells at four lanes and 85,461 at two. The
+plan's rule would take the count nearer 50,000, that is two lanes, but two
+lanes halve the rate at 16 scalars to one primitive in eight cycles, 125 per
+1,000 cycles, against the specification's 245. We keep four lanes, since the
+rule assumed that both counts would meet the throughput.
 
 Number formats
 --------------

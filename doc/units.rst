@@ -25,34 +25,43 @@ states) have one.
 Unit list
 ---------
 
-=====================  ==========================================================
+=====================  ============================================================================
 module                 function
-=====================  ==========================================================
+=====================  ============================================================================
 psu                    top: instances and wiring only
 psu_reset_sync         reset synchronizer, asynchronous assert, two flops
 psu_sync               two-flop synchronizer for one bit
 psu_icg                clock gate wrapper around ``ICGx1_ASAP7_75t_L``
-psu_input              distributor port registers, allocation, allocation FIFO,
-                       the four-phase counter
+psu_input              distributor port registers, allocation, allocation FIFO, the four-phase
+                       counter
 psu_setup              snapping, edges, determinant, box, cull decision
 psu_depth              conversions, seed, reciprocal, z plane, descriptor
 psu_fma                FP32 fused multiply-add, latency 4
 psu_fadd               FP32 subtractor, latency 3
 psu_mul24              signed 24 x 24 multiplier, latency 2
 psu_int_to_float       integer to FP32 conversion, combinational
-psu_recip_seed         reciprocal seed table, combinational
+psu_recip_seed         interpolated reciprocal seed, combinational
 psu_broadcast          broadcast copy stage of an attribute beat
 psu_lane               one attribute lane (a0 delay, two subtractors)
-psu_ring               tags, counts, retirement, ring-full, write scheduling,
-                       deferred register, read port
+psu_ring               ring top: read port, tags, write control and three bank pairs
+psu_ring_tags          pointers, free counts, ring-full, launch and release, launch_ready,
+                       retirement
+psu_ring_slot          state, row count and reference count of one tag (256 instances)
+psu_ring_count_read    256-way count select with the same edge's writes taken in
+psu_ring_decode        one-hot decode of a tag from two predecoded halves
+psu_ring_decision      the write rules for the coming edge, copied beside each pair
+psu_ring_schedule      control copy of D, the conflict term, completion count, events
+psu_ring_pair          one bank pair: two SRAM wrappers, D slice, half-select, read registers
+psu_ring_read          read request register, ``ring_rd_ready`` and the response valid
 psu_sram_256x128       wrapper of one ``fakeram_256x128``
 psu_queue              commit queue, write register, output buffer
 psu_sram_64x256        wrapper of one ``fakeram7_64x256``
 psu_stall              stall term registers and their per-region copies
 psu_regs               core-side registers, counters, handshake
+psu_regs_counter       one 32-bit event counter with clear
 psu_reg_port           ``clk_reg``-side request and acknowledge
 psu_passthrough        two flip-flops per pass-through bit
-=====================  ==========================================================
+=====================  ============================================================================
 
 Position path
 -------------
@@ -83,6 +92,12 @@ ev_cull_zero_area             taken by the queue, one per cause
 ev_cull_face
 idle_position          1      no primitive in setup or the depth plane
 =====================  =====  ====================================================
+
+Between ``psu_setup`` and ``psu_depth`` run the determinant as magnitude and
+sign, the edge terms for conversion, the edges and box, the primitive's fields,
+the cull cause and the clockwise flag, each on the edge that the depth plane's
+schedule needs. A descriptor reaches the queue at the 35th edge without a
+stall after its ``setup_start`` edge.
 
 Allocation
 ----------
