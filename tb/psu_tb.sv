@@ -133,6 +133,9 @@ module psu_tb;
   int  sequence_content [MAX_SEQUENCE];   // line of rows.hex
   int  sequence_deadline [MAX_SEQUENCE];
   byte sequence_state [MAX_SEQUENCE];
+  int  sequence_accept [MAX_SEQUENCE];    // edge E0
+  int  sequence_written [MAX_SEQUENCE];   // write edge in the lane model, NEVER where not known
+  int  sequence_previous [MAX_SEQUENCE];  // line of rows.hex that the row held before, -1 unknown
   localparam byte STATE_WAITING = 0;
   localparam byte STATE_AT_DEADLINE = 1;
   localparam byte STATE_LATE = 2;
@@ -189,10 +192,15 @@ module psu_tb;
   int     response_row [64];
   int     response_expect [64];
   int     response_kind [64];
+  int     response_alternate [64];            // a second line the read may return, -1 for none
   int     burst_left;
   bit     burst_half;
   int     read_tokens;
   int     resync_countdown;
+  int     directed_rows [$];
+  int     directed_expect [$];
+  int     directed_kinds [$];
+  int     directed_alternate [$];
 
   // TAINT
   // The bench cannot see the ring-full and queue-full terms. It keeps a conservative view of
@@ -255,6 +263,11 @@ module psu_tb;
   int  hold_launch_tag;
   bit  hold_launch_active;
   int  beat_hold_item;
+  int  beat_hold_part;                    // first withheld beat of the held primitive
+  int  beat_hold_cycles;                  // NEVER holds until the director clears it
+  int  beat_hold_start;                   // edge from which the hold is timed
+  bit  withhold_rows;                     // withhold the later beats of a primitive now and then
+  int  withhold_countdown;
 
   // STATISTICS
   int reads_total;
@@ -266,6 +279,10 @@ module psu_tb;
   int figure_fill_item;
   int figure_fill_offer;
   int figure_last_offer;
+  int beat_holds;
+  int issues_checked;
+  int issue_margin;                       // least cycles from a primitive's last row write to its descriptor
+  int issue_checked_item;
   int drain_cycles;
   int drain_descriptors;
   bit drain_measure;
@@ -280,6 +297,7 @@ module psu_tb;
   logic         next_read_valid;
   logic [8:0]   next_read_addr;
   int           next_read_expect;
+  int           next_read_alternate;
   int           next_read_kind;
   logic         next_launch_valid;
   logic [7:0]   next_launch_tag;
@@ -500,7 +518,24 @@ module psu_tb;
       beats_pushed++;
     end
     item_stream_end[items_pushed] = beats_pushed;
+    if (withhold_rows && beat_hold_item < 0 && cause == 0 && rows >= 2) begin
+      if (withhold_countdown <= 0) begin
+        withhold_beats(items_pushed, 1 + below(rows - 1), 100);
+        withhold_countdown = below(6);
+      end else begin
+        withhold_countdown--;
+      end
+    end
     items_pushed++;
+  endfunction
+
+  // Beats of the item from the given part on wait until the given number of cycles after the
+  // beat before them (or the primitive, for part 0) is accepted.
+  function automatic void withhold_beats(int item, int part, int cycles);
+    beat_hold_item = item;
+    beat_hold_part = part;
+    beat_hold_cycles = cycles;
+    beat_hold_start = NEVER;
   endfunction
 
   // SHADOW AND MODEL FUNCTIONS
@@ -587,6 +622,12 @@ module psu_tb;
     burst_left = 0;
     read_tokens = 0;
     resync_countdown = -1;
+    directed_rows.delete();
+    directed_expect.delete();
+    directed_kinds.delete();
+    directed_alternate.delete();
+    beat_hold_item = -1;
+    issue_checked_item = -1;
     ring_taint = 0;
     queue_taint = 0;
 
@@ -718,10 +759,13 @@ module psu_tb;
       expect_line = response_expect[slot];
       if (expect_line >= 0) begin
         reads_checked++;
-        if (ring_rd_rdata !== row_line[expect_line][383:0]) begin
-          fail($sformatf("ring read of row %0d (%s, accepted at edge %0d, macro access at edge %0d): expected %h, seen %h",
+        if (ring_rd_rdata !== row_line[expect_line][383:0]
+            && !(response_alternate[slot] >= 0 && ring_rd_rdata === row_line[response_alternate[slot]][383:0])) begin
+          fail($sformatf("ring read of row %0d (%s, accepted at edge %0d, macro access at edge %0d): expected %h%s, seen %h",
                          response_row[slot], kind_name(response_kind[slot]), x - 5, x - 3,
-                         row_line[expect_line][383:0], ring_rd_rdata));
+                         row_line[expect_line][383:0],
+                         (response_alternate[slot] >= 0) ? $sformatf(" or %h", row_line[response_alternate[slot]][383:0]) : "",
+                         ring_rd_rdata));
         end
       end
     end else if (ring_rd_rvalid) begin
@@ -736,6 +780,9 @@ module psu_tb;
       2: return "read of a written row";
       3: return "read of a row still in W or D, old contents expected";
       4: return "read after the core reset";
+      5: return "read of a row frozen in the lanes by ring-full, old contents expected";
+      6: return "read of a row written before ring-full stalled the lanes";
+      7: return "read during a queue-full stall of a row taken just before it, its new or its old contents expected";
       default: return "read";
     endcase
   endfunction
@@ -757,6 +804,7 @@ module psu_tb;
     end
     for (int w = 0; w < result.writes; w++) begin
       serial = result.written[w].serial;
+      sequence_written[serial] = x;
       sequence_deadline[serial] = result.written[w].accepted + 7 + result.written[w].delay;
       if (sequence_state[serial] == STATE_WAITING) begin
         pending_due.push_back(serial);
@@ -810,6 +858,9 @@ module psu_tb;
     if (item_cause[item] == 0) begin
       expected_items.push_back(item);
     end
+    if (item == beat_hold_item && beat_hold_part == 0) begin
+      beat_hold_start = x;
+    end
     items_accepted++;
     figure_last_offer = offer_cycles;
     if (item - reset_item == 32) begin
@@ -840,7 +891,13 @@ module psu_tb;
     sequence_content[serial] = prim_first_beat[item_prim[item]] + stream_part[serial];
     sequence_deadline[serial] = NEVER;
     sequence_state[serial] = STATE_WAITING;
+    sequence_accept[serial] = x;
+    sequence_written[serial] = NEVER;
     shadow_previous[row] = (shadow_from[row] != NEVER) ? shadow_content[row] : -1;
+    sequence_previous[serial] = shadow_previous[row];
+    if (item == beat_hold_item && stream_part[serial] == beat_hold_part - 1) begin
+      beat_hold_start = x;
+    end
     shadow_content[row] = sequence_content[serial];
     shadow_from[row] = NEVER;
     shadow_sequence[row] = serial;
@@ -881,6 +938,10 @@ module psu_tb;
     end
     item = expected_items[0];
     expected = expected_descriptor(item);
+    if (rast_phase == 0 && item != issue_checked_item) begin
+      issue_checked_item = item;
+      check_issue_time(item, x);
+    end
     if (rast_phase == 0) begin
       if (rast_last !== 1'b0 || rast_data !== expected[255:0]) begin
         fail($sformatf("descriptor beat 0 of primitive %0d (tag %0d): expected last 0 and %h, seen last %0b and %h",
@@ -929,6 +990,42 @@ module psu_tb;
     read_tokens++;
   endfunction
 
+  // A head is taken only at an edge after its last row reaches the macros, and its first beat
+  // shows from the output buffer one edge after that. A row reaches the macros at E5 at the
+  // earliest with four lanes, or later after a deferral or stall. Where the lane model knows the
+  // row, it gives the exact edge.
+  function automatic void check_issue_time(int item, int x);
+    int earliest;
+    int last_write;
+    last_write = -1;
+    for (int serial = item_stream_end[item] - item_rows[item]; serial < item_stream_end[item]; serial++) begin
+      if (serial >= beats_accepted) begin
+        fail($sformatf("descriptor of primitive %0d (tag %0d) is on rast_data while beat %0d of its %0d is not yet accepted",
+                       item_prim[item], item_tag[item], stream_part[serial], item_rows[item]));
+        return;
+      end
+      if (sequence_written[serial] != NEVER) begin
+        earliest = sequence_written[serial] + 3;
+        last_write = (sequence_written[serial] > last_write) ? sequence_written[serial] : last_write;
+      end else begin
+        earliest = sequence_accept[serial] + WRITE_STAGE + 4;
+        last_write = NEVER;
+      end
+      if (x < earliest) begin
+        fail($sformatf("descriptor of primitive %0d (tag %0d) is on rast_data before edge %0d, too early for its row %0d (beat %0d, accepted at edge %0d%s), with which the head cannot be taken before edge %0d",
+                       item_prim[item], item_tag[item], x, sequence_row[serial], stream_part[serial],
+                       sequence_accept[serial],
+                       (sequence_written[serial] != NEVER) ? $sformatf(", written at edge %0d", sequence_written[serial]) : "",
+                       earliest - 2));
+        return;
+      end
+    end
+    issues_checked++;
+    if (last_write >= 0 && last_write != NEVER && x - last_write < issue_margin) begin
+      issue_margin = x - last_write;
+    end
+  endfunction
+
   function automatic void take_read(int x);
     int slot;
     if (!(ring_rd_valid && ring_rd_ready)) begin
@@ -941,6 +1038,7 @@ module psu_tb;
     response_row[slot] = int'(ring_rd_addr);
     response_expect[slot] = next_read_expect_held;
     response_kind[slot] = next_read_kind_held;
+    response_alternate[slot] = next_read_alternate_held;
     macro_read_valid[(x + 2) & 63] = 1;
     macro_read_half[(x + 2) & 63] = ring_rd_addr[0];
     macro_read_edge[(x + 2) & 63] = x + 2;
@@ -951,6 +1049,7 @@ module psu_tb;
 
   int next_read_expect_held;
   int next_read_kind_held;
+  int next_read_alternate_held;
 
   function automatic void take_launch_release(int x);
     int tag;
@@ -1111,6 +1210,11 @@ module psu_tb;
     pause = resync_countdown >= 0;
 
     // DISTRIBUTOR
+    if (beat_hold_item >= 0 && beat_hold_cycles != NEVER && beat_hold_start != NEVER
+        && x >= beat_hold_start + beat_hold_cycles) begin
+      beat_hold_item = -1;
+      beat_holds++;
+    end
     if (items_accepted < items_pushed && (prim_valid && !prim_ready || chance(prim_valid_percent))) begin
       next_prim_valid = 1;
       next_prim_data = prim_line[item_prim[items_accepted]];
@@ -1118,7 +1222,8 @@ module psu_tb;
       next_prim_valid = 0;
       next_prim_data = 400'({random32(), random_bits384()});
     end
-    if (beats_accepted < beats_pushed && stream_item[beats_accepted] != beat_hold_item
+    if (beats_accepted < beats_pushed
+        && !(stream_item[beats_accepted] == beat_hold_item && stream_part[beats_accepted] >= beat_hold_part)
         && ((attr_valid && !attr_ready) || (!pause && chance(attr_valid_percent)))) begin
       next_attr_valid = 1;
       next_attr_data = attr_line[prim_first_beat[item_prim[stream_item[beats_accepted]]] + stream_part[beats_accepted]];
@@ -1153,6 +1258,7 @@ module psu_tb;
     kind = 2;
     next_read_valid = 0;
     next_read_addr = 9'(random32());
+    next_read_alternate = -1;
 
     // FIRST ACCESS AFTER A CORE RESET
     if (first_read_pending) begin
@@ -1161,6 +1267,16 @@ module psu_tb;
       next_read_expect = (shadow_content[first_read_row] >= 0 && shadow_from[first_read_row] <= target)
                          ? shadow_content[first_read_row] : -1;
       next_read_kind = 4;
+      return;
+    end
+
+    // DIRECTED READS
+    if (directed_rows.size() > 0) begin
+      next_read_valid = 1;
+      next_read_addr = 9'(directed_rows.pop_front());
+      next_read_expect = directed_expect.pop_front();
+      next_read_kind = directed_kinds.pop_front();
+      next_read_alternate = directed_alternate.pop_front();
       return;
     end
     if (pause) begin
@@ -1377,6 +1493,7 @@ module psu_tb;
     ring_rd_valid = next_read_valid;
     ring_rd_addr = next_read_addr;
     next_read_expect_held = next_read_expect;
+    next_read_alternate_held = next_read_alternate;
     next_read_kind_held = next_read_kind;
     launch_valid = next_launch_valid;
     launch_tag = next_launch_tag;
@@ -1730,6 +1847,9 @@ module psu_tb;
     wait_quiet();
     check_counters("at the end");
     report_rows();
+    $display("descriptors: %0d checked against their rows, %0s, and %0d primitives had beats withheld for a time",
+             issues_checked, (issue_margin == NEVER) ? "none with a known write edge"
+             : $sformatf("the closest %0d cycles after its last row write", issue_margin), beat_holds);
     $display("FIGURE cycles %0d", edge_count);
     $display("run %s: %0d primitives accepted, %0d descriptors, %0d beats, %0d reads (%0d checked), %0d launches, %0d releases",
              test_name, items_accepted, descriptors_received, beats_accepted, reads_total, reads_checked,
@@ -1767,10 +1887,10 @@ module psu_tb;
     launch_max = launches;
   endfunction
 
-  // Finds a primitive that the block may take with the reset configuration (count 4, cull mode 0).
+  // Finds a primitive that the block issues with the reset configuration (count 4, cull mode 0).
   function automatic int reset_config_prim(int from);
     for (int i = 0; i < prim_total; i++) begin
-      if (expected_cause((from + i) % prim_total, 0) >= 0) begin
+      if (expected_cause((from + i) % prim_total, 0) == 0) begin
         return (from + i) % prim_total;
       end
     end
@@ -1833,6 +1953,7 @@ module psu_tb;
     logic [31:0] value;
     real rate;
     bit stalled;
+    int checked;
     set_traffic(100, 100, 75, 1, 0, 0, 60, 60, 1);
     send_prims(0, 900);
     while (items_accepted < 150) begin
@@ -1848,6 +1969,26 @@ module psu_tb;
     end
     if (!stalled) begin
       fail("STATUS.queue_full never sets with rast_ready held low");
+    end
+
+    // READS DURING THE STALL
+    // The bench does not know the edge at which queue-full freezes the lanes, so it reads the rows of
+    // the last beats taken before it and expects each row whole, as it was or as it was written.
+    checked = 0;
+    for (int serial = beats_accepted - 1; serial >= 0 && serial >= beats_accepted - 8; serial--) begin
+      if (sequence_previous[serial] >= 0) begin
+        directed_rows.push_back(sequence_row[serial]);
+        directed_expect.push_back(sequence_content[serial]);
+        directed_kinds.push_back(7);
+        directed_alternate.push_back(sequence_previous[serial]);
+        checked++;
+      end
+    end
+    if (checked < 6) begin
+      fail($sformatf("bench: only %0d of the last eight rows before the queue-full stall held known contents", checked));
+    end
+    while (directed_rows.size() > 0) begin
+      @(posedge clk_core);
     end
     wait_cycles(100);
     if (items_accepted - items_left_queue < 60) begin
@@ -2017,6 +2158,113 @@ module psu_tb;
     if (!epoch_ring_taint) begin
       fail("the ring never filled");
     end
+
+    // RING-FULL WITH ROWS IN THE LANES
+    ring_full_freeze(1000, 1200, 200);
+    send_prims(1200, 1400);
+    wait_distributor_idle();
+  endtask
+
+  // Every earlier primitive has retired and no final release goes out, so the bench knows the free
+  // rows after each acceptance. Ring-full is registered at the edge after the acceptance that takes
+  // the ring below the assert level and freezes the lanes from the edge after that. The beats
+  // accepted in the five edges before the freeze then stay in the lanes, the oldest in W, and a
+  // read of their rows returns what the rows held before. No read runs before the freeze, so no
+  // row waits in the deferred register.
+  task automatic ring_full_freeze(int first, int last, int level);
+    logic [31:0] value;
+    int start;
+    int free_rows;
+    int trigger;
+    int freeze;
+    int serial;
+    int in_write;
+    int frozen;
+    int written;
+
+    wait_quiet();
+    set_traffic(100, 100, 100, 0, 0, 0, 50, 60, 1);
+    set_watermarks(level, level);
+    hold_final_all = 1;
+    start = items_pushed;
+    send_prims(first, last);
+    free_rows = 512;
+    trigger = -1;
+    for (int i = start; i < items_pushed && trigger < 0; i++) begin
+      free_rows -= item_rows[i];
+      if (free_rows < ring_assert_level) begin
+        trigger = i;
+      end
+    end
+    if (trigger < 0) begin
+      fail("bench: the primitives sent do not take the ring below the assert level");
+    end
+    while (items_accepted <= trigger) begin
+      @(posedge clk_core);
+    end
+    freeze = item_accept_edge[trigger] + 2;
+    wait_cycles(30);
+
+    // NOTHING MOVES IN
+    if (items_accepted != trigger + 1) begin
+      fail($sformatf("%0d primitives are accepted after ring-full should have set", items_accepted - trigger - 1));
+    end
+    if (sequence_accept[beats_accepted - 1] >= freeze) begin
+      fail($sformatf("a beat is accepted at edge %0d, during the ring-full stall that began at edge %0d",
+                     sequence_accept[beats_accepted - 1], freeze));
+    end
+    reg_read(ADDRESS_STATUS, value);
+    if (!value[1]) begin
+      fail($sformatf("STATUS reads %h with %0d rows free and an assert level of %0d, expected the ring_full term",
+                     value, free_rows, ring_assert_level));
+    end
+    reg_read(ADDRESS_FREE, value);
+    if (int'(value[9:0]) != free_rows || int'(value[24:16]) != 256 - (trigger + 1 - start)) begin
+      fail($sformatf("FREE reads %0d rows and %0d tags with no retirement since the ring was empty, expected %0d and %0d",
+                     value[9:0], value[24:16], free_rows, 256 - (trigger + 1 - start)));
+    end
+
+    // READS DURING THE STALL
+    in_write = 0;
+    frozen = 0;
+    written = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      serial = beats_accepted - 1;
+      while (serial >= 0 && sequence_accept[serial] >= freeze - 10) begin
+        if (sequence_accept[serial] >= freeze - 5) begin
+          if (sequence_previous[serial] < 0) begin
+            fail($sformatf("bench: row %0d held nothing known before the ring-full stall", sequence_row[serial]));
+          end
+          directed_rows.push_back(sequence_row[serial]);
+          directed_expect.push_back(sequence_previous[serial]);
+          directed_kinds.push_back(5);
+          directed_alternate.push_back(-1);
+          frozen += int'(pass == 0);
+          in_write += int'(pass == 0 && sequence_accept[serial] == freeze - 5);
+        end else begin
+          directed_rows.push_back(sequence_row[serial]);
+          directed_expect.push_back(sequence_content[serial]);
+          directed_kinds.push_back(6);
+          directed_alternate.push_back(-1);
+          written += int'(pass == 0);
+        end
+        serial--;
+      end
+      while (directed_rows.size() > 0) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(100);
+    end
+    $display("ring-full stall from edge %0d: %0d rows read in the lanes (%0d in W) and %0d written before, twice each",
+             freeze, frozen, in_write, written);
+    if (in_write != 1 || frozen < 4) begin
+      fail($sformatf("bench: %0d rows were in the lanes and %0d in W when ring-full set, the test needs W and three more",
+                     frozen, in_write));
+    end
+    hold_final_all = 0;
+    set_watermarks(8, 64);
+    set_traffic(100, 100, 85, 1, 0, 0, 50, 60, 1);
+    wait_distributor_idle();
   endtask
 
   task automatic reset_in_traffic(real before_edge, int draw, bit write_during_reset);
@@ -2060,6 +2308,7 @@ module psu_tb;
 
         // FIRST ACCESS ON EVERY PORT
         q4_prim = reset_config_prim(first_prim + draw_prims[draw] / 2);
+        withhold_beats(items_pushed, 0, 100);
         push_item(q4_prim, 4, 0);
         first_read_row = known_row();
         first_read_pending = 1;
@@ -2096,6 +2345,7 @@ module psu_tb;
   task automatic run_core_reset();
     int longest;
     set_traffic(100, 90, 80, 1, 10, 0, 50, 50, 2);
+    withhold_rows = 1;
     send_prims(0, prim_total / 2);
     longest = 0;
     for (int d = 0; d < draw_total; d++) begin
@@ -2205,13 +2455,18 @@ module psu_tb;
     set_traffic(90, 85, 80, 1, 10, 2, 50, 50, 2);
     draw = prim_draw[prim_total / 2];
     draw_end = draw_first[draw] + draw_prims[draw];
+
+    // FIRST PRIMITIVE WAITS FOR ITS BEAT
+    withhold_beats(items_pushed, 0, 100);
+    push_item(reset_config_prim(0), current_count, current_mode);
+    withhold_rows = 1;
     send_prims(0, draw_first[draw]);
 
     // LAUNCH AND RELEASE ON A TAG THAT IS NOT ISSUED
     wait_distributor_idle();
     set_config(draw_attr_count[draw], draw_cull_mode[draw]);
     held = items_pushed + 2;
-    beat_hold_item = held;
+    withhold_beats(held, 0, NEVER);
     send_prims(draw_first[draw], draw_end);
     while (items_accepted <= held) begin
       @(posedge clk_core);
@@ -2225,6 +2480,70 @@ module psu_tb;
     beat_hold_item = -1;
     send_prims(draw_end, prim_total);
     wait_distributor_idle();
+    count_change_chunks(11);
+  endtask
+
+  // Each chunk's descriptors wait behind two of the chunk before, held in the output buffer, and
+  // its final releases wait too, until the next count is written. Every tag of the chunks after
+  // the first is then issued or dropped, and retired, under a count whose row count differs from
+  // the one it was allocated with.
+  task automatic count_change_chunks(int chunks);
+    int counts [4];
+    int draw;
+    int first;
+    bit covered [256];
+    int covered_tags;
+    counts = '{16, 4, 12, 8};
+    draw = -1;
+    for (int d = 0; d < draw_total; d++) begin
+      if (draw < 0 && draw_attr_count[d] >= 13 && draw_prims[d] >= 8 && draw_prims[d] <= 48) begin
+        draw = d;
+      end
+    end
+    if (draw < 0) begin
+      fail("bench: the case has no draw of 8 to 48 primitives with 13 to 16 scalars");
+    end
+    for (int t = 0; t < 256; t++) begin
+      covered[t] = 0;
+    end
+    wait_distributor_idle();
+    set_config(counts[0], draw_cull_mode[draw]);
+    for (int k = 0; k < chunks; k++) begin
+      rast_hold_low = 1;
+      while (active_tags.size() > 0) begin
+        @(posedge clk_core);
+      end
+      hold_final_all = 1;
+      if (k > 0 && expected_items.size() < 2) begin
+        fail("bench: fewer than two descriptors hold the output buffer ahead of a chunk");
+      end
+      first = items_pushed;
+      for (int p = draw_first[draw]; p < draw_first[draw] + draw_prims[draw]; p++) begin
+        push_item(p, current_count, current_mode);
+      end
+      wait_distributor_idle();
+      set_config(counts[(k + 1) % 4], current_mode);
+      if (k > 0) begin
+        for (int i = first; i < items_pushed; i++) begin
+          covered[item_tag[i]] = 1;
+        end
+      end
+      rast_hold_low = 0;
+      hold_final_all = 0;
+      while (expected_items.size() > 3) begin
+        @(posedge clk_core);
+      end
+    end
+    rast_hold_low = 0;
+    covered_tags = 0;
+    for (int t = 0; t < 256; t++) begin
+      covered_tags += int'(covered[t]);
+    end
+    $display("count changes: %0d chunks of %0d primitives, %0d tags issued or dropped after a change of row count",
+             chunks, draw_prims[draw], covered_tags);
+    if (covered_tags != 256) begin
+      fail($sformatf("bench: only %0d tags were issued after a count change", covered_tags));
+    end
   endtask
 
   task automatic run_registers();
@@ -2295,7 +2614,7 @@ module psu_tb;
     // IDLE WHILE A PRIMITIVE WAITS FOR ITS BEATS
     clear_counters(1);
     reg_expect(ADDRESS_COUNTER_CONTROL, 32'h1, "COUNTER_CONTROL after enable and clear");
-    beat_hold_item = items_pushed;
+    withhold_beats(items_pushed, 0, NEVER);
     send_prims(40, 80);
     while (items_accepted <= beat_hold_item) begin
       @(posedge clk_core);
@@ -2380,11 +2699,21 @@ module psu_tb;
     hold_launch_tag = -1;
     hold_launch_active = 0;
     beat_hold_item = -1;
+    beat_hold_part = 0;
+    beat_hold_cycles = NEVER;
+    beat_hold_start = NEVER;
+    withhold_rows = 0;
+    withhold_countdown = 0;
+    beat_holds = 0;
+    issues_checked = 0;
+    issue_margin = NEVER;
     first_read_row = 0;
     next_read_expect_held = -1;
     next_read_kind_held = 2;
     next_read_expect = -1;
     next_read_kind = 2;
+    next_read_alternate = -1;
+    next_read_alternate_held = -1;
     reg_busy = 0;
     reg_ack_time = 0.0;
     command_pending = 0;
