@@ -1,0 +1,117 @@
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+LANES ?= 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
+
+export FLOW_DIR LANES SDC_FUNC
+export RTL_FILES := $(RTL_FILES)
+export FLOW_SCRIPTS := $(CURDIR)/flow
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+PYTHON_OPENROAD := openroad -no_splash -python -exit
+STAMP := flow/stamp.sh
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+COMMON := flow/settings.tcl $(STAMP)
+OPEN := flow/open.tcl $(COMMON)
+
+.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+all: place
+
+synth: $(FLOW_DIR)/1_synth.v $(REPORTS)/1_synth.txt
+floorplan: $(FLOW_DIR)/2_2_pins.odb $(REPORTS)/2_1_floorplan.txt $(REPORTS)/2_2_pins.txt
+pdn: $(FLOW_DIR)/3_pdn.odb $(REPORTS)/3_pdn.txt
+scan: $(FLOW_DIR)/4_scan.odb $(REPORTS)/4_scan.txt
+place: $(FLOW_DIR)/6_dpl.odb $(REPORTS)/5_gpl.txt $(REPORTS)/6_dpl.txt $(FLOW_DIR)/6_dpl.png
+
+# STAGES
+# Each stage has a stamp holding the digest of its inputs and settings, and is redone only when that changes.
+$(FLOW_DIR)/1_synth.sha: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/synth_units.py $(COMMON) FORCE
+	@$(STAMP) $@ LANES=$(LANES) -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; false; }
+	python3 flow/synth_units.py $(FLOW_DIR)/1_synth_modules.txt > $(REPORTS)/1_synth_units.txt
+
+$(FLOW_DIR)/2_1_floorplan.sha: $(FLOW_DIR)/1_synth.v flow/floorplan.py flow/macros.py $(COMMON) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.sha
+	$(PYTHON_OPENROAD) flow/floorplan.py > $(LOGS)/2_1_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_1_floorplan.log; false; }
+
+$(FLOW_DIR)/2_2_pins.sha: $(FLOW_DIR)/2_1_floorplan.odb flow/pins.py flow/macros.py $(COMMON) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/2_2_pins.odb: $(FLOW_DIR)/2_2_pins.sha
+	$(PYTHON_OPENROAD) flow/pins.py > $(LOGS)/2_2_pins.log 2>&1 || { tail -20 $(LOGS)/2_2_pins.log; false; }
+
+$(FLOW_DIR)/3_pdn.sha: $(FLOW_DIR)/2_2_pins.odb flow/pdn.tcl $(COMMON) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sha
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; false; }
+
+$(FLOW_DIR)/4_scan.sha: $(FLOW_DIR)/3_pdn.odb flow/scan.py $(COMMON) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.sha
+	$(PYTHON_OPENROAD) flow/scan.py > $(LOGS)/4_scan.log 2>&1 || { tail -20 $(LOGS)/4_scan.log; false; }
+
+$(FLOW_DIR)/5_gpl.sha: $(FLOW_DIR)/4_scan.odb flow/gpl.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/5_gpl.odb: $(FLOW_DIR)/5_gpl.sha
+	STAGE_INPUT=4_scan.odb THREADS=$(THREADS) $(OPENROAD) flow/gpl.tcl > $(LOGS)/5_gpl.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_gpl.log; false; }
+
+$(FLOW_DIR)/6_dpl.sha: $(FLOW_DIR)/5_gpl.odb flow/dpl.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/6_dpl.odb: $(FLOW_DIR)/6_dpl.sha
+	STAGE_INPUT=5_gpl.odb THREADS=$(THREADS) $(OPENROAD) flow/dpl.tcl > $(LOGS)/6_dpl.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_dpl.log; false; }
+
+# REPORTS AND PICTURES
+stage_file = $(if $(filter 1_synth,$(1)),$(FLOW_DIR)/1_synth.v,$(FLOW_DIR)/$(1).odb)
+PICTURES := 6_dpl
+DROP := 6_dpl
+
+$(REPORTS)/%.sha: $$(call stage_file,$$*) flow/report.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(REPORTS)/%.txt: $(REPORTS)/%.sha
+	STAGE_INPUT=$(notdir $(call stage_file,$*)) $(if $(filter $*,$(PICTURES)),STAGE_DEF=$(FLOW_DIR)/$*.def) \
+	  $(if $(filter $*,$(DROP)),STAGE_DROP=1) THREADS=2 \
+	  $(OPENROAD) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+	mv $@.log $@
+
+$(FLOW_DIR)/%.png: $(REPORTS)/%.txt flow/image.py
+	klayout -zz -r flow/image.py -rd def_file=$(FLOW_DIR)/$*.def -rd png_file=$@ > $(LOGS)/$*.image.log 2>&1 \
+	  || { tail -20 $(LOGS)/$*.image.log; false; }
+
+# CI
+# Synthesis through global placement, then the constraint, macro and supply checks in both modes, and the
+# floorplan and scan targets.
+ci-flow: $(FLOW_DIR)/5_gpl.odb $(REPORTS)/5_gpl.txt
+	STAGE_INPUT=5_gpl.odb THREADS=2 MODE=func SDC=$(SDC_FUNC) $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_func.log 2>&1 \
+	  || { grep "CHECK FAIL\|WARNING STA\|ERROR" $(LOGS)/ci_func.log; false; }
+	STAGE_INPUT=5_gpl.odb THREADS=2 MODE=shift SDC=$(SDC_SHIFT) $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_shift.log 2>&1 \
+	  || { grep "CHECK FAIL\|WARNING STA\|ERROR" $(LOGS)/ci_shift.log; false; }
+	@grep -h "^CHECK" $(LOGS)/ci_func.log $(LOGS)/ci_shift.log
+	$(MAKE) --no-print-directory check-floorplan PLACED=5_gpl.odb
+
+PLACED ?= 6_dpl.odb
+check-floorplan: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/$(PLACED)
+	$(PYTHON_OPENROAD) flow/check_floorplan.py $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/$(PLACED)
+
+FORCE:
+
+-include mk/*.mk

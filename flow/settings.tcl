@@ -1,0 +1,56 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+
+# Cells the flow never picks: the platform's own list, DFFHQx4 (no scan twin) and the latches.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# FLOORPLAN
+set utilization 0.54
+set aspect_ratio 2.0
+set core_margin 2.16               ;# a multiple of the row height and of the M4 pitch
+set channel_minimum 12.0           ;# between the pin sides of a macro pair
+set strip_minimum 14.0             ;# west and east strips
+set ring_control_minimum 20.0
+set macro_halo 1.0
+set tap_distance 25
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# LAYERS
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set rail_layers {M1 M2}
+set strap_layers {M8 M9}
+set pin_layer_horizontal_edge M5   ;# north and south
+set pin_layer_vertical_edge M4     ;# east and west
+set pin_layer_pass_through M6
+
+# SCAN
+set scan_flop SDFHx1_ASAP7_75t_L
+set plain_flop DFFHQNx1_ASAP7_75t_L
+
+# POWER GRID
+set rail_width 0.018
+set strap_width 1.6
+set strap_pitch 8.64                ;# one VDD and one VSS strap in each pitch, on M8 and on M9 alike
+set strap_offset 2.16
+
+# Flops that stay plain: the reset synchronizers (no scan flop has an asynchronous clear) and the first stage of
+# each clock-domain synchronizer, which no chain may end on.
+set scan_keep_patterns {{^u_(core|reg)_reset\.} {\.u_[a-z_]+_sync\.sync_stage1}}
+
+# PLACEMENT
+set placement_density 0.62
