@@ -93,7 +93,10 @@ $(REPORTS)/%.txt: $(REPORTS)/%.sha
 	  $(OPENROAD) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
 	mv $@.log $@
 
-$(FLOW_DIR)/%.png: $(REPORTS)/%.txt flow/image.py
+$(FLOW_DIR)/%.png.sha: $(REPORTS)/%.txt flow/image.py FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.png.sha
 	klayout -zz -r flow/image.py -rd def_file=$(FLOW_DIR)/$*.def -rd png_file=$@ > $(LOGS)/$*.image.log 2>&1 \
 	  || { tail -20 $(LOGS)/$*.image.log; false; }
 

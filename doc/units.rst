@@ -127,11 +127,9 @@ beat_valid       1      the attribute input register holds a beat this cycle
 beat_part        1      with two lanes, 0 for scalars 0 and 1, 1 for 2 and 3
 beat_data        384    the beat
 beat_row         9      its ring row
-beat_tag         8      its primitive's tag
 beat_last        1      the last beat of its primitive
 write_valid      1      W holds a complete row
 write_row        9      its row
-write_tag        8      its primitive's tag
 write_last       1      the last row of its primitive
 write_data       384    ``{d2, d1, v0}``
 next_valid       1      a complete row will be in W after the next edge without a

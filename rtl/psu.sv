@@ -122,7 +122,6 @@ module psu #(
   logic         beat_part;
   logic [383:0] beat_data;
   logic [8:0]   beat_row;
-  logic [7:0]   beat_tag;
   logic         beat_last;
   logic         ev_prim_accepted;
   logic         idle_input;
@@ -157,7 +156,6 @@ module psu #(
     .beat_part        (beat_part),
     .beat_data        (beat_data),
     .beat_row         (beat_row),
-    .beat_tag         (beat_tag),
     .beat_last        (beat_last),
     .ev_prim_accepted (ev_prim_accepted),
     .idle_input       (idle_input)
@@ -234,7 +232,6 @@ module psu #(
   logic                lane_valid;
   logic                lane_part;
   logic [8:0]          lane_row;
-  logic [7:0]          lane_tag;
   logic                lane_last;
   logic [32*LANES-1:0] v0_a0;
   logic [32*LANES-1:0] d1_a0;
@@ -253,12 +250,10 @@ module psu #(
     .beat_part   (beat_part),
     .beat_data   (beat_data),
     .beat_row    (beat_row),
-    .beat_tag    (beat_tag),
     .beat_last   (beat_last),
     .lane_valid  (lane_valid),
     .lane_part   (lane_part),
     .lane_row    (lane_row),
-    .lane_tag    (lane_tag),
     .lane_last   (lane_last),
     .v0_a0       (v0_a0),
     .d1_a0       (d1_a0),
@@ -269,8 +264,7 @@ module psu #(
 
   // ATTRIBUTE LANES
   // Every lane carries the row word for its own clock gates. The ring takes it from lane 0, and
-  // synthesis removes the unloaded copies in the other lanes and the tag, which the ring does
-  // not use.
+  // synthesis removes the unloaded copies in the other lanes.
   logic                 write_valid;
   logic [8:0]           write_row;
   logic                 write_last;
@@ -280,7 +274,6 @@ module psu #(
   logic                 idle_lanes;
   logic                 lane_write_valid [LANES];
   logic [8:0]           lane_write_row [LANES];
-  logic [7:0]           lane_write_tag [LANES];
   logic                 lane_write_last [LANES];
   logic [128/LANES-1:0] lane_write_v0 [LANES];
   logic [128/LANES-1:0] lane_write_d1 [LANES];
@@ -300,8 +293,7 @@ module psu #(
       .lane_valid  (lane_valid),
       .lane_part   (lane_part),
       .lane_row    (lane_row),
-      .lane_tag    (lane_tag),
-      .lane_last   (lane_last),
+        .lane_last   (lane_last),
       .v0_a0       (v0_a0[32*i +: 32]),
       .d1_a0       (d1_a0[32*i +: 32]),
       .d1_a1       (d1_a1[32*i +: 32]),
@@ -309,7 +301,6 @@ module psu #(
       .d2_a2       (d2_a2[32*i +: 32]),
       .write_valid (lane_write_valid[i]),
       .write_row   (lane_write_row[i]),
-      .write_tag   (lane_write_tag[i]),
       .write_last  (lane_write_last[i]),
       .write_v0    (lane_write_v0[i]),
       .write_d1    (lane_write_d1[i]),

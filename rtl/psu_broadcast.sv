@@ -12,14 +12,12 @@ module psu_broadcast #(
   input  logic                  beat_part,
   input  logic [383:0]          beat_data,
   input  logic [8:0]            beat_row,
-  input  logic [7:0]            beat_tag,
   input  logic                  beat_last,
 
   // V0 PAIR
   output logic                  lane_valid,
   output logic                  lane_part,
   output logic [8:0]            lane_row,
-  output logic [7:0]            lane_tag,
   output logic                  lane_last,
   output logic [32*LANES-1:0]   v0_a0,
 
@@ -91,7 +89,6 @@ module psu_broadcast #(
     v0_copy <= vertex_scalars[0];
     lane_part <= beat_part;
     lane_row <= beat_row;
-    lane_tag <= beat_tag;
     lane_last <= beat_last;
   end
 

@@ -39,7 +39,6 @@ module psu_input #(
   output logic         beat_part,
   output logic [383:0] beat_data,
   output logic [8:0]   beat_row,
-  output logic [7:0]   beat_tag,
   output logic         beat_last,
 
   // EVENTS AND STATUS
@@ -137,7 +136,6 @@ module psu_input #(
   assign setup_prim[399:384] = prim_id;
 
   // ALLOCATION FIFO
-  logic [7:0] fifo_tag [4];
   logic [8:0] fifo_base_row [4];
   logic [2:0] fifo_rows [4];
   logic [1:0] write_pointer;
@@ -149,7 +147,6 @@ module psu_input #(
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic       entry_clk;
-    logic [7:0] tag;
     logic [8:0] base_row;
     logic [2:0] rows;
 
@@ -161,12 +158,10 @@ module psu_input #(
     );
 
     always_ff @(posedge entry_clk) begin
-      tag <= alloc_tag;
       base_row <= alloc_row;
       rows <= alloc_rows;
     end
 
-    assign fifo_tag[e] = tag;
     assign fifo_base_row[e] = base_row;
     assign fifo_rows[e] = rows;
   end
@@ -228,7 +223,6 @@ module psu_input #(
 
   always_ff @(posedge beat_clk[3]) begin
     beat_row <= fifo_base_row[read_pointer] + 9'(beat_index);
-    beat_tag <= fifo_tag[read_pointer];
     beat_last <= head_last;
   end
 

@@ -11,7 +11,6 @@ module psu_lane #(
   input  logic                 lane_valid,
   input  logic                 lane_part,
   input  logic [8:0]           lane_row,
-  input  logic [7:0]           lane_tag,
   input  logic                 lane_last,
 
   // OPERANDS
@@ -24,7 +23,6 @@ module psu_lane #(
   // RING WRITE REGISTER
   output logic                 write_valid,
   output logic [8:0]           write_row,
-  output logic [7:0]           write_tag,
   output logic                 write_last,
   output logic [128/LANES-1:0] write_v0,
   output logic [128/LANES-1:0] write_d1,
@@ -63,8 +61,6 @@ module psu_lane #(
   logic        stage_w_part;
   logic [8:0]  stage_1_row;
   logic [8:0]  stage_2_row;
-  logic [7:0]  stage_1_tag;
-  logic [7:0]  stage_2_tag;
   logic        stage_1_last;
   logic        stage_2_last;
 
@@ -93,7 +89,6 @@ module psu_lane #(
     stage_1_a0 <= v0_a0;
     stage_1_part <= lane_part;
     stage_1_row <= lane_row;
-    stage_1_tag <= lane_tag;
     stage_1_last <= lane_last;
   end
 
@@ -101,7 +96,6 @@ module psu_lane #(
     stage_2_a0 <= stage_1_a0;
     stage_2_part <= stage_1_part;
     stage_2_row <= stage_1_row;
-    stage_2_tag <= stage_1_tag;
     stage_2_last <= stage_1_last;
   end
 
@@ -109,7 +103,6 @@ module psu_lane #(
     stage_w_a0 <= stage_2_a0;
     stage_w_part <= stage_2_part;
     write_row <= stage_2_row;
-    write_tag <= stage_2_tag;
     write_last <= stage_2_last;
   end
 

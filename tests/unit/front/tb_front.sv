@@ -53,7 +53,6 @@ module tb_front;
   logic         beat_part;
   logic [383:0] beat_data;
   logic [8:0]   beat_row;
-  logic [7:0]   beat_tag;
   logic         beat_last;
   logic         ev_prim_accepted;
   logic         idle_input;
@@ -89,7 +88,6 @@ module tb_front;
     .beat_part        (beat_part),
     .beat_data        (beat_data),
     .beat_row         (beat_row),
-    .beat_tag         (beat_tag),
     .beat_last        (beat_last),
     .ev_prim_accepted (ev_prim_accepted),
     .idle_input       (idle_input)
@@ -111,7 +109,6 @@ module tb_front;
   logic                lane_valid;
   logic                lane_part;
   logic [8:0]          lane_row;
-  logic [7:0]          lane_tag;
   logic                lane_last;
   logic [32*LANES-1:0] v0_a0;
   logic [32*LANES-1:0] d1_a0;
@@ -128,12 +125,10 @@ module tb_front;
     .beat_part   (beat_part),
     .beat_data   (beat_data),
     .beat_row    (beat_row),
-    .beat_tag    (beat_tag),
     .beat_last   (beat_last),
     .lane_valid  (lane_valid),
     .lane_part   (lane_part),
     .lane_row    (lane_row),
-    .lane_tag    (lane_tag),
     .lane_last   (lane_last),
     .v0_a0       (v0_a0),
     .d1_a0       (d1_a0),
@@ -145,7 +140,6 @@ module tb_front;
   // LANES
   logic                 lane_write_valid [LANES];
   logic [8:0]           lane_write_row [LANES];
-  logic [7:0]           lane_write_tag [LANES];
   logic                 lane_write_last [LANES];
   logic [128/LANES-1:0] lane_write_v0 [LANES];
   logic [128/LANES-1:0] lane_write_d1 [LANES];
@@ -163,8 +157,7 @@ module tb_front;
       .lane_valid  (lane_valid),
       .lane_part   (lane_part),
       .lane_row    (lane_row),
-      .lane_tag    (lane_tag),
-      .lane_last   (lane_last),
+        .lane_last   (lane_last),
       .v0_a0       (v0_a0[32*i +: 32]),
       .d1_a0       (d1_a0[32*i +: 32]),
       .d1_a1       (d1_a1[32*i +: 32]),
@@ -172,7 +165,6 @@ module tb_front;
       .d2_a2       (d2_a2[32*i +: 32]),
       .write_valid (lane_write_valid[i]),
       .write_row   (lane_write_row[i]),
-      .write_tag   (lane_write_tag[i]),
       .write_last  (lane_write_last[i]),
       .write_v0    (lane_write_v0[i]),
       .write_d1    (lane_write_d1[i]),
@@ -404,7 +396,6 @@ module tb_front;
           row = expect_rows.pop_front();
           rows_written++;
           `CHECK(lane_write_row[0] == row.row, $sformatf("write_row %0d, expected %0d", lane_write_row[0], row.row))
-          `CHECK(lane_write_tag[0] == row.tag, "write_tag differs")
           `CHECK(lane_write_last[0] == row.last, "write_last differs")
           `CHECK(row.age == WRITE_AGE, $sformatf("row reached W %0d edges after acceptance", row.age))
           for (int s = 0; s < 4; s++) begin
