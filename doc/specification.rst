@@ -508,3 +508,84 @@ Their enable is the group's advance condition, and their test enable is
 In the scan shift mode, ``shift``, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz. Every flip-flop except those of the reset synchronizers
 is a scan flip-flop, in 16 chains, each within one clock domain.
+
+Constraints
+-----------
+
+Each mode has its own constraints file, arranged by clock and interface:
+``constraints/func.sdc`` and ``constraints/shift.sdc``. Times are in ps and
+loads in fF.
+
+- ``clk_core`` has a period of 1000 ps and ``clk_reg`` one of 4000 ps in
+  ``func``. Both run at 10,000 ps in ``shift``. Uncertainty is 30 ps for setup
+  and 8 ps for hold.
+- Derates are 5% early and late on cells and nets, and 10% on the two SRAM
+  macros, whose only timing view is typical.
+- Port delays count from the mean clock arrival at the registers, with the
+  budgets of the interface table, a ``BUFx2_ASAP7_75t_L`` driver on every input
+  and 4 fF on every output.
+- The crossings are bounded by a maximum delay of one ``clk_core`` period with
+  the clock latency ignored and the hold check cut: the request and
+  acknowledge synchronizers' first stages, the held address and data into
+  ``clk_core`` and the held read data into ``clk_reg``. The resets are bounded
+  the same way from their ports. There are no clock groups and no false paths.
+- ``scan_en`` stays timed in ``func`` with 40% of the period as its input delay,
+  because sign-off holds it only in ``shift``.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle, long east to west, sized so that the synthesized
+cells and the eight macros fill 54% of it. The clock tree and repair grow into
+the rest. With 12,110 um2 of cells and 11,539 um2 of macros (run r03) that gives
+a core of 295.9 x 148.0 um inside a margin of 2.16 um.
+
+The south band holds the macros flush with the south core edge, west to east:
+
+======================  ===========  ===============================================
+item                    width (um)   derivation
+======================  ===========  ===============================================
+west strip              14.0         register port, crossings, pass-through stage 2
+queue pair cq0, cq1     2 x 33.25    pins face a channel between them
+ring-control column     20.3         the ring's control cells at 54% over the full
+                                     core height, at least 20 um
+ring pairs d1, v0, d2   6 x 16.72    each pair's pins face its channel, the backs
+                                     of adjacent pairs abut
+four channels           4 x 20.2     what the core width leaves, at least 12 um
+east strip              14.0         pass-through stage 1
+======================  ===========  ===============================================
+
+The north band, 64 um tall above the ring macros and 101 um above the queue
+macros, holds the input registers along the north edge, position setup and the
+depth plane in the west and the broadcast stage and lanes in the east, above
+their ring pairs. Macros keep a halo of 1 um, and tap cells stand every 25 um.
+
+Pins are placed by interface on tracks with a free track between any two pins:
+the distributor on the north edge on M5 (attribute vertex v over its ring pair),
+the rasterizer's 259 pins spread under the queue pair and each pair's read data
+under that pair on the south edge on M5, launch and release under the
+ring-control column, the pass-through on M6 at the height of the macro band on
+the east (in) and west (out) edges, and the register port and scan ports on the
+west edge on M4.
+
+Power grid
+----------
+
+Signals use M1 to M7, power M8 and M9. The grid has M1 and M2 rails along the
+rows, and M8 and M9 straps 1.6 um wide with one VDD and one VSS strap in every
+8.64 um. Via stacks join the M9 straps to the M2 rails and to the macros' M4
+supply bars, two cuts wide at a cut pitch of 114 nm, which keeps the V6 and V8
+spacing rules. There are no straps on M3 to M7, so those layers stay free for
+signals and for the pass-through and broadcast wiring. Each rail is fed at
+points 50 um apart, as the chip's bumps would feed it. The specification's limit
+on static drop is 3% per rail, with 3 mW per ring macro and 2 mW per queue
+macro.
+
+Scan
+----
+
+Every flip-flop except the four of the reset synchronizers and the first stage
+of each clock-domain synchronizer is an ``SDFHx1`` scan flop. ``SDFHx1`` has
+only an inverted output, so chains invert. There are 16 chains, each within one
+clock domain, chain 15 being the ``clk_reg`` chain, stitched by location after
+placement. Clock gates take ``scan_en`` as their test enable.

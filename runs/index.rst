@@ -1,0 +1,19 @@
+Runs
+====
+
+One line for each run that decided something. WNS, TNS and hold are at SS in
+``func`` with parasitics estimated from placement and ideal clocks, so they are
+estimates. Overflow and DRC counts need global and detailed routing, which no
+run has reached yet.
+
+=====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
+run    commit    stage reached        WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area (um2)   record
+=====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
+r01    dbab616   synthesis            \-        \-        \-         \-        \-     12,149       ``r01-trial-synthesis``
+r02    dbab616   detailed placement   0         0         +8.6       \-        \-     25,739       ``r02-first-placement``
+r03    cf79f2a   detailed placement   0         0         +8.6       \-        \-     25,628       ``r03-placement``
+=====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
+
+Area is the synthesized standard-cell area for r01 and the placed design area
+with the macros for the others. r01 and r02 ran with the flow scripts as they
+stood before their first commit.

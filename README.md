@@ -10,36 +10,72 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-The design is not signed off. So far the RTL, its bench and the flow through
-placement exist. Routing and sign-off come next.
+![Placed design, registers coloured by unit](runs/r03-placement-units.png)
+
+The picture shows the placed design of run r03: ring in red, depth plane in
+blue, position setup in cyan, lanes in green, commit queue in orange, input
+stage in brown, registers in purple, pass-through in pink, macros in dark grey
+and gates in light grey.
+
+**The design is not signed off.** The RTL, its bench and the flow through
+detailed placement exist. The clock tree, routing and the full sign-off run come
+next, so every figure below rests on estimated parasitics and on the macros'
+typical-only timing views.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup slack after placement | 1.0 GHz, at most 50 ps short | not yet measured | |
-| throughput, `FIGURE prims_per_kcycle` | at least 245 | not yet measured | |
-| standard cells | about 50,000 (at most 100,000) | not yet measured | |
+| setup slack at SS in `func`, after placement | at most 50 ps short of 1.0 GHz | met, worst +0.6 ps (estimated parasitics, ideal clocks) | r03, commit cf79f2a |
+| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, commit cf79f2a (CI run) |
+| standard cells after synthesis | about 50,000, at most 100,000 | 91,556 | r03, commit cf79f2a |
+| starting utilization | 54% | 54.0% | r03, commit cf79f2a |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | commit cf79f2a (CI run) |
+| RTL line and branch coverage | 90% | passed | commit bdc552c |
+| clock tree, routing, IR drop, DRC, LVS, hold at FF | as the specification's limits | not run yet | |
 
 ## Closed and open
 
-Nothing is signed off. Open items are listed in `signoff/pending`.
+Closed so far: the specification with its review, the bit-exact Python model
+and vectors, the Murphi models of the ring, the full RTL at four lanes, the
+self-checking bench (twelve runs, all passing), the constraints for both modes,
+and the flow through detailed placement.
+
+Open:
+
+- The clock tree, routing, GDS and the full `signoff run`. Only the checks
+  `lock`, `design`, `bench`, `coverage`, `mutants` and the early constraint
+  checks have been run.
+- Scan chains are not stitched yet. The flops are scan flops, and `scan_out`
+  is tied low.
+- The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
+  of 100,000 holds.
+- One mutant survives that no port can observe: `STATUS.idle` takes an idle
+  term of the lanes that the queue's own term always covers.
+- `LANES` = 2 is buildable but not tested by the top-level bench, which cannot
+  override parameters.
 
 ## Using the repository
 
 The project needs the installed tools of its machine: Verilator, Yosys with
-`read_slang`, OpenROAD and OpenSTA, KLayout, Python 3 with pytest, and the
-sign-off command `signoff`, whose verdict SIGNOFF PASS is the only sign-off.
+`read_slang`, OpenROAD and OpenSTA, KLayout, Python 3 with pytest (installed by
+CI), rumur for `make model`, and the sign-off command `signoff`, whose verdict
+SIGNOFF PASS is the only sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs |
+| `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
-| `make place` | synthesis, floorplan, power grid, scan replacement and placement |
+
+A stage is redone when the content of its inputs changes, and the thread count
+is fixed (`THREADS`, default 8) so that runs repeat.
 
 ## Documents
 
-- `doc/specification.rst`: function, arithmetic, pipeline, clocks and resets
+- `doc/specification.rst`: function, arithmetic, pipeline, ring, queue, stall,
+  clocks and resets
 - `doc/interface.rst`: ports, registers and the outcome of colliding requests
 - `doc/units.rst`: the RTL units and their signals
 - `doc/design_review.rst`: review findings and what covers them
+- `runs/`: the run table and a record of each run that decided something
