@@ -51,7 +51,8 @@ keep timed with a 400 ps input delay into about 15,000 scan-enable pins behind
 five buffer levels. The worst register-to-register paths are the ring's release
 path (``release_read_tag_q`` to ``release_apply_open_q``, +11 ps, 18 levels)
 and the FMA's last stage in the depth plane (+25 ps, 16 levels). The lanes had
-+89 ps and setup +157 ps.
++89 ps and setup +157 ps. ``r03-worst-paths.txt`` holds the report of the worst
+register-to-register paths, taken from the run's placed database.
 
 The picture ``r03-placement-units.png`` shows the registers coloured by unit.
 Two departures from the plan's floorplan show in it:
