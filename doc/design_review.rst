@@ -7,11 +7,11 @@ it step by step and reported only faults they could show. Each finding below
 was checked against the plan, and the specification carries the fix. The last
 column names the bench run or flow run that covers it.
 
-========  ==================================================  ========  ==================================================  ==================================
+========  ==================================================  ========  ==================================================  ====================================
 finding   failing case                                        severity  fix                                                 covered by
-========  ==================================================  ========  ==================================================  ==================================
-R1        16 scalars, rows 8 to 11 due at the macros in       critical  the read request is registered twice and the        bench run ``conflict``; the write-
-          cycles 6 to 9, reads of half A in cycles 6, 7 and             macros read from the second register, so the read   pipeline Murphi model
+========  ==================================================  ========  ==================================================  ====================================
+R1        16 scalars, rows 8 to 11 due at the macros in       critical  the read request is registered twice and the        bench run ``read_conflict``; the
+          cycles 6 to 9, reads of half A in cycles 6, 7 and             macros read from the second register, so the read   write-pipeline Murphi model
           8. The stall must be registered by cycle 7, when              latency is 4 and the conflict term comes from the
           the read exists only on the pins, so row 10 is                first register; D drains during a stall
           lost, or the design deadlocks if the stall also
@@ -20,26 +20,27 @@ R2        one descriptor read into a two-beat buffer with     critical  a four-b
           ``rast_ready`` kept out of the read decision                  modelled at about 375 per 1,000 cycles              prims_per_kcycle``)
           issues one descriptor in 4.67 cycles with ready
           low on a quarter of cycles, 215 per 1,000 cycles
-R3        row of half A due in cycle 6, half A read in        critical  the last subtract stage is the ring write           bench run ``conflict``, latency
-          cycles 6 and 7. The row is deferred twice and                 register, so rows reach the macros at E5; a cycle   check on every row
+R3        row of half A due in cycle 6, half A read in        critical  the last subtract stage is the ring write           bench run ``row_deadline`` and the
+          cycles 6 and 7. The row is deferred twice and                 register, so rows reach the macros at E5; a cycle   latency check on every row
           lands in cycle 8 with no stall                                in which a row waits behind a second read is a
                                                                         counted conflict cycle, excluded from the bound
 R4        a read in cycle t defers an A row, A is read again  major     D also takes a row whose half is busy with D's own  bench run ``workload``; the write-
           in t+1, and D drains to A in t+2, blocking the                drain; modelled loss 0.24%                          pipeline Murphi model
           next A row. Loss 1.8% of cycles against the 2% of
           result (a)
-R5        count 16, ``rst_reg_n`` pulsed in mid-traffic,   c  ritical   very register in the core domain, one copy,         ench run ``reg_reset``
-          a core copy of the count returns to 4 and the next  e         b behind a four-phase handshake; a register-port
+R5        count 16, ``rst_reg_n`` pulsed in mid-traffic,   c  ritical   very register in the core domain, one copy, b       ench run ``reg_reset``
+          a core copy of the count returns to 4 and the next  e         behind a four-phase handshake; a register-port
           primitive takes one row for four beats                        reset touches only the handshake; the count
                                                                         changes only between draws
 R6        release level 512 leaves the block hung with 20     critical  the free-row test always asks for four rows, and    bench run ``watermarks``; the ring
           rows frozen; assert level 0 lets a primitive                  the levels are clamped to assert with at least 4    Murphi model
           overwrite the head's rows                                     rows free and release with at most 448
-R7        ``rst_core_n`` falls 300 ps before an edge and   c  ritical   very core ready and valid output is gated by the    ench run ``core_reset``
-          the synchronously reset port registers still read   e r       b eset synchronizer's asynchronously asserted
-          1 there, so a transfer is taken and lost                      output
-R8        254 launches bring a count to 255 and the next      major     ``launch_ready`` (a register) is low while any      bench run ``launch_limit``
-          launch is dropped, retiring a live primitive                  count is 254 or more
+R7        ``rst_core_n`` falls 300 ps before an edge and   c  ritical   very core ready and valid output is gated by the b  ench run ``core_reset``
+          the synchronously reset port registers still read   e r       eset synchronizer's asynchronously asserted output
+          1 there, so a transfer is taken and lost
+R8        254 launches bring a count to 255 and the next      major     ``launch_ready``, a register, is low while any      bench run ``launch_hold``; slot
+          launch is dropped, retiring a live primitive                  count is 252 or more, since a launch applies two    Murphi model
+                                                                        edges after its transfer; a count peaks at 255
 R9        ring control (about 1,500 um2) at 74% density in    major     12 um channels and a full-height ring-control       floorplan at the frozen outline,
           the gap between the queue pair and the d1 pair                column of about 20 um; setup and depth over the     placement density by region
                                                                         queue pair
@@ -50,7 +51,7 @@ R11       259 rasterizer pins need 12.4 um of M5, more than   minor     rasteriz
           data
 R12       a macro clocked 60 ps early shortens the paths      minor     plan text corrected; the input paths pay out of     clock tree report of macro clock
           into it, not its read paths                                   about 800 ps of slack                               arrival
-========  ==================================================  ========  ==================================================  ==================================
+========  ==================================================  ========  ==================================================  ====================================
 
 The specification adds to the plan in a few places: the depth plane's
 reference point at the box corner, an interpolated reciprocal seed, the
@@ -59,43 +60,42 @@ additions were reviewed in the same way before the RTL was complete, with
 findings R13 to R21, each now fixed in the specification. R22 is the lane
 count that the trial synthesis decided, which departs from the plan's rule.
 
-========  ================================================  ========  ==================================================  ==================================
-finding   failing case                                      severity  fix                                                 covered by
-========  ================================================  ========  ==================================================  ==================================
-R13       count 4, row r of P_k in half A deferred into D   major     the completion count is the run of primitives       bench run ``conflict``; ring unit
-          while half A is read at every edge; W writes row            complete in acceptance order, so P_k+1 waits for    test
-          r+1 of P_k+1 into half B, and a plain count of              D's drain
-          complete primitives lets the queue issue P_k
-          with a row still in D
-R14       tag T, not the head, at count 1: a release takes  minor     order of evaluation stated: launch first, release   bench run ``launch_limit``
-          it to 0 and then a launch and a release arrive              tested against the count that includes it, retire
-          together; the table gave three outcomes                     precedence over both
-R15       the seed's worst case f = 0x100FF gives a         minor     figure corrected; r stays within one unit in the    model tests of the seed over its
-          relative error of 2^-13.41, not the stated                  last place                                          table
-          2^-13.6
-R16       a read of STATUS after a core reset and 20 idle   minor     reset value given as 0x11 with a note on an access  bench register checks
-          cycles returns 0x11, against the stated reset               performed at Q3
+========  ==================================================  ========  ==================================================  ====================================
+finding   failing case                                        severity  fix                                                 covered by
+========  ==================================================  ========  ==================================================  ====================================
+R13       count 4, row r of P_k in half A deferred into D     major     the completion count is the run of primitives       descriptor check in every bench run
+          while half A is read at every edge; W writes row              complete in acceptance order, so P_k+1 waits for    (a descriptor waits for its rows)
+          r+1 of P_k+1 into half B, and a plain count of                D's drain                                           and run ``mixed``; ring unit test
+          complete primitives lets the queue issue P_k with
+          a row still in D
+R14       tag T, not the head, at count 1: a release takes    minor     order of evaluation stated: launch first, release   ring unit test (launch and release
+          it to 0 and then a launch and a release arrive                tested against the count that includes it, retire   on one tag at every edge); slot
+          together; the table gave three outcomes                       precedence over both                                Murphi model
+R15       the seed's worst case f = 0x100FF gives a relative  minor     figure corrected; r stays within one unit in the    model tests of the seed over its
+          error of 2^-13.41, not the stated 2^-13.6                     last place                                          table
+R16       a read of STATUS after a core reset and 20 idle     minor     reset value given as 0x11 with a note on an access  bench run ``registers``
+          cycles returns 0x11, against the stated reset                 performed at Q3
           value 0x01
-R17       an idle block after Q3 holds ``prim_ready`` high  minor     the rule is one acceptance in four cycles, and the  bench ready checks after reset
-          for 8 cycles, against 'high at most once in four            list of low causes is the definition
+R17       an idle block after Q3 holds ``prim_ready`` high    minor     the rule is one acceptance in four cycles, and the  bench runs ``core_reset`` and
+          for 8 cycles, against 'high at most once in four              list of low causes is the definition                ``registers``
           cycles'
-R18       a write performed by the core just before         minor     outcome stated; software rewrites the               bench run ``core_reset``
-          ``rst_core_n`` can be acknowledged with its                 configuration after every core reset
-          effect cleared, or performed twice
-R19       ``rst_core_n`` reaches the gated ready and valid  minor     path stated and bounded in the constraints as an    sign-off ``constrained`` and
-          outputs through the synchronizer's asynchronous             asynchronous path                                   ``exceptions`` checks
+R18       a write performed by the core just before           minor     outcome stated; software rewrites the               bench run ``core_reset``
+          ``rst_core_n`` can be acknowledged with its effect            configuration after every core reset
+          cleared, or performed twice
+R19       ``rst_core_n`` reaches the gated ready and valid    minor     path stated and bounded in the constraints as an    sign-off ``constrained`` and
+          outputs through the synchronizer's asynchronous               asynchronous path                                   ``exceptions`` checks
           clear, a path from an input to an output
-R20       a clockwise triangle (det = -65536) has every     minor     descriptor bit 493 flags det < 0 and the inside     model tests; bench descriptor
-          edge function negative inside, and the                      rule is stated                                      compare
-          descriptor did not say so
-R21       the 96 bits of 1/w drive nothing, so 'every       minor     the bits are stated as unused, with no register     structure check, with the inputs
-          input lands in a register' was false                        and no timing                                       listed as unread
-R22       trial synthesis: 91,861 cells at four lanes and   major     keep four lanes; the rule assumed that both counts  bench run ``workload`` (``FIGURE
-          85,461 at two; the plan's rule picks two lanes,             meet the throughput                                 prims_per_kcycle``); trial
-          which give 125 primitives per 1,000 cycles at 16                                                                synthesis record
+R20       a clockwise triangle (det = -65536) has every edge  minor     descriptor bit 493 flags det < 0 and the inside     model tests; bench descriptor
+          function negative inside, and the descriptor did              rule is stated                                      compare
+          not say so
+R21       the 96 bits of 1/w drive nothing, so 'every input   minor     the bits are stated as unused, with no register     structure check, with the inputs
+          lands in a register' was false                                and no timing                                       listed as unread
+R22       trial synthesis: 91,861 cells at four lanes and     major     keep four lanes; the rule assumed that both counts  bench run ``workload`` (``FIGURE
+          85,461 at two; the plan's rule picks two lanes,               meet the throughput                                 prims_per_kcycle``); trial synthesis
+          which give 125 primitives per 1,000 cycles at 16                                                                  record
           scalars against the specification's 245 and half
           the chip's 2 billion primitives per second
-========  ================================================  ========  ==================================================  ==================================
+========  ==================================================  ========  ==================================================  ====================================
 
 Cases that were worked through with no fault: one 4-scalar primitive end to
 end, back-to-back 16-scalar primitives, culled primitives held to the queue
