@@ -49,9 +49,18 @@ Open:
 - Scan chains are not stitched yet. The flops are scan flops, and `scan_out`
   is tied low.
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
-  of 100,000 holds.
+  of 100,000 holds. The ring's 256 tags (about 24,800 cells) and the three FMA
+  units are the largest items.
+- The east pass-through stage is placed beside the west stage at the west edge,
+  and the ring's tag slots spread over the north band instead of their column
+  (run r03). Both need placement regions.
+- The placement margin is under 1 ps on `scan_en` and 11 ps register to
+  register, before any clock tree or extraction.
 - One mutant survives that no port can observe: `STATUS.idle` takes an idle
-  term of the lanes that the queue's own term always covers.
+  term of the lanes (`u_regs.idle_lanes` stuck at 1 survives). While a beat is
+  in the lanes, its primitive's descriptor is somewhere between the input
+  register and the output buffer, so another unit's idle term is always low.
+  The same holds for the ring's term.
 - `LANES` = 2 is buildable but not tested by the top-level bench, which cannot
   override parameters.
 
