@@ -1,38 +1,43 @@
 #!/usr/bin/env bash
 set -uo pipefail
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
 
+# Each step leaves its outcome in build/ci/NAME.status, so that steps can run side by side.
 step() {
   local name=$1
   shift
   echo "ci: $name started"
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "build/ci/$name.status"
     echo "ci: $name passed"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "build/ci/$name.status"
     echo "ci: $name FAILED, last lines of build/ci/$name.log:"
     tail -n 40 "build/ci/$name.log"
   fi
 }
 
-# FUNCTION AND FLOW SIDE BY SIDE
-step_function() {
-  signoff run signoff/psu.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 6
-}
-
-step_flow() {
-  make ci-flow FLOW_DIR=build/ci-flow THREADS=8
-}
-
-( step function step_function; echo "$passed $failed ${failures[*]:-}" > build/ci/function.result ) &
+# FUNCTION
+step function signoff run signoff/psu.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 6 &
 function_job=$!
-( step flow step_flow; echo "$passed $failed ${failures[*]:-}" > build/ci/flow.result ) &
+
+# FLOW
+# The early sign-off checks and the flow's own checks both read the placed database, so they run side by side.
+flow_side() {
+  step place make build/ci-flow/5_gpl.odb FLOW_DIR=build/ci-flow THREADS=8
+  if [ "$(cat build/ci/place.status)" = pass ]; then
+    step early signoff run signoff/psu.toml --early build/ci-flow/5_gpl.odb --out build/signoff/ci-early &
+    step flow-checks make ci-flow FLOW_DIR=build/ci-flow THREADS=8
+    wait
+  else
+    echo fail > build/ci/early.status
+    echo fail > build/ci/flow-checks.status
+    echo "ci: early and flow-checks FAILED, no placed database"
+  fi
+}
+flow_side &
 flow_job=$!
 
 # MODEL AND UNITS
@@ -42,22 +47,24 @@ for unit in tests/unit/*/run.sh; do
 done
 
 wait "$function_job" "$flow_job"
-for side in function flow; do
-  read -r side_passed side_failed side_names < "build/ci/$side.result"
-  passed=$((passed + side_passed))
-  failed=$((failed + side_failed))
-  [ -n "${side_names:-}" ] && failures+=("$side_names")
+
+# SUMMARY
+passed=0
+failed=0
+failures=()
+for status in build/ci/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cat "$status")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
 done
-
-# AFTER PLACEMENT
-if [ -f build/ci-flow/5_gpl.odb ]; then
-  step early signoff run signoff/psu.toml --early build/ci-flow/5_gpl.odb --out build/signoff/ci-early
-else
+if [ "$passed" -eq 0 ]; then
+  echo "ci: no step ran"
   failed=$((failed + 1))
-  failures+=("early")
-  echo "ci: early FAILED, no placed database"
 fi
-
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
