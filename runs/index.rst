@@ -12,6 +12,7 @@ run    commit    stage reached        WNS (ps)  TNS (ns)  hold (ps)  overflow  D
 r01    dbab616   synthesis            \-        \-        \-         \-        \-     12,149       ``r01-trial-synthesis``
 r02    dbab616   detailed placement   0         0         +8.6       \-        \-     25,739       ``r02-first-placement``
 r03    cf79f2a   detailed placement   0         0         +8.6       \-        \-     25,628       ``r03-placement``
+r04    c8fff6b   detailed placement   0         0         +8.6       \-        \-     25,644       ``r04-placement``
 =====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
 
 Area is the synthesized standard-cell area for r01 and the placed design area

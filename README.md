@@ -10,9 +10,9 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-![Placed design, registers coloured by unit](runs/r03-placement-units.png)
+![Placed design, registers coloured by unit](runs/r04-placement-units.png)
 
-The picture shows the placed design of run r03: ring in red, depth plane in
+The picture shows the placed design of run r04 (commit c8fff6b): ring in red, depth plane in
 blue, position setup in cyan, lanes in green, commit queue in orange, input
 stage in brown, registers in purple, pass-through in pink, macros in dark grey
 and gates in light grey.
@@ -26,11 +26,11 @@ typical-only timing views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func`, after placement | at most 50 ps short of 1.0 GHz | met, worst +0.6 ps (estimated parasitics, ideal clocks) | r03, commit cf79f2a |
-| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, commit cf79f2a (CI run) |
-| standard cells after synthesis | about 50,000, at most 100,000 | 91,556 | r03, commit cf79f2a |
-| starting utilization | 54% | 54.0% | r03, commit cf79f2a |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | commit cf79f2a (CI run) |
+| setup slack at SS in `func`, after placement | at most 50 ps short of 1.0 GHz | met, worst +1.1 ps (estimated parasitics, ideal clocks) | r04, commit c8fff6b |
+| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, CI run of r04, commit c8fff6b |
+| standard cells after synthesis | about 50,000, at most 100,000 | 91,699 | r04, commit c8fff6b |
+| starting utilization | 54% | 54.0% | r04, commit c8fff6b |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | CI run of r04, commit c8fff6b |
 | RTL line and branch coverage | 90% | passed | commit bdc552c |
 | clock tree, routing, IR drop, DRC, LVS, hold at FF | as the specification's limits | not run yet | |
 
@@ -53,9 +53,10 @@ Open:
   units are the largest items.
 - The east pass-through stage is placed beside the west stage at the west edge,
   and the ring's tag slots spread over the north band instead of their column
-  (run r03). Both need placement regions.
-- The placement margin is under 1 ps on `scan_en` and 11 ps register to
-  register, before any clock tree or extraction.
+  (runs r03 and r04). Both need placement regions.
+- The placement margin is about 1 ps on `scan_en` and 4 ps register to
+  register (the queue's issued tag into the ring's counts, run r04), before any
+  clock tree or extraction.
 - One mutant survives that no port can observe: `STATUS.idle` takes an idle
   term of the lanes (`u_regs.idle_lanes` stuck at 1 survives). While a beat is
   in the lanes, its primitive's descriptor is somewhere between the input
