@@ -40,7 +40,10 @@ timing work needs. ``r04-worst-paths.txt`` holds the report.
 
 The CI run took 1,202 s, two seconds over the 20-minute aim, because the early
 sign-off checks waited for the flow's own checks. They now run side by side on
-the placed database.
+the placed database (commit 73af6e6). A clean clone of that commit with an
+empty HOME then passed 10 steps of 10 in 1,190 s, with a timing report of r04
+running beside it. The flow is the longest part: synthesis 4.5 minutes, power
+grid 2.3, global placement 9.3 and the early checks 3.
 
 What failed or went unchecked
 -----------------------------
