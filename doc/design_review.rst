@@ -28,16 +28,16 @@ R4        a read in cycle t defers an A row, A is read again  major     D also t
           in t+1, and D drains to A in t+2, blocking the                drain; modelled loss 0.24%                          pipeline Murphi model
           next A row. Loss 1.8% of cycles against the 2% of
           result (a)
-R5        count 16, ``rst_reg_n`` pulsed in mid-traffic,   c  ritical   very register in the core domain, one copy, b       ench run ``reg_reset``
-          a core copy of the count returns to 4 and the next  e         behind a four-phase handshake; a register-port
+R5        count 16, ``rst_reg_n`` pulsed in mid-traffic,      critical  every register in the core domain, one copy,        bench run ``reg_reset``
+          a core copy of the count returns to 4 and the next            behind a four-phase handshake; a register-port
           primitive takes one row for four beats                        reset touches only the handshake; the count
                                                                         changes only between draws
 R6        release level 512 leaves the block hung with 20     critical  the free-row test always asks for four rows, and    bench run ``watermarks``; the ring
           rows frozen; assert level 0 lets a primitive                  the levels are clamped to assert with at least 4    Murphi model
           overwrite the head's rows                                     rows free and release with at most 448
-R7        ``rst_core_n`` falls 300 ps before an edge and   c  ritical   very core ready and valid output is gated by the b  ench run ``core_reset``
-          the synchronously reset port registers still read   e r       eset synchronizer's asynchronously asserted output
-          1 there, so a transfer is taken and lost
+R7        ``rst_core_n`` falls 300 ps before an edge and      critical  every core ready and valid output is gated by the   bench run ``core_reset``
+          the synchronously reset port registers still read             reset synchronizer's asynchronously asserted
+          1 there, so a transfer is taken and lost                      output
 R8        254 launches bring a count to 255 and the next      major     ``launch_ready``, a register, is low while any      bench run ``launch_hold``; slot
           launch is dropped, retiring a live primitive                  count is 252 or more, since a launch applies two    Murphi model
                                                                         edges after its transfer; a count peaks at 255
@@ -95,6 +95,29 @@ R22       trial synthesis: 91,861 cells at four lanes and     major     keep fou
           which give 125 primitives per 1,000 cycles at 16                                                                  record
           scalars against the specification's 245 and half
           the chip's 2 billion primitives per second
+========  ==================================================  ========  ==================================================  ====================================
+
+Two cases from a second reading of the plan and the change of the issue timing
+are findings R23 to R25. The second reading also raised the choice of the lane
+count by cell count, which R22 already settles at four lanes.
+
+========  ==================================================  ========  ==================================================  ====================================
+finding   failing case                                        severity  fix                                                 covered by
+========  ==================================================  ========  ==================================================  ====================================
+R23       tag T at 253 with a launch offered at every edge.   major     none needed: ``launch_ready`` falls at the edge     bench run ``launch_hold`` (254
+          If launch_ready fell only at 255, the three                   after a count reaches 252, so at most three         launches on one tag, then bursts of
+          launches in flight would take the count past 255,             launches apply after it and the count peaks at 255  releases with a launch at every
+          wrap it and retire the tag with warps still                                                                       edge; the count must settle at 255
+          running                                                                                                           and the tag must not retire)
+R24       ``RING_ASSERT`` 508 and ``RING_RELEASE`` 448, or 4  minor     the assert level is clamped to 4 to 447 and the     bench run ``watermarks`` (crossed
+          and 0, written in either order. The clamps gave               release level to assert + 1 to 448, so the rule     pairs in both orders, each filled
+          equal levels (448 and 448, 4 and 4), so ring-full             holds for any values                                and drained); register unit test
+          had no hysteresis and the levels broke 4 <= assert                                                                checks the rule at every cycle;
+          < release <= 448. No hang or overwrite was found                                                                  model test ``test_ring_levels``
+R25       after placement the worst register-to-register      minor     issue and drop are registered in the queue, so a    queue unit test (issue two edges
+          path ran from the queue macro's read data through             tag is issued one edge later, at the first edge at  after the read); bench runs
+          the issue tag decode into the ring's 256 tag slots            which its first beat can leave; the count timing    ``launch_hold`` and ``workload``
+                                                                        and the level of 252 are unchanged
 ========  ==================================================  ========  ==================================================  ====================================
 
 Cases that were worked through with no fault: one 4-scalar primitive end to

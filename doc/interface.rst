@@ -153,7 +153,8 @@ address  name                kind  reset         contents
 0x0011   CULL_INVALID        RO    0             primitives culled for an invalid coordinate
 0x0012   CULL_ZERO_AREA      RO    0             primitives culled for a zero determinant
 0x0013   CULL_FACE           RO    0             primitives culled by the cull mode
-0x0014   PRIM_ISSUED         RO    0             descriptors taken into the output buffer
+0x0014   PRIM_ISSUED         RO    0             descriptors taken into the output buffer,
+                                                 counted one edge after they enter it
 0x0015   PRIM_RETIRED        RO    0             tags retired
 0x0016   STALL_RING_FULL     RO    0             cycles with the ring_full term set
 0x0017   STALL_CONFLICT      RO    0             cycles with the conflict term set

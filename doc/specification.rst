@@ -223,15 +223,17 @@ clears when at least the release level of rows and at least one tag are free.
 The levels come from the ``RING_ASSERT`` and ``RING_RELEASE`` registers,
 clamped by hardware:
 
-- assert level = min(max(``RING_ASSERT``, 4), 448)
-- release level = min(max(``RING_RELEASE``, assert level), 448)
+- assert level = min(max(``RING_ASSERT``, 4), 447)
+- release level = min(max(``RING_RELEASE``, assert level + 1), 448)
 
-The lower clamp makes every acceptance find four free rows, the most that any
-count can take. The upper clamp makes ring-full clear once the issued
-primitives retire: primitives frozen in the pipeline and in the allocation FIFO
-hold fewer than 64 rows. Primitives are accepted at most once every four cycles
-and the term is registered one cycle after each allocation, so no acceptance
-sees a stale term.
+The levels satisfy 4 <= assert < release <= 448 for any values, written in
+either order. The lower clamp makes every acceptance find four free rows, the
+most that any count can take. The upper clamp makes ring-full clear once the
+issued primitives retire: primitives frozen in the pipeline and in the
+allocation FIFO hold fewer than 64 rows. The release level stays at least one
+row above the assert level, so the term always has hysteresis. Primitives are
+accepted at most once every four cycles and the term is registered one cycle
+after each allocation, so no acceptance sees a stale term.
 
 Reference counts and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,9 +242,11 @@ Each tag has a state (free, allocated, issued, dropped) and an 8-bit reference
 count in flip-flops.
 
 - Allocation moves a free tag to allocated.
-- Issue, when the descriptor enters the output buffer, moves it to issued and
-  sets the count to 1, the rasterizer's reference.
-- A culled head dropped by the queue moves its tag to dropped, count 0.
+- Issue moves the tag to issued and sets the count to 1, the rasterizer's
+  reference, at the edge after the descriptor enters the output buffer. That
+  is the first edge at which its first beat can leave.
+- A culled head dropped by the queue moves its tag to dropped, count 0, at the
+  same point, the second edge after the queue reads it from its macros.
 - Each launch adds one and each release subtracts one. One launch and one
   release are taken per cycle, on any tags, the same tag allowed.
 - A launch or release reads its tag's count through one 256-way select in the
@@ -428,9 +432,17 @@ Issue
 The head is taken when all rows of its primitive are in the ring macros (not in
 W or D) and the output buffer's registered count of free beats shows room for
 both beats. Taking it reads both macros at one address into a four-beat output
-buffer. A non-culled head is issued, which sets its tag's count, and its two
-beats leave in order with ``rast_last`` on the second. A culled head is
-dropped, and its tag is marked dropped. Queue reads never wait for the stall.
+buffer. A non-culled head is issued, and its two beats leave in order with
+``rast_last`` on the second. A culled head is dropped. Queue reads never wait
+for the stall.
+
+Let R be the edge at which the head is read. Its beats enter the output buffer
+at R+1, where the queue also registers the issue or drop, and the ring sets the
+tag's count or marks it dropped at R+2. The register keeps the macros' read
+data out of the ring's 256 tag slots, which after placement was the block's
+worst register-to-register path. A tag is thus issued at the first edge at
+which its first beat can leave, before the warp launch side can learn the tag
+from the second beat. ``PRIM_ISSUED`` counts at R+2.
 
 Back-pressure
 ~~~~~~~~~~~~~

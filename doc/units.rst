@@ -151,9 +151,10 @@ attr_complete_count      9      the length, modulo 512, of the longest run of
                                 rows are all in the macros. A primitive whose rows
                                 are written while an older one still has a row in
                                 D does not count until D drains
-issue_valid, issue_tag   1, 8   the queue takes a non-culled head into the
-                                output buffer at this edge
-drop_valid, drop_tag     1, 8   the queue drops a culled head at this edge
+issue_valid, issue_tag   1, 8   the tag is issued at this edge; its non-culled
+                                head entered the output buffer at the edge before
+drop_valid, drop_tag     1, 8   the tag is dropped at this edge; the queue read
+                                its culled head at the edge before
 ring_full_next           1      D input of the ring_full term
 conflict_next            1      D input of the conflict term
 queue_full_next          1      D input of the queue_full term

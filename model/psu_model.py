@@ -15,6 +15,8 @@ NEGATIVE_ZERO = fp32.NEGATIVE_ZERO
 COORDINATE_MIN = -(1 << 23)
 COORDINATE_MAX = (1 << 23) - 1
 RING_ROWS = 512
+RING_LEVEL_LOW = 4  # rows of the largest primitive
+RING_LEVEL_HIGH = 448  # free rows that retirement always reaches
 TAGS = 256
 SCALARS_PER_BEAT = 4
 
@@ -320,6 +322,13 @@ def stored_attr_count(value):
 
 def rows_for_count(count):
     return (count + SCALARS_PER_BEAT - 1) // SCALARS_PER_BEAT
+
+
+def ring_levels(assert_value, release_value):
+    """The (assert, release) free-row levels for the [9:0] fields of RING_ASSERT and RING_RELEASE."""
+    assert_level = min(max(assert_value & 0x3FF, RING_LEVEL_LOW), RING_LEVEL_HIGH - 1)
+    release_level = min(max(release_value & 0x3FF, assert_level + 1), RING_LEVEL_HIGH)
+    return assert_level, release_level
 
 
 def allocate(row_counts, start_tag=0, start_row=0):

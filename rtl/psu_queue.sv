@@ -58,6 +58,9 @@ module psu_queue (
   logic [255:0] read_beat0;
   logic [255:0] read_beat1;
   logic         read_culled;
+  logic         read_drop;
+  logic         issue_pending;
+  logic         drop_pending;
 
   // OUTPUT BUFFER
   logic [3:0]   beat_valid;      // entries in use, from entry 0
@@ -119,11 +122,29 @@ module psu_queue (
   );
 
   // ISSUE AND DROP
+  // Issue and drop reach the ring one edge after the read data, so that the macro output ends
+  // at a flop here and not in the ring's tag counts. The tag is issued at the edge at which the
+  // first beat can leave.
   assign read_culled = read_beat1[CULL_BIT];
-  assign issue_valid = read_pending && !read_culled && rst_n;
-  assign drop_valid  = read_pending && read_culled && rst_n;
-  assign issue_tag   = read_beat1[TAG_LSB +: 8];
-  assign drop_tag    = read_beat1[TAG_LSB +: 8];
+  assign read_drop   = read_pending && read_culled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pending <= 1'b0;
+      drop_pending  <= 1'b0;
+    end else begin
+      issue_pending <= read_pending && !read_culled;
+      drop_pending  <= read_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_tag <= read_beat1[TAG_LSB +: 8];
+  end
+
+  assign issue_valid = issue_pending && rst_n;
+  assign drop_valid  = drop_pending && rst_n;
+  assign drop_tag    = issue_tag;
   assign ev_issued   = issue_valid;
 
   // OUTPUT BUFFER
@@ -191,13 +212,13 @@ module psu_queue (
       free_beats           <= free_beats
                               - (read_start ? 3'd2 : 3'd0)
                               + {2'd0, beat_pop}
-                              + (drop_valid ? 3'd2 : 3'd0);
+                              + (read_drop ? 3'd2 : 3'd0);
       beat_valid           <= buffer_push ? {kept_valid[1:0], 2'b11} : kept_valid;
       head_last            <= head_last ^ beat_pop;
     end
   end
 
   // STATUS
-  assign idle_queue = (queue_count == 7'd0) && !read_pending && !beat_valid[0];
+  assign idle_queue = (queue_count == 7'd0) && !read_pending && !drop_pending && !beat_valid[0];
 
 endmodule

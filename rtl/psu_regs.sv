@@ -174,17 +174,19 @@ module psu_regs (
   end
 
   // LEVEL CLAMPS
+  // The assert level stays below the upper limit and the release level above the assert level,
+  // so that 4 <= assert < release <= 448 holds for any pair of writes in either order.
   always_comb begin
     assert_level = ring_assert;
     if (ring_assert < LEVEL_LOW) begin
       assert_level = LEVEL_LOW;
-    end else if (ring_assert > LEVEL_HIGH) begin
-      assert_level = LEVEL_HIGH;
+    end else if (ring_assert >= LEVEL_HIGH) begin
+      assert_level = LEVEL_HIGH - 10'd1;
     end
 
     release_level = ring_release;
-    if (ring_release < assert_level) begin
-      release_level = assert_level;
+    if (ring_release <= assert_level) begin
+      release_level = assert_level + 10'd1;
     end else if (ring_release > LEVEL_HIGH) begin
       release_level = LEVEL_HIGH;
     end

@@ -262,6 +262,7 @@ module psu_tb;
   int  hold_item;
   int  hold_launch_tag;
   bit  hold_launch_active;
+  bit  hold_release_active;               // release the held tag at every edge, down to a count of 2
   int  beat_hold_item;
   int  beat_hold_part;                    // first withheld beat of the held primitive
   int  beat_hold_cycles;                  // NEVER holds until the director clears it
@@ -1469,6 +1470,11 @@ module psu_tb;
         release_pending = 1;
         release_pending_tag = inject_release_tags.pop_front();
         release_pending_error = 1;
+      end else if (hold_release_active && hold_launch_tag >= 0 && tag_item[hold_launch_tag] >= 0
+                   && tag_count[hold_launch_tag] >= 2) begin
+        release_pending = 1;
+        release_pending_tag = hold_launch_tag;
+        release_pending_error = 0;
       end else if (chance(release_percent)) begin
         tag = pick_tag(1);
         if (tag >= 0) begin
@@ -1691,18 +1697,23 @@ module psu_tb;
   endtask
 
   function automatic int clamp_assert(int value);
-    return (value < 4) ? 4 : (value > 448) ? 448 : value;
+    return (value < 4) ? 4 : (value > 447) ? 447 : value;
   endfunction
 
-  task automatic set_watermarks(int assert_value, int release_value);
+  task automatic set_watermarks(int assert_value, int release_value, bit release_first = 0);
     int assert_level;
     int release_level;
     assert_level = clamp_assert(assert_value);
-    release_level = (release_value < assert_level) ? assert_level : (release_value > 448) ? 448 : release_value;
+    release_level = (release_value <= assert_level) ? assert_level + 1 : (release_value > 448) ? 448 : release_value;
     ring_assert_level = (assert_level > ring_assert_level) ? assert_level : ring_assert_level;
     ring_release_level = (release_level > ring_release_level) ? release_level : ring_release_level;
-    reg_write(ADDRESS_RING_ASSERT, 32'(assert_value));
-    reg_write(ADDRESS_RING_RELEASE, 32'(release_value));
+    if (release_first) begin
+      reg_write(ADDRESS_RING_RELEASE, 32'(release_value));
+      reg_write(ADDRESS_RING_ASSERT, 32'(assert_value));
+    end else begin
+      reg_write(ADDRESS_RING_ASSERT, 32'(assert_value));
+      reg_write(ADDRESS_RING_RELEASE, 32'(release_value));
+    end
     reg_expect(ADDRESS_RING_ASSERT, 32'(assert_value & 10'h3ff), "RING_ASSERT");
     reg_expect(ADDRESS_RING_RELEASE, 32'(release_value & 10'h3ff), "RING_RELEASE");
     ring_assert_level = assert_level;
@@ -2147,7 +2158,7 @@ module psu_tb;
     hold_final_all = 1;
     send_prims(600, 800);
     hold_until_full("watermarks 512 and 512");
-    check_full_ring("watermarks 512 and 512", 444, 447);
+    check_full_ring("watermarks 512 and 512", 443, 446);
 
     // ASSERT AT 4, RELEASE AT 448
     set_watermarks(4, 448);
@@ -2162,6 +2173,30 @@ module psu_tb;
     // RING-FULL WITH ROWS IN THE LANES
     ring_full_freeze(1000, 1200, 200);
     send_prims(1200, 1400);
+    wait_distributor_idle();
+
+    // CROSSED SETTINGS IN BOTH ORDERS
+    // Each pair fills the ring with the final releases held, checks where acceptance stopped,
+    // then lets the ring drain, so a hang or an overwrite of a live row fails the run.
+    crossed_fill(508, 448, 0, 1400);
+    crossed_fill(508, 448, 1, 1600);
+    crossed_fill(4, 0, 0, 1800);
+    crossed_fill(4, 0, 1, 2000);
+  endtask
+
+  task automatic crossed_fill(int assert_value, int release_value, bit release_first, int first);
+    string phase;
+    int level;
+    phase = $sformatf("watermarks %0d and %0d, %0s first", assert_value, release_value,
+                      release_first ? "release" : "assert");
+    set_watermarks(assert_value, release_value, release_first);
+    level = clamp_assert(assert_value);
+    wait_distributor_idle();
+    hold_final_all = 1;
+    send_prims(first, first + 200);
+    hold_until_full(phase);
+    check_full_ring(phase, level - 4, level - 1);
+    hold_final_all = 0;
     wait_distributor_idle();
   endtask
 
@@ -2368,6 +2403,9 @@ module psu_tb;
     int held;
     int tag;
     int quiet;
+    int crossings;
+    int peak;
+    bit ready_before;
     set_traffic(100, 100, 85, 1, 5, 0, 40, 60, 1);
     send_prims(0, 500);
     while (descriptors_received < 20) begin
@@ -2392,15 +2430,57 @@ module psu_tb;
       @(posedge clk_core);
       quiet = launch_ready ? 0 : quiet + 1;
     end
-    if (tag_count[tag] < 254) begin
-      fail($sformatf("launch_ready low with tag %0d at a count of %0d", tag, tag_count[tag]));
+    if (tag_count[tag] != 255) begin
+      fail($sformatf("launch_ready low with tag %0d at a count of %0d, expected a peak of 255", tag, tag_count[tag]));
     end
     reg_read(ADDRESS_STATUS, value);
     if (value[4]) begin
-      fail("STATUS.launch_ready is set with a count at 254");
+      fail("STATUS.launch_ready is set with a count at 255");
     end
     wait_cycles(200);
     $display("tag %0d holds %0d references after %0d launches", tag, tag_count[tag], tag_launched[tag]);
+
+    // LAUNCHES THROUGH THE THRESHOLD
+    // Launches stay offered at every edge while bursts of releases take the count from 255 to
+    // 253 and below, so launch_ready falls and rises with launches in flight. A count that
+    // passed 255 would wrap to zero and retire the primitive with references left, which shows
+    // as a launch accepted above 255, a second issue of the tag or a retirement count too high.
+    crossings = 0;
+    peak = 0;
+    ready_before = launch_ready;
+    for (int burst = 0; burst < 24; burst++) begin
+      hold_release_active = 1;
+      repeat (1 + below(8)) begin
+        @(posedge clk_core);
+        peak = (tag_count[tag] > peak) ? tag_count[tag] : peak;
+        crossings += int'(launch_ready && !ready_before);
+        ready_before = launch_ready;
+      end
+      hold_release_active = 0;
+      repeat (1 + below(12)) begin
+        @(posedge clk_core);
+        peak = (tag_count[tag] > peak) ? tag_count[tag] : peak;
+        crossings += int'(launch_ready && !ready_before);
+        ready_before = launch_ready;
+      end
+    end
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk_core);
+      quiet = launch_ready ? 0 : quiet + 1;
+    end
+    $display("tag %0d: launch_ready rose %0d times in bursts of releases, highest count %0d, now %0d",
+             tag, crossings, peak, tag_count[tag]);
+    if (crossings < 8) begin
+      fail($sformatf("launch_ready rose only %0d times with launches offered through the threshold", crossings));
+    end
+    if (peak > 255 || tag_count[tag] != 255) begin
+      fail($sformatf("tag %0d reached a count of %0d and settled at %0d, expected 255", tag, peak, tag_count[tag]));
+    end
+    reg_read(ADDRESS_PRIM_RETIRED, value);
+    if (value > held - reset_item) begin
+      fail($sformatf("PRIM_RETIRED is %0d with primitive %0d at a count of 255", value, held - reset_item));
+    end
     hold_launch_active = 0;
     while (tag_count[tag] > 1) begin
       @(posedge clk_core);
@@ -2698,6 +2778,7 @@ module psu_tb;
     hold_item = -1;
     hold_launch_tag = -1;
     hold_launch_active = 0;
+    hold_release_active = 0;
     beat_hold_item = -1;
     beat_hold_part = 0;
     beat_hold_cycles = NEVER;

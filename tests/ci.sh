@@ -20,7 +20,8 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/psu.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 6 &
+# Coverage shares the function step's threads. The step stays well inside the flow's branch, so it adds no time.
+step function signoff run signoff/psu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 6 &
 function_job=$!
 
 # FLOW

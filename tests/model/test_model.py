@@ -571,6 +571,19 @@ def test_allocation_wraps():
     assert psu_model.stored_attr_count(2) == 4 and psu_model.stored_attr_count(31) == 16
 
 
+def test_ring_levels():
+    assert psu_model.ring_levels(8, 64) == (8, 64)
+    assert psu_model.ring_levels(508, 448) == (447, 448)
+    assert psu_model.ring_levels(4, 0) == (4, 5)
+    assert psu_model.ring_levels(0, 4) == (4, 5)
+    assert psu_model.ring_levels(512, 512) == (447, 448)
+    assert psu_model.ring_levels(0x7FF, 0x401) == (447, 448)
+    for assert_value in range(1024):
+        for release_value in range(0, 1024, 7):
+            assert_level, release_level = psu_model.ring_levels(assert_value, release_value)
+            assert 4 <= assert_level < release_level <= 448
+
+
 def test_case_rows_and_counters(cases):
     for name, (draws, result) in cases.items():
         row = 0

@@ -116,6 +116,10 @@ module tb_queue;
   int unsigned  full_cycles;
   int unsigned  max_count;
   logic [8:0]   complete_before;
+  logic [8:0]   complete_earlier;
+  int unsigned  taken_previous;   // taken at the previous edge
+  bit           full_previous;
+  bit           history_valid;
   bit           held_before;
   logic [255:0] data_before;
   logic         last_before;
@@ -166,7 +170,13 @@ module tb_queue;
         fail("valid output high during reset");
       end
       held_before = 1'b0;
+      history_valid = 1'b0;
     end else begin
+      int unsigned taken_delayed;
+
+      taken_delayed = taken_previous;
+      taken_previous = taken;
+
       // Issue and drop in descriptor order
       if (issue_valid && drop_valid) begin
         fail("issue and drop in one cycle");
@@ -179,7 +189,8 @@ module tb_queue;
           fail("issue or drop with no descriptor taken");
         end else begin
           head = pending.pop_front();
-          distance = complete_before - consumed[8:0];
+          // The head was read two edges before its issue or drop.
+          distance = complete_earlier - consumed[8:0];
           if (distance == 9'd0 || distance > 9'd256) begin
             fail($sformatf("descriptor %0d taken before its attributes were complete", consumed));
           end
@@ -231,21 +242,28 @@ module tb_queue;
       last_before = rast_last;
 
       // Queue-full term against the descriptors held
-      count = int'(taken) - int'(consumed);
-      if (count > max_count) begin
-        max_count = count;
+      // A descriptor leaves the queue one edge before its issue or drop, so the term of the
+      // previous cycle is checked against the count that this edge's issue or drop completes.
+      count = int'(taken_delayed) - int'(consumed);
+      if (history_valid) begin
+        if (count > max_count) begin
+          max_count = count;
+        end
+        if (count > 62) begin
+          fail($sformatf("queue holds %0d descriptors", count));
+        end
+        if (full_previous !== (count >= 62)) begin
+          fail($sformatf("queue_full term %0b with %0d descriptors", full_previous, count));
+        end
       end
-      if (count > 62) begin
-        fail($sformatf("queue holds %0d descriptors", count));
-      end
-      if (term_queue_full !== (count >= 62)) begin
-        fail($sformatf("queue_full term %0b with %0d descriptors", term_queue_full, count));
-      end
+      full_previous = term_queue_full;
+      history_valid = 1'b1;
       if (term_queue_full) begin
         full_cycles++;
       end
 
       // Idle
+      count = int'(taken) - int'(consumed);
       if (idle_queue !== (count == 0 && !rast_valid && !issue_valid && !drop_valid)) begin
         fail($sformatf("idle_queue %0b with %0d descriptors", idle_queue, count));
       end
@@ -257,6 +275,7 @@ module tb_queue;
         source_taken = 1'b1;
       end
     end
+    complete_earlier = complete_before;
     complete_before = attr_complete_count;
   end
 

@@ -189,12 +189,12 @@ module tb_regs;
 
   function automatic logic [9:0] clamp_assert(input logic [9:0] value);
     if (value < 10'd4) return 10'd4;
-    if (value > 10'd448) return 10'd448;
+    if (value > 10'd447) return 10'd447;
     return value;
   endfunction
 
   function automatic logic [9:0] clamp_release(input logic [9:0] value, input logic [9:0] assert_level);
-    if (value < assert_level) return assert_level;
+    if (value <= assert_level) return assert_level + 10'd1;
     if (value > 10'd448) return 10'd448;
     return value;
   endfunction
@@ -338,6 +338,9 @@ module tb_regs;
     if (cfg_assert_level !== model_assert_level || cfg_release_level !== model_release_level) begin
       fail($sformatf("levels %0d %0d, expected %0d %0d",
                      cfg_assert_level, cfg_release_level, model_assert_level, model_release_level));
+    end
+    if (!(cfg_assert_level >= 10'd4 && cfg_assert_level < cfg_release_level && cfg_release_level <= 10'd448)) begin
+      fail($sformatf("levels %0d %0d break 4 <= assert < release <= 448", cfg_assert_level, cfg_release_level));
     end
   end
 
@@ -565,19 +568,27 @@ module tb_regs;
     end
 
     // Watermarks at their clamps and at random
-    for (int trial = 0; trial < 24; trial++) begin
+    for (int trial = 0; trial < 32; trial++) begin
       logic [9:0] assert_value;
       logic [9:0] release_value;
-      case (trial % 6)
+      case (trial % 8)
         0: begin assert_value = 10'd0;   release_value = 10'd0;   end
         1: begin assert_value = 10'd4;   release_value = 10'd448; end
         2: begin assert_value = 10'd448; release_value = 10'd512; end
         3: begin assert_value = 10'd512; release_value = 10'd3;   end
         4: begin assert_value = 10'd1023; release_value = 10'd1023; end
+        5: begin assert_value = 10'd508; release_value = 10'd448; end
+        6: begin assert_value = 10'd4;   release_value = 10'd0;   end
         default: begin assert_value = 10'($urandom); release_value = 10'($urandom); end
       endcase
-      write_register(RING_ASSERT, {$urandom} & ~32'h3FF | {22'd0, assert_value});
-      write_register(RING_RELEASE, {$urandom} & ~32'h3FF | {22'd0, release_value});
+      // Odd trials write the release level first.
+      if (trial % 2 == 1) begin
+        write_register(RING_RELEASE, {$urandom} & ~32'h3FF | {22'd0, release_value});
+        write_register(RING_ASSERT, {$urandom} & ~32'h3FF | {22'd0, assert_value});
+      end else begin
+        write_register(RING_ASSERT, {$urandom} & ~32'h3FF | {22'd0, assert_value});
+        write_register(RING_RELEASE, {$urandom} & ~32'h3FF | {22'd0, release_value});
+      end
       expect_register(RING_ASSERT, {22'd0, assert_value});
       expect_register(RING_RELEASE, {22'd0, release_value});
     end
