@@ -18,7 +18,7 @@ REPORTS := $(FLOW_DIR)/reports
 COMMON := flow/settings.tcl $(STAMP)
 OPEN := flow/open.tcl $(COMMON)
 
-.PHONY: all synth floorplan pdn scan place ci-flow check-floorplan FORCE
+.PHONY: all synth floorplan pdn scan place cts grt drt final ci-flow check-floorplan FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -30,6 +30,10 @@ floorplan: $(FLOW_DIR)/2_2_pins.odb $(REPORTS)/2_1_floorplan.txt $(REPORTS)/2_2_
 pdn: $(FLOW_DIR)/3_pdn.odb $(REPORTS)/3_pdn.txt
 scan: $(FLOW_DIR)/4_scan.odb $(REPORTS)/4_scan.txt
 place: $(FLOW_DIR)/6_dpl.odb $(REPORTS)/5_gpl.txt $(REPORTS)/6_dpl.txt $(FLOW_DIR)/6_dpl.png
+cts: $(FLOW_DIR)/9_cts.odb $(REPORTS)/9_cts.txt
+grt: $(FLOW_DIR)/10_grt.odb $(REPORTS)/10_grt.txt
+drt: $(FLOW_DIR)/11_drt.odb
+final: $(FLOW_DIR)/final.gds $(REPORTS)/final.txt $(FLOW_DIR)/final.png
 
 # STAGES
 # Each stage has a stamp holding the digest of its inputs and settings, and is redone only when that changes.
@@ -79,17 +83,80 @@ $(FLOW_DIR)/6_dpl.odb: $(FLOW_DIR)/6_dpl.sha
 	STAGE_INPUT=5_gpl.odb THREADS=$(THREADS) $(OPENROAD) flow/dpl.tcl > $(LOGS)/6_dpl.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_dpl.log; false; }
 
+$(FLOW_DIR)/7_tree.sha: $(FLOW_DIR)/6_dpl.odb flow/tree.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/7_tree.odb: $(FLOW_DIR)/7_tree.sha
+	STAGE_INPUT=6_dpl.odb THREADS=$(THREADS) $(OPENROAD) flow/tree.tcl > $(LOGS)/7_tree.log 2>&1 \
+	  || { tail -20 $(LOGS)/7_tree.log; false; }
+
+$(FLOW_DIR)/8_chains.sha: $(FLOW_DIR)/7_tree.odb flow/chains.py $(COMMON) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/8_chains.odb: $(FLOW_DIR)/8_chains.sha
+	$(PYTHON_OPENROAD) flow/chains.py > $(LOGS)/8_chains.log 2>&1 || { tail -20 $(LOGS)/8_chains.log; false; }
+
+# From the clock tree on, timing repair sees SS and FF.
+$(FLOW_DIR)/9_cts.sha: $(FLOW_DIR)/8_chains.odb flow/cts.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.sha
+	STAGE_INPUT=8_chains.odb THREADS=$(THREADS) CORNERS="ss ff" $(OPENROAD) flow/cts.tcl > $(LOGS)/9_cts.log 2>&1 \
+	  || { tail -20 $(LOGS)/9_cts.log; false; }
+
+$(FLOW_DIR)/10_grt.sha: $(FLOW_DIR)/9_cts.odb flow/grt.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/10_grt.odb: $(FLOW_DIR)/10_grt.sha
+	STAGE_INPUT=9_cts.odb THREADS=$(THREADS) CORNERS="ss ff" CLOCK_TREE_BUILT=1 $(OPENROAD) flow/grt.tcl \
+	  > $(LOGS)/10_grt.log 2>&1 || { tail -20 $(LOGS)/10_grt.log; false; }
+
+$(FLOW_DIR)/11_drt.sha: $(FLOW_DIR)/10_grt.odb flow/drt.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/11_drt.odb: $(FLOW_DIR)/11_drt.sha
+	STAGE_INPUT=10_grt.odb THREADS=$(THREADS) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/drt.tcl > $(LOGS)/11_drt.log 2>&1 \
+	  || { tail -20 $(LOGS)/11_drt.log; false; }
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/11_drt.odb flow/final.tcl $(OPEN) $(SDC_FUNC) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
+	STAGE_INPUT=11_drt.odb THREADS=$(THREADS) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 \
+	  || { tail -20 $(LOGS)/final.log; false; }
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+
+# GDS
+# KLayout finds the LEFs relative to the DEF's folder, so its technology file is written there. The SRAMs have
+# no layout and stay empty cells.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/klayout.lyt:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=psu -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/final_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_gds.log; false; }
+
 # REPORTS AND PICTURES
 stage_file = $(if $(filter 1_synth,$(1)),$(FLOW_DIR)/1_synth.v,$(FLOW_DIR)/$(1).odb)
-PICTURES := 6_dpl
-DROP := 6_dpl
+PICTURES := 6_dpl final
+DROP := 6_dpl final
+TREE := 9_cts 10_grt final
 
 $(REPORTS)/%.sha: $$(call stage_file,$$*) flow/report.tcl $(OPEN) $(SDC_FUNC) FORCE
 	@$(STAMP) $@ -- $(filter-out FORCE,$^)
 
 $(REPORTS)/%.txt: $(REPORTS)/%.sha
 	STAGE_INPUT=$(notdir $(call stage_file,$*)) $(if $(filter $*,$(PICTURES)),STAGE_DEF=$(FLOW_DIR)/$*.def) \
-	  $(if $(filter $*,$(DROP)),STAGE_DROP=1) THREADS=2 \
+	  $(if $(filter $*,$(DROP)),STAGE_DROP=1) $(if $(filter $*,$(TREE)),CLOCK_TREE_BUILT=1 CORNERS="ss ff") THREADS=2 \
 	  $(OPENROAD) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
 	mv $@.log $@
 

@@ -521,6 +521,27 @@ In the scan shift mode, ``shift``, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 100 MHz. Every flip-flop except those of the reset synchronizers
 is a scan flip-flop, in 16 chains, each within one clock domain.
 
+Clock tree
+~~~~~~~~~~
+
+One tree serves each clock, built on M4 to M7 from ``BUFx4f``, ``BUFx6f`` and
+``BUFx12f`` with a ``BUFx12f`` root, and estimated with M5's resistance before
+routing. The tree builder balances the gated branches behind the clock gates
+with the free ones. The port registers on all four edges must arrive within
+50 ps of the registers' mean arrival at every corner.
+
+The eight SRAM clock pins are left out of the tree, which would give them a
+macro tree of their own. Afterwards each gets a ``BUFx4f`` beside its pin, fed
+from the net of the ungated tree whose arrival puts the pin about 60 ps ahead
+of the registers' mean arrival. That covers the macros' 50 ps input hold
+without hold buffers, paid for by the input paths' slack, while the read paths
+gain it. The net is chosen four times, each choice aiming off by the error of
+the last, and the closest stays.
+
+After the tree the constraints are read again, so that the port budgets follow
+its mean arrival, and setup and hold are repaired at SS and FF together with a
+hold margin of 10 ps.
+
 Constraints
 -----------
 
@@ -541,8 +562,11 @@ loads in fF.
   acknowledge synchronizers' first stages, the held address and data into
   ``clk_core`` and the held read data into ``clk_reg``. The resets are bounded
   the same way from their ports. There are no clock groups and no false paths.
-- ``scan_en`` stays timed in ``func`` with 40% of the period as its input delay,
-  because sign-off holds it only in ``shift``.
+- ``scan_en`` is 0 in ``func`` and 1 in ``shift``, held there by case analysis
+  at sign-off (``test_mode`` drives no logic). The flow leaves ``scan_en`` free,
+  so that the shift paths into the scan inputs are timed and get hold repair,
+  and cuts only the setup check from it, because it changes only while the
+  clocks run at the shift rate, where ``shift`` times it.
 
 Floorplan
 ---------
@@ -599,5 +623,13 @@ Scan
 Every flip-flop except the four of the reset synchronizers and the first stage
 of each clock-domain synchronizer is an ``SDFHx1`` scan flop. ``SDFHx1`` has
 only an inverted output, so chains invert. There are 16 chains, each within one
-clock domain, chain 15 being the ``clk_reg`` chain, stitched by location after
-placement. Clock gates take ``scan_en`` as their test enable.
+clock domain, chain 15 being the ``clk_reg`` chain. Clock gates take ``scan_en``
+as their test enable.
+
+The chains are stitched by location after the clock tree. The 15 ``clk_core``
+chains each take one horizontal band of the core with an equal share of the
+flops, run east along its lower half and back west along its upper half, and
+take the flops of one tree leaf in a row. Neighbours in a chain then mostly
+share a leaf, which in a trial on run r04's placement cut the scan inputs that
+miss hold before repair from about 2,200 to about 340. The scan ports sit on
+the west edge, so each chain starts and ends there.

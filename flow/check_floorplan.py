@@ -221,11 +221,12 @@ check(supply_layers <= SUPPLY_WIRE_LAYERS and STRAP_LAYERS <= supply_layers,
       f"supply wires on {sorted(supply_layers)}: rails on M1 and M2, straps on M8 and M9 only")
 
 # SCAN
-scan_master = setting("set scan_flop")
+# Timing repair may give a scan flop another threshold voltage, so the family counts and not the master.
+scan_family = setting("set scan_flop").split("_")[0]
 keep = [re.compile(pattern) for pattern in setting("join $scan_keep_patterns \\n").splitlines()]
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDF"))]
-scan = [inst for inst in flops if inst.getMaster().getName() == scan_master]
-plain = [inst for inst in flops if inst.getMaster().getName() != scan_master]
+scan = [inst for inst in flops if inst.getMaster().getName().split("_")[0] == scan_family]
+plain = [inst for inst in flops if inst.getMaster().getName().split("_")[0] != scan_family]
 stray = [inst.getName() for inst in plain if not any(pattern.search(inst.getName()) for pattern in keep)]
 share = len(scan) / len(flops) if flops else 0.0
 check(flops and not stray, f"scan flops {len(scan)} of {len(flops)} ({100 * share:.2f}%), plain ones only in reset "

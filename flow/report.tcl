@@ -7,7 +7,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+set routed [expr {[llength [[ord::get_db_block] getWires]] > 0}]
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  puts "Parasitics: extracted from the routed wires"
+} elseif {$placed} {
   estimate_parasitics -placement
   puts "Parasitics: estimated from placement"
 } else {
@@ -16,6 +20,11 @@ if {$placed} {
 
 # TIMING
 puts "\nCorner: SS (0.63 V, 100 C), 5% derates, 30 ps setup and 8 ps hold uncertainty, $::env(SDC_FUNC)"
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  puts "Clocks: propagated"
+  report_clock_skew
+  report_clock_latency
+}
 report_tns
 report_wns
 report_worst_slack -max

@@ -6,13 +6,18 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib]
-set slow_libs {}
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+foreach corner {SS FF} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
   }
-  lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+  set corner_libs($corner) $libs
 }
+set slow_libs $corner_libs(SS)
+set fast_libs $corner_libs(FF)
 
 # Cells the flow never picks: the platform's own list, DFFHQx4 (no scan twin) and the latches.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
@@ -41,6 +46,8 @@ set pin_layer_pass_through M6
 # SCAN
 set scan_flop SDFHx1_ASAP7_75t_L
 set plain_flop DFFHQNx1_ASAP7_75t_L
+set scan_chains 16
+set scan_register_chain 15          ;# the clk_reg chain
 
 # POWER GRID
 set rail_width 0.018
@@ -54,3 +61,10 @@ set scan_keep_patterns {{^u_(core|reg)_reset\.} {\.u_[a-z_]+_sync\.sync_stage1}}
 
 # PLACEMENT
 set placement_density 0.62
+
+# TIMING REPAIR
+set hold_margin 10.0               ;# ps
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,12 @@
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+# DETAILED ROUTE
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $flow_dir/reports/11_drt_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+# ANTENNAS
+# The technology LEF has no antenna rules, so the check reports what it finds, which should be nothing.
+check_antennas -report_file $flow_dir/reports/11_antennas.rpt
+
+write_db $flow_dir/11_drt.odb

@@ -1,0 +1,31 @@
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_propagated_clock [all_clocks]
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/10_congestion.rpt -verbose
+
+# TIMING REPAIR AT SS AND FF
+# Each repair is followed by legalization and the rerouting of the nets that it moved.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/10_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/10_congestion_timing.rpt
+
+# FILL
+# Every row is filled before detailed routing, since decap cells added after it can break spacing to wires.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $flow_dir/10_grt.odb
+write_guides $flow_dir/10_grt.guide

@@ -1,0 +1,32 @@
+# DATABASE CHECKS
+# The floorplan and scan targets are held again on the final database, against the floorplan it started from.
+DB_FINAL ?= $(FLOW_DIR)/final.odb
+DB_FLOORPLAN ?= $(FLOW_DIR)/2_1_floorplan.odb
+
+.PHONY: check-db report-stall
+
+check-db:
+	@for file in $(DB_FINAL) $(DB_FLOORPLAN); do \
+	  test -f $$file || { echo "check-db: no database $$file"; exit 1; }; \
+	done
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	$(PYTHON_OPENROAD) scripts/db_checks.py $(DB_FINAL) > $(REPORTS)/check_db.txt 2>&1 || status=1; \
+	$(PYTHON_OPENROAD) flow/check_floorplan.py $(DB_FLOORPLAN) $(DB_FINAL) >> $(REPORTS)/check_db.txt 2>&1 || status=1; \
+	grep -v "swig/python detected a memory leak" $(REPORTS)/check_db.txt; \
+	if [ $$status -ne 0 ]; then echo "check-db: FAIL on $(DB_FINAL)"; exit 1; fi
+	@echo "check-db: pass on $(DB_FINAL)"
+
+# STALL AND BROADCAST REPORT
+# STALL_INPUT names a database in FLOW_DIR. A SPEF given in STALL_SPEF is read instead of extracting the wires.
+STALL_INPUT ?= final.odb
+STALL_SPEF ?=
+
+report-stall:
+	@mkdir -p $(REPORTS)
+	STAGE_INPUT=$(STALL_INPUT) STALL_SPEF=$(STALL_SPEF) THREADS=2 \
+	  $(OPENROAD) scripts/db_stall_report.tcl > $(REPORTS)/stall_broadcast.txt.log 2>&1 \
+	  || { tail -20 $(REPORTS)/stall_broadcast.txt.log; false; }
+	grep -v "^\[INFO" $(REPORTS)/stall_broadcast.txt.log > $(REPORTS)/stall_broadcast.txt
+	rm $(REPORTS)/stall_broadcast.txt.log
+	cat $(REPORTS)/stall_broadcast.txt

@@ -1,0 +1,22 @@
+# SIGN-OFF
+# Every stage to GDS, then the sign-off command, the own checks and the run table. It takes hours and runs
+# outside CI. Each step runs whatever the one before it gave, and the target fails if any of them did.
+SIGNOFF_OUT ?= build/signoff/psu
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	$(MAKE) --no-print-directory final FLOW_DIR=build/flow || status=1; \
+	signoff run signoff/psu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
+	tail -n 3 $(REPORTS)/signoff.txt; \
+	for check in check-db check-reset-x check-scan report-stall; do \
+	  $(MAKE) --no-print-directory $$check FLOW_DIR=build/flow RESET_NETLIST=build/flow/final.v \
+	    SCAN_NETLIST=build/flow/final.v > $(REPORTS)/$$check.txt 2>&1 \
+	    && echo "$$check: pass" || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	python3 flow/run_table.py --flow build/flow --signoff $(SIGNOFF_OUT) > $(REPORTS)/run_table.rst || status=1; \
+	cat $(REPORTS)/run_table.rst; \
+	exit $$status
