@@ -31,7 +31,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb $(REPORTS)/3_pdn.txt
 scan: $(FLOW_DIR)/4_scan.odb $(REPORTS)/4_scan.txt
 place: $(FLOW_DIR)/6_dpl.odb $(REPORTS)/5_gpl.txt $(REPORTS)/6_dpl.txt $(FLOW_DIR)/6_dpl.png
 cts: $(FLOW_DIR)/9_cts.odb $(REPORTS)/9_cts.txt
-grt: $(FLOW_DIR)/10_grt.odb $(REPORTS)/10_grt.txt
+grt: $(FLOW_DIR)/10_grt.odb $(REPORTS)/10_grt.txt $(FLOW_DIR)/10_grt_congestion.png
 drt: $(FLOW_DIR)/11_drt.odb
 final: $(FLOW_DIR)/final.gds $(REPORTS)/final.txt $(FLOW_DIR)/final.png
 

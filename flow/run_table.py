@@ -1,0 +1,58 @@
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+STAGES = [
+    ("final.gds", "GDS"),
+    ("11_drt.odb", "detailed route"),
+    ("10_grt.odb", "global route"),
+    ("9_cts.odb", "clock tree"),
+    ("6_dpl.odb", "detailed placement"),
+    ("1_synth.v", "synthesis"),
+]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--flow", required=True)
+parser.add_argument("--signoff", required=True)
+arguments = parser.parse_args()
+
+
+def read(path):
+    if not os.path.exists(path):
+        sys.exit(f"run_table: no file {path}")
+    with open(path) as handle:
+        return handle.read()
+
+
+def last(pattern, text, name):
+    found = re.findall(pattern, text, re.MULTILINE)
+    if not found:
+        sys.exit(f"run_table: no {name} in the reports")
+    return found[-1]
+
+
+stage = next((label for path, label in STAGES if os.path.exists(f"{arguments.flow}/{path}")), None)
+if stage is None:
+    sys.exit(f"run_table: no stage output in {arguments.flow}")
+commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+
+report = read(f"{arguments.flow}/reports/final.txt")
+wns = float(last(r"^wns max (-?[\d.]+)", report, "setup WNS"))
+tns = float(last(r"^tns max (-?[\d.]+)", report, "setup TNS"))
+hold = float(last(r"^worst slack min (-?[\d.]+)", report, "hold slack"))
+area = float(last(r"^Design area ([\d.]+) um\^2", report, "design area"))
+
+route_log = read(f"{arguments.flow}/logs/10_grt.log")
+overflow = int(last(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", route_log, "global-route overflow"))
+detail_log = read(f"{arguments.flow}/logs/11_drt.log")
+violations = int(last(r"Number of violations = (\d+)", detail_log, "detailed-route violation count"))
+
+verdict = json.loads(read(f"{arguments.signoff}/report.json"))["verdict"]
+
+print(f"{'run':<5}  {'commit':<8}  {'stage reached':<19}  {'WNS (ps)':>8}  {'TNS (ns)':>8}  {'hold (ps)':>9}  "
+      f"{'overflow':>8}  {'DRC':>5}  {'area (um2)':>11}  sign-off")
+print(f"{'new':<5}  {commit:<8}  {stage:<19}  {min(wns, 0.0):>8.1f}  {tns / 1000:>8.3f}  {hold:>+9.1f}  "
+      f"{overflow:>8}  {violations:>5}  {area:>11,.0f}  {verdict}")
