@@ -3,8 +3,8 @@ set block [ord::get_db_block]
 
 # PASS-THROUGH STAGES
 # Nothing pulls the pass-through stages to their edges, so each flop is moved beside its pin, stage 1 into the
-# east strip and stage 2 (named after pt_out by synthesis) into the west strip, and held there by a region. Global
-# placement diverged with these regions, so they are made here.
+# east strip and stage 2 (named after pt_out by synthesis) into the west strip, and legalized there. Regions
+# would hold them, but global placement diverged with them and legalization failed on 2,013 other cells.
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set band_top [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
 set band_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
@@ -13,21 +13,16 @@ set east [expr {[tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}
 set west [expr {[tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]] - $halo}]
 set core [$block getCoreArea]
 foreach {stage port left right} [list stage_east pt_in $east [$core xMax] pt_out pt_out [$core xMin] $west] {
-  set region [odb::dbRegion_create $block passthrough_$stage]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left $band_bottom $right $band_top
-  set group [odb::dbGroup_create $region passthrough_$stage]
   set count 0
   foreach inst [$block getInsts] {
     if {![regexp [format {^u_passthrough\.%s\\?\[(\d+)} $stage] [$inst getName] -> bit]} {
       continue
     }
-    $group addInst $inst
     set pin_y [[[$block findBTerm "$port\[$bit\]"] getBBox] yCenter]
     $inst setLocation [expr {($left + $right) / 2}] [expr {min(max($pin_y, $band_bottom), $band_top - 270)}]
     incr count
   }
-  puts "passthrough_$stage: $count flops"
+  puts "u_passthrough.$stage: $count flops moved"
 }
 estimate_parasitics -placement
 repair_design

@@ -7,7 +7,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-set routed [expr {[llength [[ord::get_db_block] getWires]] > 0}]
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   puts "Parasitics: extracted from the routed wires"
