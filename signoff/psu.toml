@@ -53,3 +53,45 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the reset synchronizers"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = [
+  "prim_data[96]", "prim_data[97]", "prim_data[98]", "prim_data[99]", "prim_data[100]", "prim_data[101]", "prim_data[102]", "prim_data[103]",
+  "prim_data[104]", "prim_data[105]", "prim_data[106]", "prim_data[107]", "prim_data[108]", "prim_data[109]", "prim_data[110]", "prim_data[111]",
+  "prim_data[112]", "prim_data[113]", "prim_data[114]", "prim_data[115]", "prim_data[116]", "prim_data[117]", "prim_data[118]", "prim_data[119]",
+  "prim_data[120]", "prim_data[121]", "prim_data[122]", "prim_data[123]", "prim_data[124]", "prim_data[125]", "prim_data[126]", "prim_data[127]",
+  "prim_data[224]", "prim_data[225]", "prim_data[226]", "prim_data[227]", "prim_data[228]", "prim_data[229]", "prim_data[230]", "prim_data[231]",
+  "prim_data[232]", "prim_data[233]", "prim_data[234]", "prim_data[235]", "prim_data[236]", "prim_data[237]", "prim_data[238]", "prim_data[239]",
+  "prim_data[240]", "prim_data[241]", "prim_data[242]", "prim_data[243]", "prim_data[244]", "prim_data[245]", "prim_data[246]", "prim_data[247]",
+  "prim_data[248]", "prim_data[249]", "prim_data[250]", "prim_data[251]", "prim_data[252]", "prim_data[253]", "prim_data[254]", "prim_data[255]",
+  "prim_data[352]", "prim_data[353]", "prim_data[354]", "prim_data[355]", "prim_data[356]", "prim_data[357]", "prim_data[358]", "prim_data[359]",
+  "prim_data[360]", "prim_data[361]", "prim_data[362]", "prim_data[363]", "prim_data[364]", "prim_data[365]", "prim_data[366]", "prim_data[367]",
+  "prim_data[368]", "prim_data[369]", "prim_data[370]", "prim_data[371]", "prim_data[372]", "prim_data[373]", "prim_data[374]", "prim_data[375]",
+  "prim_data[376]", "prim_data[377]", "prim_data[378]", "prim_data[379]", "prim_data[380]", "prim_data[381]", "prim_data[382]", "prim_data[383]",
+]
+reason = "the 1/w field of each vertex is accepted and not used by this revision, whose descriptor has no 1/w plane"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a tester pin with no function in this revision; scan_en alone selects the shift path"
+
+# POWER
+# Each rail is fed as the chip's bumps would feed it, at points 50 um apart on the M9 straps: VDD from
+# (25, 25) um and VSS from (50, 50) um, each moved to the nearest strap of its net.
+
+[power]
+sources.VDD = [
+  ["M9", 25.92, 25.0], ["M9", 25.92, 75.0], ["M9", 25.92, 125.0], ["M9", 77.76, 25.0], ["M9", 77.76, 75.0],
+  ["M9", 77.76, 125.0], ["M9", 120.96, 25.0], ["M9", 120.96, 75.0], ["M9", 120.96, 125.0], ["M9", 172.80, 25.0],
+  ["M9", 172.80, 75.0], ["M9", 172.80, 125.0], ["M9", 224.64, 25.0], ["M9", 224.64, 75.0], ["M9", 224.64, 125.0],
+  ["M9", 276.48, 25.0], ["M9", 276.48, 75.0], ["M9", 276.48, 125.0],
+]
+sources.VSS = [
+  ["M9", 47.52, 50.0], ["M9", 47.52, 100.0], ["M9", 47.52, 149.2], ["M9", 99.36, 50.0], ["M9", 99.36, 100.0],
+  ["M9", 99.36, 149.2], ["M9", 151.20, 50.0], ["M9", 151.20, 100.0], ["M9", 151.20, 149.2], ["M9", 203.04, 50.0],
+  ["M9", 203.04, 100.0], ["M9", 203.04, 149.2], ["M9", 246.24, 50.0], ["M9", 246.24, 100.0], ["M9", 246.24, 149.2],
+]
