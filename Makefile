@@ -147,6 +147,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 
 # REPORTS AND PICTURES
 stage_file = $(if $(filter 1_synth,$(1)),$(FLOW_DIR)/1_synth.v,$(FLOW_DIR)/$(1).odb)
+# final.tcl writes the final DEF before extraction, which drops the router's patches, so its report writes none.
 PICTURES := 6_dpl final
 DROP := 6_dpl final
 TREE := 9_cts 10_grt final
@@ -155,7 +156,7 @@ $(REPORTS)/%.sha: $$(call stage_file,$$*) flow/report.tcl $(OPEN) $(SDC_FUNC) FO
 	@$(STAMP) $@ -- $(filter-out FORCE,$^)
 
 $(REPORTS)/%.txt: $(REPORTS)/%.sha
-	STAGE_INPUT=$(notdir $(call stage_file,$*)) $(if $(filter $*,$(PICTURES)),STAGE_DEF=$(FLOW_DIR)/$*.def) \
+	STAGE_INPUT=$(notdir $(call stage_file,$*)) $(if $(filter $*,$(filter-out final,$(PICTURES))),STAGE_DEF=$(FLOW_DIR)/$*.def) \
 	  $(if $(filter $*,$(DROP)),STAGE_DROP=1) $(if $(filter $*,$(TREE)),CLOCK_TREE_BUILT=1 CORNERS="ss ff") THREADS=2 \
 	  $(OPENROAD) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
 	mv $@.log $@
@@ -164,7 +165,8 @@ $(FLOW_DIR)/%.png.sha: $(REPORTS)/%.txt flow/image.py FORCE
 	@$(STAMP) $@ -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.png.sha
-	klayout -zz -r flow/image.py -rd def_file=$(FLOW_DIR)/$*.def -rd png_file=$@ > $(LOGS)/$*.image.log 2>&1 \
+	klayout -zz -r flow/image.py -rd def_file=$(FLOW_DIR)/$*.def -rd png_file=$@ \
+	  $(if $(filter final,$*),-rd routed=1) > $(LOGS)/$*.image.log 2>&1 \
 	  || { tail -20 $(LOGS)/$*.image.log; false; }
 
 # CI

@@ -26,6 +26,11 @@ view.max_hier()
 # and the pins are drawn on top. Every other layer is hidden.
 styles = {"M1": (0x3050b0, 0), "M4": (0xa0a0a0, 1), "M4.PIN": (0xff3030, 0), "M5.PIN": (0xff3030, 0),
           "M6.PIN": (0xff3030, 0)}
+
+# A routed layout shows its signal wires instead, one colour for each layer, over the cells in grey.
+if globals().get("routed") == "1":
+    styles = {"M1": (0xd0d0d0, 0), "M2": (0x4060c0, 0), "M3": (0x40a040, 0), "M4": (0xd08020, 0),
+              "M5": (0xc03030, 0), "M6": (0x8040a0, 0), "M7": (0x20a0a0, 0)}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
