@@ -573,8 +573,11 @@ Floorplan
 
 The core is a 2:1 rectangle, long east to west, sized so that the synthesized
 cells and the eight macros fill 54% of it. The clock tree and repair grow into
-the rest. With 12,110 um2 of cells and 11,539 um2 of macros (run r03) that gives
-a core of 295.9 x 148.0 um inside a margin of 2.16 um.
+the rest. The outline was fixed at the RTL freeze (commit 9f90590) from the
+frozen netlist of run r05: 12,084 um2 of cells and 11,539 um2 of macros over
+0.54 give 43,747 um2, and a core of 295.92 x 147.96 um after snapping to the
+rows and tracks. With a margin of 2.16 um the die is 300.24 x 152.28 um, or
+45,720.5 um2.
 
 The south band holds the macros flush with the south core edge, west to east:
 
