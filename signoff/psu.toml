@@ -79,6 +79,15 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "a tester pin with no function in this revision; scan_en alone selects the shift path"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+  "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no register has a writable field above bit 12, so synthesis removes those bits of the held write data"
+
 # POWER
 # Each rail is fed as the chip's bumps would feed it, at points 50 um apart on the M9 straps: VDD from
 # (25, 25) um and VSS from (50, 50) um, each moved to the nearest strap of its net.
