@@ -1,7 +1,12 @@
 source $::env(FLOW_SCRIPTS)/open.tcl
 
 # GLOBAL ROUTE
+# The macros block M1 to M4, so M6 is the only horizontal layer over them, and it carries the 272 pass-through
+# wires as well. With 25% held back on every layer, 717 gcells overflowed over the ring's first macro after five
+# rounds, and the detours cost 390 ps. M6 and M4 keep 5% and 15% back.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M4 0.15
 set_propagated_clock [all_clocks]
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/10_congestion.rpt -verbose
