@@ -2,8 +2,8 @@ source $::env(FLOW_SCRIPTS)/open.tcl
 
 # DETAILED ROUTE
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $flow_dir/reports/11_drt_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer [lindex $signal_layers end] -verbose 1
+# The layers are those of set_routing_layers in the session's setup, M2 to M7, with pin access on M1.
+detailed_route -output_drc $flow_dir/reports/11_drt_drc.rpt -verbose 1
 
 # ANTENNAS
 # The technology LEF has no antenna rules, so the check reports what it finds, which should be nothing.

@@ -88,6 +88,20 @@ names = [
 ]
 reason = "no register has a writable field above bit 12, so synthesis removes those bits of the held write data"
 
+# REGISTERS THAT SYNTHESIS MADE CONSTANT
+# Each takes a constant, so synthesis ties its fan-out to that value. Until the first clock edge the RTL's
+# register may hold the other value, which is why the proof finds no partner for it.
+
+[[retimed]]
+registers = [
+  "u_setup.term_carry_q[0]",
+  "g_lane[0].u_lane.u_fadd_d1.addend[26]", "g_lane[0].u_lane.u_fadd_d2.addend[26]",
+  "g_lane[1].u_lane.u_fadd_d1.addend[26]", "g_lane[1].u_lane.u_fadd_d2.addend[26]",
+  "g_lane[2].u_lane.u_fadd_d1.addend[26]", "g_lane[2].u_lane.u_fadd_d2.addend[26]",
+  "g_lane[3].u_lane.u_fadd_d1.addend[26]", "g_lane[3].u_lane.u_fadd_d2.addend[26]",
+]
+reason = "the setup's carry word has a constant 1 in bit 0, and the lanes' adders a constant hidden bit in the larger significand; synthesis replaces each register by its constant"
+
 # POWER
 # Each rail is fed as the chip's bumps would feed it, at points 50 um apart on the M9 straps: VDD from
 # (25, 25) um and VSS from (50, 50) um, each moved to the nearest strap of its net.
