@@ -50,8 +50,8 @@ layers = [layer for layer in db_tech.getLayers()
           if layer.getType() == "ROUTING" and bottom <= layer.getRoutingLevel() <= top]
 
 # USAGE
-# The global router keeps its own capacity and usage of each gcell and layer in the database, after its layer
-# adjustments. A gcell's usage is the worst layer's, and a layer without capacity in a gcell is left out there.
+# The global router keeps its own capacity and usage of each gcell and layer in the database. A gcell's usage is
+# the worst layer's, and a layer without capacity in a gcell is left out there.
 worst = array.array("d", [-1.0]) * cells
 layer_lines = []
 total_capacity = 0.0
@@ -167,7 +167,7 @@ lines = [
     "",
     f"Gcell grid: {columns} x {rows} gcells of {(x_lines[1] - x_lines[0]) / dbu:.2f} x "
     f"{(y_lines[1] - y_lines[0]) / dbu:.2f} um. Capacity and usage are the global router's own, in tracks,",
-    "after its layer adjustments.",
+    "as the database keeps them.",
     "",
     "layer     capacity       usage    mean  over 90%  over 100%     max",
     *layer_lines,

@@ -242,8 +242,10 @@ def flop_data(load):
 
 
 def scan_input(load):
-    return not isinstance(load, str) and load.getInst().getMaster().isSequential() \
-        and load.getMTerm().getName() == "SI"
+    """A scan input, or the scan_out port that ends a chain: test loads that the pass-through may drive."""
+    if isinstance(load, str):
+        return re.fullmatch(r"scan_out\[\d+\]", load) is not None
+    return load.getInst().getMaster().isSequential() and load.getMTerm().getName() == "SI"
 
 
 def name_of(load):
