@@ -2,9 +2,10 @@ Runs
 ====
 
 One line for each run that decided something. WNS, TNS and hold are at SS in
-``func`` with parasitics estimated from placement and ideal clocks, so they are
-estimates. Overflow and DRC counts need global and detailed routing, which no
-run has reached yet.
+``func`` with parasitics estimated from placement and ideal clocks up to r04,
+so they are estimates. r05's are after the clock tree and global-route repair,
+with parasitics from the global routes, hold at SS and FF. DRC counts need
+detailed routing, which no run has finished yet.
 
 =====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
 run    commit    stage reached        WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area (um2)   record
@@ -13,6 +14,7 @@ r01    dbab616   synthesis            \-        \-        \-         \-        \
 r02    dbab616   detailed placement   0         0         +8.6       \-        \-     25,739       ``r02-first-placement``
 r03    cf79f2a   detailed placement   0         0         +8.6       \-        \-     25,628       ``r03-placement``
 r04    c8fff6b   detailed placement   0         0         +8.6       \-        \-     25,644       ``r04-placement``
+r05    4fb7d4d   global route         0         0         -18.0      0         \-     27,437       ``r05-first-layout``
 =====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
 
 Area is the synthesized standard-cell area for r01 and the placed design area

@@ -10,53 +10,76 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-![Placed design, registers coloured by unit](runs/r04-placement-units.png)
+![Global-routed design, registers coloured by unit](runs/r05-units.png)
 
-The picture shows the placed design of run r04 (commit c8fff6b): ring in red, depth plane in
-blue, position setup in cyan, lanes in green, commit queue in orange, input
-stage in brown, registers in purple, pass-through in pink, macros in dark grey
-and gates in light grey.
+The picture shows run r05 after global routing (flow of commit 4fb7d4d on the
+frozen RTL): ring in red, depth plane in blue, position setup in cyan, lanes in
+green, commit queue in orange, input stage in brown, registers in purple,
+pass-through stages in pink at the east and west edges, macros in dark grey and
+gates in light grey.
 
-**The design is not signed off.** The RTL, its bench and the flow through
-detailed placement exist. The clock tree, routing and the full sign-off run come
-next, so every figure below rests on estimated parasitics and on the macros'
-typical-only timing views.
+**The design is not signed off.** Run r05 took the frozen RTL through the
+clock tree, scan stitching, repair at SS and FF, global route and fill. Its
+detailed route had not finished when this landing was made, so there is no
+final database, GDS or full `signoff run` yet. The sign-off checks that need no
+routing passed on the global-routed database; the timing, routing, power, IR
+drop, DRC and LVS checks have not run.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 9f90590. From there on an RTL change needs a reason
+from a report, a review or a failing test. The outline follows from the frozen
+netlist (run r05): 12,084 um2 of standard cells and 11,539 um2 of macros over
+0.54, as a 2:1 rectangle long east to west, give a core of 295.92 x 147.96 um
+and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func`, after placement | at most 50 ps short of 1.0 GHz | met, worst +1.1 ps (estimated parasitics, ideal clocks) | r04, commit c8fff6b |
-| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, CI run of r04, commit c8fff6b |
-| standard cells after synthesis | about 50,000, at most 100,000 | 91,699 | r04, commit c8fff6b |
-| starting utilization | 54% | 54.0% | r04, commit c8fff6b |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | CI run of r04, commit c8fff6b |
-| RTL line and branch coverage | 90% | passed | commit bdc552c |
-| clock tree, routing, IR drop, DRC, LVS, hold at FF | as the specification's limits | not run yet | |
+| setup slack at SS in `func` | not negative, extracted parasitics | +0.6 ps at global route (global-route parasitics) | r05, flow of commit 4fb7d4d |
+| hold slack at SS and FF in `func` | not negative, extracted parasitics | -18.0 ps on one scan input at global route, TNS -21 ps | r05, flow of commit 4fb7d4d |
+| SRAM clock pins ahead of the registers' mean arrival | about 60 ps | 56 to 64 ps at SS (placement parasitics) | r05 |
+| global-route overflow | none | none, 1.22 m of wire | r05 |
+| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, clean-clone CI run of commit cf1996d |
+| synthesized cells | planned 100,000 at most, 1.5 times that for the check | 91,425 (91,417 by the sign-off count) | r05, frozen RTL |
+| starting utilization | 54% | 53.95% | r05 |
+| SLVT share | at most 28% of cells | 0.60% (664 of 111,285) | r05, global-routed database |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit cf1996d |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit cf1996d |
+| sign-off checks without routing | pass | size, structure, crossings, equiv, rtl, gatesim, placement, macros and grid pass | `signoff run --only` on the global-routed database of r05 |
+| scan flush, four-state reset | pass | both pass on the global-routed netlist | r05 |
+| detailed route, DRC, LVS, IR drop, power, extracted timing | as the specification's limits | not run yet | |
 
 ## Closed and open
 
-Closed so far: the specification with its review, the bit-exact Python model
-and vectors, the Murphi models of the ring, the full RTL at four lanes, the
-self-checking bench (twelve runs, all passing), the constraints for both modes,
-and the flow through detailed placement.
+Closed: the specification with its reviews (findings R1 to R25), the
+bit-exact model and vectors, the Murphi models of the ring, the RTL at four
+lanes (frozen), the self-checking bench (twelve runs, all passing), coverage and
+mutants in CI, the constraints for both modes, and the flow from synthesis to
+GDS, run through global routing.
 
 Open:
 
-- The clock tree, routing, GDS and the full `signoff run`. Only the checks
-  `lock`, `design`, `bench`, `coverage`, `mutants` and the early constraint
-  checks have been run.
-- Scan chains are not stitched yet. The flops are scan flops, and `scan_out`
-  is tied low.
+- Detailed routing, the final database, DEF and GDS, and the full
+  `signoff run` in both modes at both corners. Run r05's detailed route was
+  stopped by the end of the session in its first round; the next session
+  restarts it from the global-routed database (`make final`). `signoff/pending`
+  does not yet hold the misses of a full run.
+- `make signoff` has not yet run from a clean checkout.
+- Four of the 544 pass-through flops stand just north of the macro band
+  (`signoff/pending`, key `check-db`).
+- Hold repair at global route left one scan input 18 ps short.
+- The result (b) report has run only on placement parasitics; it needs the
+  routed database.
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
   of 100,000 holds. The ring's 256 tags (about 24,800 cells) and the three FMA
   units are the largest items.
-- The east pass-through stage is placed beside the west stage at the west edge,
-  and the ring's tag slots spread over the north band instead of their column
-  (runs r03 and r04). Both need placement regions.
-- The placement margin is about 1 ps on `scan_en` and 4 ps register to
-  register (the queue's issued tag into the ring's counts, run r04), before any
-  clock tree or extraction.
+- The ring's tag slots spread over the north band instead of the ring-control
+  column (runs r03 to r05).
+- The rtl check proves all but 110 of 47,952 compare points. Those 110 sit
+  behind nine registers that synthesis replaced by constants (listed under
+  `[[retimed]]` in the sign-off configuration) and rest on 20,000 random cycles.
 - One mutant survives that no port can observe: `STATUS.idle` takes an idle
   term of the lanes (`u_regs.idle_lanes` stuck at 1 survives). While a beat is
   in the lanes, its primitive's descriptor is somewhere between the input
@@ -65,17 +88,35 @@ Open:
 - `LANES` = 2 is buildable but not tested by the top-level bench, which cannot
   override parameters.
 
+## Checks
+
+The installed command `signoff` is the project's sign-off, and only its verdict
+SIGNOFF PASS signs the design off. `psu` is one flat level with no hardened
+partition, so flat timing across levels does not apply. The project's own
+scripts cover what the command does not measure. Each was seen to fail once on
+a bad input made by a script outside the repository.
+
+| check | command | what it holds | failure seen on |
+|---|---|---|---|
+| four-state reset | `make check-reset-x` | Icarus on a netlist with the kit's cell models: no control output is unknown after either reset, alone or together | a reset synchronizer's clear tied off; a ready register holding its power-up value |
+| scan flush | `make check-scan` | Verilator on a netlist: a pattern shifted through all 16 chains arrives at `scan_out` bit for bit, with each chain's length, inversions and clock traced from the netlist | an SI pin moved; a flop's SE tied low; a clock gate's test enable tied low |
+| final database | `make check-db` | SLVT share (at most 28%), starting utilization, pin sides and layers, macro orientation, supply wires on M1, M2, M8 and M9 only, two flops for each pass-through bit and their strips | 33% SLVT; a stray threshold voltage; a pass-through bypass; a moved flop; a strap on M5; a turned macro; a pin on the wrong edge; 55.7% utilization |
+| result (b) | `make report-stall` | fanout, buffer depth and worst slack at SS of the stall copies and the broadcast registers | a renamed term flop; an unconstrained copy; a partly routed database |
+| congestion map | `make build/flow/10_grt_congestion.png` | the global router's usage of each gcell, worst layer | a placed database without global routes |
+
 ## Using the repository
 
 The project needs the installed tools of its machine: Verilator, Yosys with
-`read_slang`, OpenROAD and OpenSTA, KLayout, Python 3 with pytest (installed by
-CI), rumur for `make model`, and the sign-off command `signoff`, whose verdict
-SIGNOFF PASS is the only sign-off.
+`read_slang`, OpenROAD and OpenSTA, KLayout, Icarus Verilog 13, Python 3 with
+pytest (installed by CI), rumur for `make model`, and the sign-off command
+`signoff`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
+| `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, fill, detailed route, the final database, DEF, netlist and GDS |
+| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above and the run table; it takes hours and runs outside CI |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
 A stage is redone when the content of its inputs changes, and the thread count
@@ -84,8 +125,9 @@ is fixed (`THREADS`, default 8) so that runs repeat.
 ## Documents
 
 - `doc/specification.rst`: function, arithmetic, pipeline, ring, queue, stall,
-  clocks and resets
+  clocks and resets, constraints, floorplan, power grid, clock tree and scan
 - `doc/interface.rst`: ports, registers and the outcome of colliding requests
 - `doc/units.rst`: the RTL units and their signals
 - `doc/design_review.rst`: review findings and what covers them
 - `runs/`: the run table and a record of each run that decided something
+- `signoff/pending`: every open sign-off item with its figure
