@@ -28,8 +28,15 @@ if {$routed} {
 puts "\nCorner: SS (0.63 V, 100 C), 5% derates, 30 ps setup and 8 ps hold uncertainty, $::env(SDC_FUNC)"
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   puts "Clocks: propagated"
-  report_clock_skew
-  report_clock_latency
+  set corners {}
+  if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+  }
+  foreach corner $corners {
+    puts "\nClock tree at corner $corner"
+    report_clock_skew -scenes $corner
+    report_clock_latency -scenes $corner
+  }
 }
 report_tns
 report_wns
