@@ -26,8 +26,9 @@ clock tree           register arrivals 400 to 525 ps at SS, mean 456.3 ps; SRAM 
                      area 27,305 um2 (62%)
 global route         no overflow after 12 extra rounds, 1.22 m of wire; setup +0.6 ps after
                      repair, hold -18.0 ps on one scan input (TNS -21 ps)
-detailed route       stopped by the end of the session in its first round (70% done, 20,449
-                     violations so far)
+detailed route       first round done in 1 h 43 min at 38.2 GB peak: 38,652 violations, 1.03 m
+                     of wire, 1.31 million vias; stopped by the end of the session in its
+                     second round
 ===================  =====================================================================
 
 Clock tree
@@ -91,6 +92,25 @@ gates of the sticky and zero detection to ``u_depth.u_fma_1.result[22]``, with
 its capture clock 75 ps earlier than its launch clock. Hold repair stopped at
 -18.0 ps on ``u_queue.beat_data[215]`` (scan input), TNS -21 ps.
 ``r05-congestion.png`` shows the router's usage of each gcell after this route.
+
+Detailed route
+--------------
+
+The first round of the detailed route left 38,652 violations, most of them
+end-of-line keep-outs and spacing on M2, the usual start on this kit::
+
+    [INFO DRT-0199]   Number of violations = 38652.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   1939      0    355      0    201      0     30      0     99      0      0
+    Metal Spacing       50   1032      0   1333      0    660      0    270      0   2361      0     27
+    Recheck             36   5574      0   3302      0    724      0    311      0    190      0     10
+    Short                0   3055    122   1534     15    512     30    103      1    344     47     69
+    eolKeepOut           0  10869      0   1199      0    861      0    146      0    496      0     91
+    [INFO DRT-0267] cpu time = 13:17:00, elapsed time = 01:42:51, memory = 36610.44 (MB), peak = 38227.19 (MB)
+
+At eight threads the whole route will take several hours, so the next session
+starts ``make final`` from the global-routed database first, before any other
+work that needs the cores or memory.
 
 Checks on the global-routed database
 ------------------------------------

@@ -42,13 +42,14 @@ and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | 56 to 64 ps at SS (placement parasitics) | r05 |
 | global-route overflow | none | none, 1.22 m of wire | r05 |
 | throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, clean-clone CI run of commit cf1996d |
-| synthesized cells | planned 100,000 at most, 1.5 times that for the check | 91,425 (91,417 by the sign-off count) | r05, frozen RTL |
+| synthesized cells | about 50,000 planned, at most 100,000 | 91,425 (91,417 by the sign-off count) | r05, frozen RTL |
 | starting utilization | 54% | 53.95% | r05 |
 | SLVT share | at most 28% of cells | 0.60% (664 of 111,285) | r05, global-routed database |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit cf1996d |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit cf1996d |
 | sign-off checks without routing | pass | size, structure, crossings, equiv, rtl, gatesim, placement, macros and grid pass | `signoff run --only` on the global-routed database of r05 |
 | scan flush, four-state reset | pass | both pass on the global-routed netlist | r05 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 1,196 s, with r05's detailed route running beside it | commit 97d5d09 |
 | detailed route, DRC, LVS, IR drop, power, extracted timing | as the specification's limits | not run yet | |
 
 ## Closed and open
@@ -56,16 +57,18 @@ and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
 Closed: the specification with its reviews (findings R1 to R25), the
 bit-exact model and vectors, the Murphi models of the ring, the RTL at four
 lanes (frozen), the self-checking bench (twelve runs, all passing), coverage and
-mutants in CI, the constraints for both modes, and the flow from synthesis to
-GDS, run through global routing.
+mutants in CI, the constraints for both modes, and the flow scripts from
+synthesis to GDS. Run r05 went through global routing; the detailed route, the
+final database and the GDS merge have not yet completed on this design.
 
 Open:
 
 - Detailed routing, the final database, DEF and GDS, and the full
-  `signoff run` in both modes at both corners. Run r05's detailed route was
-  stopped by the end of the session in its first round; the next session
-  restarts it from the global-routed database (`make final`). `signoff/pending`
-  does not yet hold the misses of a full run.
+  `signoff run` in both modes at both corners. Run r05's detailed route left
+  38,652 violations after its first round (1 h 43 min at eight threads, 38 GB)
+  and was stopped by the end of the session in its second; the next session
+  restarts it from the global-routed database (`make final`).
+  `signoff/pending` does not yet hold the misses of a full run.
 - `make signoff` has not yet run from a clean checkout.
 - Four of the 544 pass-through flops stand just north of the macro band
   (`signoff/pending`, key `check-db`).
