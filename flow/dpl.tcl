@@ -12,6 +12,9 @@ set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 set east [expr {[tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]] + $halo}]
 set west [expr {[tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]] - $halo}]
 set core [$block getCoreArea]
+# Legalization moved 4 of 544 flops up to two rows north of the band when they were put one row below its top
+# (run r05), so the strips end ten rows below it.
+set top_margin [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach {stage port left right} [list stage_east pt_in $east [$core xMax] pt_out pt_out [$core xMin] $west] {
   set count 0
   foreach inst [$block getInsts] {
@@ -19,7 +22,7 @@ foreach {stage port left right} [list stage_east pt_in $east [$core xMax] pt_out
       continue
     }
     set pin_y [[[$block findBTerm "$port\[$bit\]"] getBBox] yCenter]
-    $inst setLocation [expr {($left + $right) / 2}] [expr {min(max($pin_y, $band_bottom), $band_top - 270)}]
+    $inst setLocation [expr {($left + $right) / 2}] [expr {min(max($pin_y, $band_bottom), $band_top - $top_margin)}]
     incr count
   }
   puts "u_passthrough.$stage: $count flops moved"

@@ -1,5 +1,7 @@
 include = "signoff/psu.limits.toml"
 design = "design.json"
+# 91,000 cells flat: the rtl check alone took 23 minutes on run r05, so every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
