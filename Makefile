@@ -34,7 +34,8 @@ place: $(FLOW_DIR)/6_dpl.odb $(REPORTS)/5_gpl.txt $(REPORTS)/6_dpl.txt $(FLOW_DI
 cts: $(FLOW_DIR)/9_cts.odb $(REPORTS)/9_cts.txt
 grt: $(FLOW_DIR)/10_grt.odb $(REPORTS)/10_grt.txt $(FLOW_DIR)/10_grt_congestion.png
 drt: $(FLOW_DIR)/11_drt.odb
-final: $(FLOW_DIR)/final.gds $(REPORTS)/final.txt $(FLOW_DIR)/final.png
+# final also writes the reports and pictures of the earlier stages, so that make signoff leaves every one of them.
+final: place cts grt $(FLOW_DIR)/final.gds $(REPORTS)/final.txt $(FLOW_DIR)/final.png
 
 # STAGES
 # Each stage has a stamp holding the digest of its inputs and settings, and is redone only when that changes.
