@@ -8,8 +8,12 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/8_chains.txt
 
 .PHONY: check-reset-x check-scan
 
-check-reset-x: $(RESET_NETLIST)
+# A check reads the netlist that is there and never starts the flow: a missing netlist fails.
+check-reset-x:
+	@test -f $(RESET_NETLIST) || { echo "check-reset-x: no netlist $(RESET_NETLIST)"; exit 1; }
 	python3 scripts/check_reset_x.py --netlist $(RESET_NETLIST) --out $(CHECK_DIR)/reset_x --jobs 2
 
-check-scan: $(SCAN_NETLIST)
+check-scan:
+	@test -f $(SCAN_NETLIST) || { echo "check-scan: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_REPORT) || { echo "check-scan: no chain report $(SCAN_REPORT)"; exit 1; }
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --report "$(SCAN_REPORT)" --out $(CHECK_DIR)/scan --jobs 2
