@@ -220,8 +220,16 @@ for {set copy 0} {$copy < [llength $regions]} {incr copy} {
     set reached [loads [[output_pin $flop] getNet]]
     foreach load $reached {
       lassign $load pin depth
+      # The scan chain also leaves each term flop, to the next flop's SI or to a chain's scan_out port; it is a
+      # test load, not a meeting gate.
       if {[string match *dbBTerm* $pin]} {
+        if {[string match scan_out* [$pin getName]]} {
+          continue
+        }
         error "stall report: copy $copy reaches port [$pin getName] directly"
+      }
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        continue
       }
       lappend gates [[$pin getInst] getName]
       set term_depth [expr {max($term_depth, $depth)}]
