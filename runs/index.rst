@@ -4,18 +4,21 @@ Runs
 One line for each run that decided something. WNS, TNS and hold are at SS in
 ``func`` with parasitics estimated from placement and ideal clocks up to r04,
 so they are estimates. r05's are after the clock tree and global-route repair,
-with parasitics from the global routes, hold at SS and FF. DRC counts need
-detailed routing, which no run has finished yet.
+with parasitics from the global routes, hold at SS and FF. r06's are the
+flow's own final report, with parasitics extracted from a route that still had
+39,051 violations after one round (its DRC column is the router's count); the
+sign-off figures of r06 are in its record.
 
-=====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
-run    commit    stage reached        WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area (um2)   record
-=====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
-r01    dbab616   synthesis            \-        \-        \-         \-        \-     12,149       ``r01-trial-synthesis``
-r02    dbab616   detailed placement   0         0         +8.6       \-        \-     25,739       ``r02-first-placement``
-r03    cf79f2a   detailed placement   0         0         +8.6       \-        \-     25,628       ``r03-placement``
-r04    c8fff6b   detailed placement   0         0         +8.6       \-        \-     25,644       ``r04-placement``
-r05    4fb7d4d   global route         0         0         -18.0      0         \-     27,437       ``r05-first-layout``
-=====  ========  ===================  ========  ========  =========  ========  =====  ===========  ======================
+=====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
+run    commit    stage reached        WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC     area (um2)   record
+=====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
+r01    dbab616   synthesis            \-        \-        \-         \-        \-      12,149       ``r01-trial-synthesis``
+r02    dbab616   detailed placement   0         0         +8.6       \-        \-      25,739       ``r02-first-placement``
+r03    cf79f2a   detailed placement   0         0         +8.6       \-        \-      25,628       ``r03-placement``
+r04    c8fff6b   detailed placement   0         0         +8.6       \-        \-      25,644       ``r04-placement``
+r05    4fb7d4d   global route         0         0         -18.0      0         \-      27,437       ``r05-first-layout``
+r06    35a4a50   GDS, sign-off        0         0         -51.5      0         39,051  27,484       ``r06-first-signoff``
+=====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 
 Area is the synthesized standard-cell area for r01 and the placed design area
 with the macros for the others. r01 and r02 ran with the flow scripts as they

@@ -10,20 +10,20 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-![Global-routed design, registers coloured by unit](runs/r05-units.png)
+![Routed design, signal wires coloured by layer](runs/r06-layout.png)
 
-The picture shows run r05 after global routing (flow of commit 4fb7d4d on the
-frozen RTL): ring in red, depth plane in blue, position setup in cyan, lanes in
-green, commit queue in orange, input stage in brown, registers in purple,
-pass-through stages in pink at the east and west edges, macros in dark grey and
-gates in light grey.
+The picture shows run r06 after one round of detailed routing (`make signoff
+DRT_END_ITER=0` in a clean checkout of commit 35a4a50): M2 blue, M3 green, M4
+orange, M5 red, M6 purple, M7 teal, over the cells' M1 in grey. M6 carries the
+pass-through bus east to west over the macros, which block M1 to M4.
 
-**The design is not signed off.** Run r05 took the frozen RTL through the
-clock tree, scan stitching, repair at SS and FF, global route and fill. Its
-detailed route had not finished when this landing was made, so there is no
-final database, GDS or full `signoff run` yet. The sign-off checks that need no
-routing passed on the global-routed database; the timing, routing, power, IR
-drop, DRC and LVS checks have not run.
+**The design is not signed off.** Run r06 took the frozen RTL from a clean
+checkout through every stage to GDS and ran `signoff run` on it. Its detailed
+route had one round of search and repair instead of 64, to fit the session, and
+left 39,051 violations; the sign-off run therefore fails on routing, DRC, LVS
+and the checks that read the routed wires. Every miss stands in
+`signoff/pending` with its figure, and `runs/r06-first-signoff.rst` is the
+run's record.
 
 ## RTL freeze and outline
 
@@ -37,44 +37,63 @@ and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | +0.6 ps at global route (global-route parasitics) | r05, flow of commit 4fb7d4d |
-| hold slack at SS and FF in `func` | not negative, extracted parasitics | -18.0 ps on one scan input at global route, TNS -21 ps | r05, flow of commit 4fb7d4d |
-| SRAM clock pins ahead of the registers' mean arrival | about 60 ps | 56 to 64 ps at SS (placement parasitics) | r05 |
-| global-route overflow | none | none, 1.22 m of wire | r05 |
-| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, clean-clone CI run of commit cf1996d |
-| synthesized cells | about 50,000 planned, at most 100,000 | 91,425 (91,417 by the sign-off count) | r05, frozen RTL |
-| starting utilization | 54% | 53.95% | r05 |
-| SLVT share | at most 28% of cells | 0.60% (664 of 111,285) | r05, global-routed database |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit cf1996d |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit cf1996d |
-| sign-off checks without routing | pass | size, structure, crossings, equiv, rtl, gatesim, placement, macros and grid pass | `signoff run --only` on the global-routed database of r05 |
-| scan flush, four-state reset | pass | both pass on the global-routed netlist | r05 |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 1,196 s, with r05's detailed route running beside it | commit 97d5d09 |
-| detailed route, DRC, LVS, IR drop, power, extracted timing | as the specification's limits | not run yet | |
+| setup slack at SS in `func` | not negative, extracted parasitics | -120.2 ps on 207 pass-through inputs, TNS -3.12 ns (sign-off, on a route with 39,051 violations) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50 |
+| hold slack at SS and FF, both modes | not negative, extracted parasitics | -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (sign-off, same route) | r06 |
+| SRAM clock pins ahead of the registers' mean arrival | about 60 ps | 55.6 to 64.4 ps at SS (placement parasitics) | r06 |
+| port registers against their mean arrival | within 50 ps | up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (sign-off) | r06 |
+| global-route overflow | none | none after 11 extra rounds, 1.22 m of wire | r06 |
+| detailed route | no violation | 39,051 after one round of 64 (2 h 10 min, 38.2 GB) | r06 |
+| LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
+| static IR drop | at most 3% a rail | 11.98% on VDD, 11.46% on VSS (with VDD shorted to VSS) | r06 |
+| slew and capacitance | Liberty's and the SDC's limits | 373 pins over the slew limit at SS, worst 0.72 ns on a pass-through input; one output over its capacitance limit | r06 |
+| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, clean-clone CI run of commit 35a4a50 |
+| synthesized cells | about 50,000 planned, at most 100,000 | 91,425 (91,417 by the sign-off count) | r06, frozen RTL |
+| starting utilization | 54% | 53.95% | r06 |
+| SLVT share | at most 28% of cells | 0.49% (536 of 110,202) | r06, clock-tree database (check-db) |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 35a4a50 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 35a4a50 |
+| scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
+| result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 1,181 s, with r06's global route running beside it | commit 35a4a50 |
 
 ## Closed and open
 
 Closed: the specification with its reviews (findings R1 to R25), the
 bit-exact model and vectors, the Murphi models of the ring, the RTL at four
 lanes (frozen), the self-checking bench (twelve runs, all passing), coverage and
-mutants in CI, the constraints for both modes, and the flow scripts from
-synthesis to GDS. Run r05 went through global routing; the detailed route, the
-final database and the GDS merge have not yet completed on this design.
+mutants in CI, the constraints for both modes, and the flow from synthesis to
+GDS. Run r06 (`make signoff DRT_END_ITER=0` from a clean checkout of commit
+35a4a50) went through every stage to GDS and through `signoff run`; scan
+stitching, the clock tree, global routing without overflow, the own checks and
+the sign-off checks that do not read the routed wires pass on it.
 
-Open:
+Open (each sign-off miss has its row in `signoff/pending`):
 
-- Detailed routing, the final database, DEF and GDS, and the full
-  `signoff run` in both modes at both corners. Run r05's detailed route left
-  38,652 violations after its first round (1 h 43 min at eight threads, 38 GB)
-  and was stopped by the end of the session in its second; the next session
-  restarts it from the global-routed database (`make final`).
-  `signoff/pending` does not yet hold the misses of a full run.
-- `make signoff` has not yet run from a clean checkout.
-- Four of the 544 pass-through flops stand just north of the macro band
-  (`signoff/pending`, key `check-db`).
-- Hold repair at global route left one scan input 18 ps short.
-- The result (b) report has run only on placement parasitics; it needs the
-  routed database.
+- Detailed routing: run r06 had one round of 64 and left 39,051 violations,
+  so routing, DRC (19 of 22 rule items) and LVS (2,127 shorts) fail, and the
+  slack, slew and IR figures, which read the extracted wires, are to be judged
+  again on a clean route. The next run holds back 60% of M2 and 50% of M3 in
+  global routing (commit db7e6d6), which took 36% of the demand off M2 in a
+  trial, and routes all rounds, from an empty `build` more than one session's
+  eight hours at eight threads.
+- Setup at SS: -120.2 ps on 207 pass-through inputs, whose extracted loads
+  point at the route's shorts. Hold at FF: -9.6 ps on 14 endpoints; the hold
+  ECO on the routed database, as a scripted stage, is not written yet.
+- IR drop 12% on each rail against 3%, with VDD shorted to VSS by the route.
+- Clock: the east pass-through stage's flops arrive up to 121.7 ps after the
+  port registers' mean at SS (limit 50 ps); the tree was built to the SRAM
+  pins' target only. Clock slew 223 ps at TT on 56 clock pins (limit 60 ps),
+  to be read again on a clean route.
+- 760 markers of the minimum M8 length and some V3 spacing beside the supply
+  grid's via stacks at x 155 to 164 um, not yet diagnosed.
+- The rtl check fails on 365 registers behind the merged and constant bits of
+  the lanes' adders' special value (135 RTL registers without partner), which
+  it did not report on r05's database; to be listed under `[[retimed]]`.
+- `make signoff` of commit 35a4a50 still ran the old result (b) script, which
+  stopped on the scan chain; the script of commit 0cf0467 reported every copy
+  on the same database.
+- No `runs/signoff.csv` yet: the run was made without `--record`, so the
+  `record` check has nothing to compare with.
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
   of 100,000 holds. The ring's 256 tags (about 24,800 cells) and the three FMA
   units are the largest items.
@@ -119,11 +138,15 @@ pytest (installed by CI), rumur for `make model`, and the sign-off command
 | `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
 | `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, fill, detailed route, the final database, DEF, netlist and GDS |
-| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above and the run table; it takes hours and runs outside CI |
+| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above and the run table; it takes hours and runs outside CI (run r06: `make signoff DRT_END_ITER=0` from a clean checkout, about 4 h 30 min to GDS, then sign-off) |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
 A stage is redone when the content of its inputs changes, and the thread count
-is fixed (`THREADS`, default 8) so that runs repeat.
+is fixed (`THREADS`, default 8) so that runs repeat. `DRT_END_ITER` is the
+detailed router's last round, counted from 0 (default 64); run r06 used 0, one
+round, which took 2 h 10 min at eight threads and 38 GB. A session that takes
+the design from an empty `build` to GDS with the full 64 rounds needs more
+than eight hours at eight threads.
 
 ## Documents
 
