@@ -242,9 +242,19 @@ and equiv pass. Fix that follows: list the merged and constant bits under
 Own checks
 ----------
 
-Run by hand on the final database while the sign-off run went on, with the
-same netlist and setting that ``make signoff`` gives them (their output in
-``build/flow/reports``):
+``make signoff`` ran them after the sign-off run and ended at 15:31 with exit
+status 2 (``make: *** [mk/signoff.mk:11: signoff] Error 1``)::
+
+    check-db: pass
+    check-reset-x: pass
+    check-scan: pass
+    report-stall: FAIL
+    run_table: no detailed-route violation count in the reports
+
+The run table reads the router's count from its log, which the incident below
+had overwritten; the r06 row of ``runs/index.rst`` was written from this
+record instead. They had also been run by hand on the final database while the
+sign-off run went on, with the same netlist and setting:
 
 - ``make check-db``: pass, every target met. The four pass-through flops of
   r05 are inside the band now (commit 51cce39 keeps the strips ten rows below

@@ -138,7 +138,7 @@ pytest (installed by CI), rumur for `make model`, and the sign-off command
 | `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
 | `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, fill, detailed route, the final database, DEF, netlist and GDS |
-| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above and the run table; it takes hours and runs outside CI (run r06: `make signoff DRT_END_ITER=0` from a clean checkout, about 4 h 30 min to GDS, then sign-off) |
+| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above and the run table; it takes hours and runs outside CI (run r06: `make signoff DRT_END_ITER=0` from a clean checkout took about 4 h to GDS, 65 minutes of sign-off and 5 h 15 min in all) |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
 A stage is redone when the content of its inputs changes, and the thread count
