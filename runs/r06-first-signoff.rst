@@ -259,7 +259,7 @@ sign-off run went on, with the same netlist and setting:
 - ``make check-db``: pass, every target met. The four pass-through flops of
   r05 are inside the band now (commit 51cce39 keeps the strips ten rows below
   its top): stage 1 at most 11.6 um and stage 2 at most 12.5 um from its pin.
-  SLVT 0.49% of cells at the clock tree.
+  SLVT 640 of 111,994 standard cells (0.57%), utilization at the start 53.95%.
 - ``make check-scan`` on ``final.v``: pass, 16 chains, 15,192 scan flops, 0
   mismatches, 175 s.
 - ``make check-reset-x`` on ``final.v``: pass, 3 scenarios, 86 s.

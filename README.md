@@ -49,7 +49,7 @@ and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
 | throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, clean-clone CI run of commit 35a4a50 |
 | synthesized cells | about 50,000 planned, at most 100,000 | 91,425 (91,417 by the sign-off count) | r06, frozen RTL |
 | starting utilization | 54% | 53.95% | r06 |
-| SLVT share | at most 28% of cells | 0.49% (536 of 110,202) | r06, clock-tree database (check-db) |
+| SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 35a4a50 |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 35a4a50 |
 | scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
@@ -88,7 +88,9 @@ Open (each sign-off miss has its row in `signoff/pending`):
   grid's via stacks at x 155 to 164 um, not yet diagnosed.
 - The rtl check fails on 365 registers behind the merged and constant bits of
   the lanes' adders' special value (135 RTL registers without partner), which
-  it did not report on r05's database; to be listed under `[[retimed]]`.
+  it did not report on r05's database. The 135 are now listed under
+  `[[retimed]]` (commit 5284ab4); the rtl check with that list had not finished
+  when this landing was made.
 - `make signoff` of commit 35a4a50 still ran the old result (b) script, which
   stopped on the scan chain; the script of commit 0cf0467 reported every copy
   on the same database.
@@ -99,9 +101,6 @@ Open (each sign-off miss has its row in `signoff/pending`):
   units are the largest items.
 - The ring's tag slots spread over the north band instead of the ring-control
   column (runs r03 to r05).
-- The rtl check proves all but 110 of 47,952 compare points. Those 110 sit
-  behind nine registers that synthesis replaced by constants (listed under
-  `[[retimed]]` in the sign-off configuration) and rest on 20,000 random cycles.
 - One mutant survives that no port can observe: `STATUS.idle` takes an idle
   term of the lanes (`u_regs.idle_lanes` stuck at 1 survives). While a beat is
   in the lanes, its primitive's descriptor is somewhere between the input
