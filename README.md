@@ -86,11 +86,12 @@ Open (each sign-off miss has its row in `signoff/pending`):
   to be read again on a clean route.
 - 760 markers of the minimum M8 length and some V3 spacing beside the supply
   grid's via stacks at x 155 to 164 um, not yet diagnosed.
-- The rtl check fails on 365 registers behind the merged and constant bits of
-  the lanes' adders' special value (135 RTL registers without partner), which
-  it did not report on r05's database. The 135 are now listed under
-  `[[retimed]]` (commit 5284ab4); the rtl check with that list had not finished
-  when this landing was made.
+- The rtl check of r06 failed on 365 registers behind the merged and constant
+  bits of the lanes' adders' special value (135 RTL registers without
+  partner), which it did not report on r05's database; why is not found. With
+  the 135 under `[[retimed]]` (commit 5284ab4), `signoff run --only rtl` on
+  r06's databases passes: all but 105 of 47,952 compare points proved, those
+  105 on 20,000 random cycles.
 - `make signoff` of commit 35a4a50 still ran the old result (b) script, which
   stopped on the scan chain; the script of commit 0cf0467 reported every copy
   on the same database.
