@@ -54,7 +54,7 @@ and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 35a4a50 |
 | scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
 | result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 1,181 s, with r06's global route running beside it | commit 35a4a50 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 863 s, with an rtl check running beside it; 1,181 s for commit 35a4a50 beside r06's global route | commit 5284ab4 |
 
 ## Closed and open
 
