@@ -100,3 +100,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_prims_per_kcycle"   # FIGURE prims_per_kcycle of the sustained workload
 min = 245.0                         # one primitive per 4 cycles, less 2%
+
+# OUTLINE
+# Fixed at RTL freeze: 12,084 um2 of cells and 11,539 um2 of macros at 54% starting utilization,
+# 2:1, core 295.92 x 147.96 um, die 300.24 x 152.28 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 45721.0
