@@ -11,10 +11,12 @@ export RTL_FILES := $(RTL_FILES)
 export FLOW_SCRIPTS := $(CURDIR)/flow
 export TMPDIR := /tmp
 
-OPENROAD := openroad -no_init -no_splash -exit
-PYTHON_OPENROAD := openroad -no_splash -python -exit
 STAMP := flow/stamp.sh
 LOGS := $(FLOW_DIR)/logs
+# Every tool call adds its target, wall time and peak memory to logs/stages.txt.
+TIMED = /usr/bin/time -a -o $(LOGS)/stages.txt -f "$(notdir $@) %e s %M kB"
+OPENROAD = $(TIMED) openroad -no_init -no_splash -exit
+PYTHON_OPENROAD = $(TIMED) openroad -no_splash -python -exit
 REPORTS := $(FLOW_DIR)/reports
 COMMON := flow/settings.tcl $(STAMP)
 OPEN := flow/open.tcl $(COMMON)
@@ -44,7 +46,7 @@ $(FLOW_DIR)/1_synth.sha: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/synth_
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; false; }
+	$(TIMED) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; false; }
 	python3 flow/synth_units.py $(FLOW_DIR)/1_synth_modules.txt > $(REPORTS)/1_synth_units.txt
 
 $(FLOW_DIR)/2_1_floorplan.sha: $(FLOW_DIR)/1_synth.v flow/floorplan.py flow/macros.py $(COMMON) FORCE
@@ -142,7 +144,7 @@ $(FLOW_DIR)/klayout.lyt:
 	  --lef-files $(LEFS) --reference-dir $(FLOW_DIR)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=psu -rd in_def=$(FLOW_DIR)/final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=psu -rd in_def=$(FLOW_DIR)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/final_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_gds.log; false; }

@@ -1,4 +1,3 @@
-import math
 import os
 import sys
 
@@ -44,17 +43,15 @@ def snap(value, grid):
 
 
 # OUTLINE
-# The core is sized from the synthesized cells and the macros alone, so that the clock tree and repair grow into it.
+# The outline was fixed at RTL freeze from the synthesized cells and macros at the starting utilization, so that
+# no RTL fix or ECO moves it.
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(inst.getMaster().getArea() for inst in block.getInsts() if not inst.getMaster().isBlock()) / dbu**2
 macro_area = sum(inst.getMaster().getArea() for inst in macros) / dbu**2
-core_area = (cell_area + macro_area) / number("utilization")
-
-row_height = 0.27
-x_grid = 0.432                      # sites (0.054) and M5 tracks (0.048) both divide it
-core_height = snap(math.sqrt(core_area / number("aspect_ratio")), row_height)
-core_width = snap(core_height * number("aspect_ratio"), x_grid)
+core_width = number("core_width")
+core_height = number("core_height")
 margin = number("core_margin")
+x_grid = 0.432                      # sites (0.054) and M5 tracks (0.048) both divide it
 utilization = (cell_area + macro_area) / (core_width * core_height)
 print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_width:.3f} x {core_height:.3f} um, "
       f"utilization {100 * utilization:.2f}%")
@@ -76,19 +73,14 @@ ring_width = found["d1a"].getMaster().getWidth() / dbu
 
 # SOUTH BAND
 # West to east: west strip, queue pair, ring control column, ring pairs d1, v0 and d2 with their backs abutting,
-# east strip. The strips keep their width. The ring control column is sized for the ring's cells outside the
-# pairs at the starting utilization over the full core height, and the four channels share what is left.
-ring_control_area = sum(inst.getMaster().getArea() for inst in block.getInsts()
-                        if plain(inst.getName()).startswith("u_ring.")
-                        and not plain(inst.getName()).startswith("u_ring.g_pair")) / dbu**2
-ring_control = math.ceil(max(number("ring_control_minimum"),
-                             ring_control_area / (core_height * number("utilization"))) / x_grid) * x_grid
+# east strip. The strips and the ring control column have fixed widths, and the four channels share what is left.
+ring_control = number("ring_control_width")
 west_strip = number("strip_minimum")
 east_strip = number("strip_minimum")
 channel = (core_width - 2 * queue_width - 6 * ring_width - ring_control - west_strip - east_strip) / 4
 if channel < number("channel_minimum"):
     sys.exit(f"floorplan: channels of {channel:.2f} um are too narrow")
-print(f"ring control cells {ring_control_area:.1f} um2; west strip {west_strip:.2f} um, ring control "
+print(f"west strip {west_strip:.2f} um, ring control "
       f"{ring_control:.2f} um, east strip {east_strip:.2f} um, channels {channel:.3f} um")
 
 x = margin + west_strip

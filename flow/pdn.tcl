@@ -8,30 +8,29 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # RAILS TO M9
-# Rails on M1 and M2 reach the M9 straps through via stacks two cuts wide, so that a stack leaves most vertical
-# tracks of M3, M5 and M7 under the strap free for signals. No straps on M3 to M7. pdngen's default cut pitch
-# puts V6 cuts 34 nm apart where the rules want 45, and V8 arrays break the GDS check, so every stack and the
-# M8 to M9 vias use a cut pitch of 114 nm.
+# Each rail reaches every second M9 strap of its net through a via stack two cuts wide, so that a stack leaves most
+# vertical tracks of M3, M5 and M7 under the strap free for signals. No straps on M3 to M7. pdngen's default cut
+# pitch puts V6 cuts 34 nm apart where the rules want 45, and V8 arrays break the GDS check, so every stack and
+# the M8 to M9 vias use a cut pitch of 114 nm.
 set cut_pitch {0.114 0.114}
-set half_pitch [expr {$strap_pitch / 2}]
 lassign $rail_layers lower_rail upper_rail
 lassign $strap_layers lower_strap upper_strap
 define_pdn_grid -name rails -voltage_domains Core -pins $upper_strap
 add_pdn_stripe -grid rails -layer $lower_rail -width $rail_width -followpins
 add_pdn_stripe -grid rails -layer $upper_rail -width $rail_width -followpins
-add_pdn_stripe -grid rails -layer $upper_strap -width $strap_width -spacing [expr {$half_pitch - $strap_width}] \
-  -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid rails -layer $upper_strap -width $upper_strap_width \
+  -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] -pitch $rail_tap_pitch -offset $upper_strap_offset
 add_pdn_connect -grid rails -layers [list $lower_rail $upper_rail]
 add_pdn_connect -grid rails -layers [list $upper_rail $upper_strap] -max_columns 2 -cut_pitch $cut_pitch
 
 # M8 MESH
-# In the rails grid, pdngen looks for the M8 straps to meet the M2 rails directly and stops with PDN-0179, so the
-# M8 straps form a grid of their own that joins the M9 straps only.
+# The M8 straps lie on rails of their own net and are narrow enough to pass between the other net's stacks, which
+# land on M8 0.27 um away. Wider straps would be cut at every such stack, as in run r06.
 define_pdn_grid -name mesh -voltage_domains Core
-add_pdn_stripe -grid mesh -layer $lower_strap -width $strap_width -spacing [expr {$half_pitch - $strap_width}] \
-  -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid mesh -layer $upper_strap -width $strap_width -spacing [expr {$half_pitch - $strap_width}] \
-  -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid mesh -layer $lower_strap -width $lower_strap_width \
+  -spacing [expr {$lower_strap_gap - $lower_strap_width}] -pitch $lower_strap_pitch -offset $lower_strap_offset
+add_pdn_stripe -grid mesh -layer $upper_strap -width $upper_strap_width \
+  -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] -pitch $upper_strap_pitch -offset $upper_strap_offset
 add_pdn_connect -grid mesh -layers $strap_layers -cut_pitch $cut_pitch
 
 # MACROS

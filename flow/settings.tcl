@@ -23,12 +23,13 @@ set fast_libs $corner_libs(FF)
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # FLOORPLAN
-set utilization 0.54
-set aspect_ratio 2.0
+set utilization 0.54               ;# starting utilization of the frozen outline
+set core_width 295.92
+set core_height 147.96
 set core_margin 2.16               ;# a multiple of the row height and of the M4 pitch
 set channel_minimum 12.0           ;# between the pin sides of a macro pair
 set strip_minimum 14.0             ;# west and east strips
-set ring_control_minimum 20.0
+set ring_control_width 20.304
 set macro_halo 1.0
 set tap_distance 25
 set site asap7sc7p5t
@@ -51,9 +52,14 @@ set scan_register_chain 15          ;# the clk_reg chain
 
 # POWER GRID
 set rail_width 0.018
-set strap_width 1.6
-set strap_pitch 8.64                ;# one VDD and one VSS strap in each pitch, on M8 and on M9 alike
-set strap_offset 2.16
+set upper_strap_width 2.0
+set upper_strap_pitch 8.64          ;# one VDD and one VSS M9 strap in each pitch
+set upper_strap_offset 2.16
+set rail_tap_pitch 17.28            ;# every second M9 strap of a net has stacks down to the rails
+set lower_strap_width 0.40          ;# below 0.5 um, where M8 spacing grows to 0.5 um
+set lower_strap_pitch 2.16          ;# one VDD and one VSS M8 strap every eight rows
+set lower_strap_gap 0.81            ;# centre to centre, an odd number of rows, so each strap lies on its own net's rail
+set lower_strap_offset 0.54         ;# pdngen puts VSS first: its strap centred on the second VSS rail, VDD 0.81 um above
 
 # Flops that stay plain: the reset synchronizers (no scan flop has an asynchronous clear) and the first stage of
 # each clock-domain synchronizer, which no chain may end on.

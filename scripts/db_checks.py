@@ -139,13 +139,14 @@ check(not crowded, f"a free track between any two pins of an edge ({len(crowded)
 
 # SUPPLY WIRES
 # Power on M8 and M9 only is read as follows. The grid's straps, which carry power across the block, are STRIPE
-# shapes of the strap width on M8 and M9 in each layer's own direction. The M1 and M2 shapes are the cells' row
+# shapes of each layer's strap width on M8 and M9 in each layer's own direction. The M1 and M2 shapes are the cells' row
 # rails (FOLLOWPIN, the rail width, along a row edge). The via stacks from M9 down to the rails and to the macros'
 # M4 bars leave only vias and landing pads no longer than PAD_LENGTH on the layers between. Nothing else is allowed.
 rail_layers = setting("set rail_layers").split()
 strap_layers = setting("set strap_layers").split()
 rail_width = round(float(setting("set rail_width")) * dbu)
-strap_width = round(float(setting("set strap_width")) * dbu)
+strap_widths = {strap_layers[0]: round(float(setting("set lower_strap_width")) * dbu),
+                strap_layers[1]: round(float(setting("set upper_strap_width")) * dbu)}
 row_edges = {row.getOrigin()[1] + offset for row in block.getRows() for offset in (0, row.getSite().getHeight())}
 top_level = db_tech.findLayer(strap_layers[-1]).getRoutingLevel()
 counts = {"rail": 0, "strap": 0, "pad": 0, "via": 0}
@@ -166,7 +167,7 @@ for net in block.getNets():
             if layer.getName() in rail_layers and kind == "FOLLOWPIN" and horizontal and width == rail_width \
                     and middle in row_edges:
                 counts["rail"] += 1
-            elif layer.getName() in strap_layers and kind == "STRIPE" and width == strap_width \
+            elif layer.getName() in strap_layers and kind == "STRIPE" and width == strap_widths[layer.getName()] \
                     and horizontal == (layer.getDirection() == "HORIZONTAL"):
                 counts["strap"] += 1
             elif kind == "DRCFILL" and max(box.getDX(), box.getDY()) <= PAD_LENGTH * dbu \
