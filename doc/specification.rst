@@ -610,15 +610,67 @@ west edge on M4.
 Power grid
 ----------
 
-Signals use M1 to M7, power M8 and M9. The grid has M1 and M2 rails along the
-rows, and M8 and M9 straps 1.6 um wide with one VDD and one VSS strap in every
-8.64 um. Via stacks join the M9 straps to the M2 rails and to the macros' M4
-supply bars, two cuts wide at a cut pitch of 114 nm, which keeps the V6 and V8
-spacing rules. There are no straps on M3 to M7, so those layers stay free for
-signals and for the pass-through and broadcast wiring. Each rail is fed at
-points 50 um apart, as the chip's bumps would feed it. The specification's limit
-on static drop is 3% per rail, with 3 mW per ring macro and 2 mW per queue
-macro.
+Signals use M1 to M7, and power M8 and M9 besides the cell rails. The grid has
+M1 and M2 rails along the row edges, narrow M8 straps lying on the rails, and
+wide M9 straps across them. Via stacks two cuts wide join the rails to the M9
+straps and the macros' M4 supply bars to the M9 straps above them, at a cut
+pitch of 114 nm, which keeps the V6 and V8 spacing rules. There are no straps on
+M3 to M7.
+
+=================  =========  ==========  ============================================
+layer              width      pitch       role
+=================  =========  ==========  ============================================
+M1, M2 rails       0.018 um   0.27 um     the cells' rails, VDD and VSS alternating
+M8 straps          0.40 um    2.16 um     one VDD and one VSS strap, each on a rail of
+                                          its own net, 0.81 um apart
+M9 straps          2.0 um     8.64 um     one VDD and one VSS strap, 4.32 um apart
+rail stacks        2 cuts     17.28 um    on every second M9 strap of each net
+=================  =========  ==========  ============================================
+
+The grid is sized for the static drop limit of 3% per rail, 21 mV at the
+sign-off's 0.7 V. We budget with the workload's power of run r06, 108 mW of
+cells, which is 154 mA on each rail, and with the resistances that sign-off
+uses (M1 1.27, M2 0.83, M7 to M9 0.40 ohm per square; 17.2 ohm a cut on V1 to V3,
+11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8). The cells draw 4.8 uA per um2
+of the rows on average, and we allow twice that where the logic is densest.
+
+- Rails. M1 and M2 together give 27.9 ohm/um, and each VDD rail carries the
+  current of 0.54 um of rows, 5.2 uA/um at twice the average. Fed from both
+  ends of a span L, a rail drops j r L^2 / 8, which is 5.4 mV for L = 17.28 um.
+  Taps every 8.64 um would cut this to 1.4 mV for twice the stacks, and every
+  25.92 um would raise it to 12 mV.
+- Stacks. V2 to V8 in series come to 46 ohm, and each stack takes 17.28 um of
+  rail, 90 uA at twice the average, so it drops 4.1 mV.
+- Straps. The M9 straps give 1.73 ohm per square north to south and the M8
+  straps 2.17 east to west. A resistor mesh of the two layers under a uniform
+  load of 154 mA, fed at the bumps below, drops 4.5 mV at worst
+  (scripts/grid_mesh.py; 7.6 mV if each bump fed a single point).
+
+The sum at twice the average density is 14 mV, 2.0%, which leaves a third of the
+limit for the uneven spread of power, the macros' 22 mW and the extraction's
+detail. The M8 straps are 0.40 um wide, below the 0.5 um at which the M8 spacing
+rule grows, so each passes between the other net's stacks, whose M8 landings lie
+0.27 um away, with 0.05 um to spare. Wider M8 straps were cut at every such
+stack in run r06, which left the rails to carry the current sideways and gave
+12% of drop. Tapping every second M9 strap halves the stacks through the signal
+layers, to 7,164 rail stacks from r06's 13,826, since every stack blocks a few
+vertical tracks of M3, M5 and M7 and cuts M4 and M6 at its rail.
+
+Each rail is fed as the chip's bumps would feed it: bumps 50 um apart with VDD
+and VSS interleaved, each with a 16 um pad on the M9 strap under it. We take
+50 um because it is a usual pitch for the fine-pitch bump arrays over the dense
+logic of a discrete GPU. A coarse array of 150 um or more would put one or two
+bumps of each net over the block, so that the top level's grid, not the
+block's, would carry most of the block's current and its drop. The top level
+must feed the block at least this densely (see the integration notes). The
+specification's limit on static drop is 3% per rail, with 3 mW per ring macro
+and 2 mW per queue macro.
+
+The grid is checked at placement with OpenROAD's static analysis of the placed
+database, fed at the same points (``make ir-estimate``). Its power comes from
+default switching activity at SS, so the figure is an estimate; the sign-off ir
+check on the routed design decides. On run r06's grid the estimate read 10.7%
+on VDD and 11.4% on VSS, against 12.0% and 11.5% at sign-off.
 
 Scan
 ----

@@ -7,6 +7,15 @@ set_propagated_clock [all_clocks]
 # rounds). At eight threads the first round alone took 1 h 43 min on this design (run r05).
 detailed_route -output_drc $flow_dir/reports/11_drt_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
+# FILL
+# Rows are filled after routing, so that the router works on about 90,000 instances instead of 250,000. The
+# decap cells are left out, because their M1 shapes could meet a routed neighbour's pin access; the filler cells
+# hold only their rails. An SLVT cell's implant needs SLVT fill beside it.
+set route_fill [lsearch -all -inline -not -glob $fill_cells DECAP*]
+filler_placement [concat $route_fill [lmap cell $route_fill {string map {75t_L 75t_SL} $cell}]]
+check_placement -verbose
+global_connect
+
 # ANTENNAS
 # The technology LEF has no antenna rules, so the check reports what it finds, which should be nothing.
 check_antennas -report_file $flow_dir/reports/11_antennas.rpt

@@ -32,10 +32,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/10_congestion_timing.rpt
 
-# FILL
-# Every row is filled before detailed routing, since decap cells added after it can break spacing to wires. An
-# SLVT cell's implant needs SLVT fill beside it.
-filler_placement [concat $fill_cells [lmap cell $fill_cells {string map {75t_L 75t_SL} $cell}]]
 check_placement -verbose
 global_connect
 

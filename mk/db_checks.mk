@@ -30,3 +30,18 @@ report-stall:
 	grep -v "^\[INFO" $(REPORTS)/stall_broadcast.txt.log > $(REPORTS)/stall_broadcast.txt
 	rm $(REPORTS)/stall_broadcast.txt.log
 	cat $(REPORTS)/stall_broadcast.txt
+
+# STATIC DROP ESTIMATE
+# OpenROAD's drop analysis of the placed database, fed at the sign-off configuration's points. An estimate
+# ahead of routing; the ir check of sign-off decides.
+IR_INPUT ?= 6_dpl.odb
+
+.PHONY: ir-estimate
+
+ir-estimate: $(FLOW_DIR)/$(IR_INPUT)
+	@mkdir -p $(REPORTS)
+	STAGE_INPUT=$(IR_INPUT) SIGNOFF_CONFIG=signoff/psu.toml THREADS=2 $(OPENROAD) flow/ir.tcl \
+	  > $(REPORTS)/ir_estimate.txt.log 2>&1 || { tail -20 $(REPORTS)/ir_estimate.txt.log; false; }
+	grep -E "feed points|^Net|Total power|Worstcase IR|Average IR|Percentage" $(REPORTS)/ir_estimate.txt.log \
+	  > $(REPORTS)/ir_estimate.txt
+	cat $(REPORTS)/ir_estimate.txt

@@ -179,18 +179,31 @@ registers = [
 reason = "synthesis kept no register of these names: the rtl check of run r06 lists them as only in the RTL, each removed as a constant or merged into an equal register"
 
 # POWER
-# Each rail is fed as the chip's bumps would feed it, at points 50 um apart on the M9 straps: VDD from
-# (25, 25) um and VSS from (50, 50) um, each moved to the nearest strap of its net.
+# Each rail is fed as the chip's bumps would feed it: bumps 50 um apart, VDD centred on (25, 25) um and VSS on
+# (50, 50) um, each moved to the nearest M9 strap of its net. A bump's 16 um pad joins the strap under it along
+# its whole length, which three points 6 um apart stand for.
 
 [power]
 sources.VDD = [
-  ["M9", 25.92, 25.0], ["M9", 25.92, 75.0], ["M9", 25.92, 125.0], ["M9", 77.76, 25.0], ["M9", 77.76, 75.0],
-  ["M9", 77.76, 125.0], ["M9", 120.96, 25.0], ["M9", 120.96, 75.0], ["M9", 120.96, 125.0], ["M9", 172.80, 25.0],
-  ["M9", 172.80, 75.0], ["M9", 172.80, 125.0], ["M9", 224.64, 25.0], ["M9", 224.64, 75.0], ["M9", 224.64, 125.0],
-  ["M9", 276.48, 25.0], ["M9", 276.48, 75.0], ["M9", 276.48, 125.0],
+  ["M9", 25.92, 19.0], ["M9", 25.92, 25.0], ["M9", 25.92, 31.0], ["M9", 25.92, 69.0], ["M9", 25.92, 75.0],
+  ["M9", 25.92, 81.0], ["M9", 25.92, 119.0], ["M9", 25.92, 125.0], ["M9", 25.92, 131.0], ["M9", 77.76, 19.0],
+  ["M9", 77.76, 25.0], ["M9", 77.76, 31.0], ["M9", 77.76, 69.0], ["M9", 77.76, 75.0], ["M9", 77.76, 81.0],
+  ["M9", 77.76, 119.0], ["M9", 77.76, 125.0], ["M9", 77.76, 131.0], ["M9", 120.96, 19.0], ["M9", 120.96, 25.0],
+  ["M9", 120.96, 31.0], ["M9", 120.96, 69.0], ["M9", 120.96, 75.0], ["M9", 120.96, 81.0], ["M9", 120.96, 119.0],
+  ["M9", 120.96, 125.0], ["M9", 120.96, 131.0], ["M9", 172.80, 19.0], ["M9", 172.80, 25.0], ["M9", 172.80, 31.0],
+  ["M9", 172.80, 69.0], ["M9", 172.80, 75.0], ["M9", 172.80, 81.0], ["M9", 172.80, 119.0], ["M9", 172.80, 125.0],
+  ["M9", 172.80, 131.0], ["M9", 224.64, 19.0], ["M9", 224.64, 25.0], ["M9", 224.64, 31.0], ["M9", 224.64, 69.0],
+  ["M9", 224.64, 75.0], ["M9", 224.64, 81.0], ["M9", 224.64, 119.0], ["M9", 224.64, 125.0], ["M9", 224.64, 131.0],
+  ["M9", 276.48, 19.0], ["M9", 276.48, 25.0], ["M9", 276.48, 31.0], ["M9", 276.48, 69.0], ["M9", 276.48, 75.0],
+  ["M9", 276.48, 81.0], ["M9", 276.48, 119.0], ["M9", 276.48, 125.0], ["M9", 276.48, 131.0],
 ]
 sources.VSS = [
-  ["M9", 47.52, 50.0], ["M9", 47.52, 100.0], ["M9", 47.52, 149.2], ["M9", 99.36, 50.0], ["M9", 99.36, 100.0],
-  ["M9", 99.36, 149.2], ["M9", 151.20, 50.0], ["M9", 151.20, 100.0], ["M9", 151.20, 149.2], ["M9", 203.04, 50.0],
-  ["M9", 203.04, 100.0], ["M9", 203.04, 149.2], ["M9", 246.24, 50.0], ["M9", 246.24, 100.0], ["M9", 246.24, 149.2],
+  ["M9", 47.52, 44.0], ["M9", 47.52, 50.0], ["M9", 47.52, 56.0], ["M9", 47.52, 94.0], ["M9", 47.52, 100.0],
+  ["M9", 47.52, 106.0], ["M9", 47.52, 143.2], ["M9", 47.52, 149.2], ["M9", 99.36, 44.0], ["M9", 99.36, 50.0],
+  ["M9", 99.36, 56.0], ["M9", 99.36, 94.0], ["M9", 99.36, 100.0], ["M9", 99.36, 106.0], ["M9", 99.36, 143.2],
+  ["M9", 99.36, 149.2], ["M9", 151.20, 44.0], ["M9", 151.20, 50.0], ["M9", 151.20, 56.0], ["M9", 151.20, 94.0],
+  ["M9", 151.20, 100.0], ["M9", 151.20, 106.0], ["M9", 151.20, 143.2], ["M9", 151.20, 149.2], ["M9", 203.04, 44.0],
+  ["M9", 203.04, 50.0], ["M9", 203.04, 56.0], ["M9", 203.04, 94.0], ["M9", 203.04, 100.0], ["M9", 203.04, 106.0],
+  ["M9", 203.04, 143.2], ["M9", 203.04, 149.2], ["M9", 246.24, 44.0], ["M9", 246.24, 50.0], ["M9", 246.24, 56.0],
+  ["M9", 246.24, 94.0], ["M9", 246.24, 100.0], ["M9", 246.24, 106.0], ["M9", 246.24, 143.2], ["M9", 246.24, 149.2],
 ]
