@@ -277,9 +277,12 @@ module psu_tb;
   int rows_late;
   int last_accept_edge;
   int offer_cycles;
+  int offer_ready_low;                    // offered cycles with rast_ready low
   int figure_fill_item;
   int figure_fill_offer;
+  int figure_fill_low;
   int figure_last_offer;
+  int figure_last_low;
   int beat_holds;
   int issues_checked;
   int issue_margin;                       // least cycles from a primitive's last row write to its descriptor
@@ -288,6 +291,16 @@ module psu_tb;
   int drain_descriptors;
   bit drain_measure;
   int progress_edge;
+
+  // IDLE RECORD
+  // Every core edge records whether the bench knows that the block holds a primitive between
+  // acceptance and issue, or a descriptor in the output buffer, in the cycle before it. A STATUS
+  // read that can only have sampled such cycles must read idle as 0.
+  bit idle_busy [1024];
+  int idle_edge [1024];
+  int request_edge;
+  int status_checked;
+  int sweep_reads;
 
   // NEXT INPUTS
   logic         next_prim_valid;
@@ -691,6 +704,7 @@ module psu_tb;
         core_in_reset = 1;
         core_state_reset(x);
       end
+      record_idle(x, 0);
       if (prim_ready || attr_ready || rast_valid || ring_rd_ready || ring_rd_rvalid || launch_ready || release_ready) begin
         fail($sformatf("a core ready or valid output is high during rst_core_n (prim_ready %0b attr_ready %0b rast_valid %0b ring_rd_ready %0b ring_rd_rvalid %0b launch_ready %0b release_ready %0b)",
                        prim_ready, attr_ready, rast_valid, ring_rd_ready, ring_rd_rvalid, launch_ready, release_ready));
@@ -704,6 +718,7 @@ module psu_tb;
       q1_edge = x;
     end
 
+    record_idle(x, expected_items.size() > 0 || owed_beats() > 0);
     check_after_reset(x);
     check_pass_through(x);
     check_response(x);
@@ -715,6 +730,39 @@ module psu_tb;
     take_launch_release(x);
     update_bounds(x);
     decide_inputs(x);
+  endfunction
+
+  // Beats that the primitives accepted before this edge still expect. The allocation FIFO holds
+  // their entries, so the input unit is not idle.
+  function automatic int owed_beats();
+    if (items_accepted <= reset_item) begin
+      return 0;
+    end
+    return item_stream_end[items_accepted - 1] - beats_accepted;
+  endfunction
+
+  function automatic void record_idle(int x, bit busy);
+    idle_edge[x & 1023] = x;
+    idle_busy[x & 1023] = busy;
+  endfunction
+
+  // The block samples STATUS two core edges after its synchronizer first sees the request, which
+  // is at least three edges after reg_req rises, and the acknowledge returns later still. The
+  // check covers every edge from request_edge + 3 to the one before reg_ack is seen.
+  function automatic void check_status_idle(int first_edge, int ack_edge, logic [31:0] value);
+    if (ack_edge - first_edge > 1000 || ack_edge <= first_edge + 3) begin
+      return;
+    end
+    for (int e = first_edge + 3; e < ack_edge; e++) begin
+      if (idle_edge[e & 1023] != e || !idle_busy[e & 1023]) begin
+        return;
+      end
+    end
+    status_checked++;
+    if (value[0]) begin
+      fail($sformatf("STATUS reads %h, idle, although a primitive was between acceptance and issue, or a descriptor in the output buffer, at every edge from %0d to %0d",
+                     value, first_edge + 3, ack_edge - 1));
+    end
   endfunction
 
   function automatic void check_after_reset(int x);
@@ -827,6 +875,7 @@ module psu_tb;
     end
     if (items_accepted < items_pushed) begin
       offer_cycles++;
+      offer_ready_low += int'(!rast_ready);
     end
     if (!(prim_valid && prim_ready)) begin
       return;
@@ -864,9 +913,11 @@ module psu_tb;
     end
     items_accepted++;
     figure_last_offer = offer_cycles;
+    figure_last_low = offer_ready_low;
     if (item - reset_item == 32) begin
       figure_fill_item = item;
       figure_fill_offer = offer_cycles;
+      figure_fill_low = offer_ready_low;
     end
   endfunction
 
@@ -1616,6 +1667,7 @@ module psu_tb;
         #(reg_period * 0.1);
       end
       reg_req = 1;
+      request_edge = edge_count;
       reg_we = command_write;
       reg_addr = command_address;
       reg_wdata = command_write ? command_data : random32();
@@ -1638,6 +1690,9 @@ module psu_tb;
         continue;
       end
       command_result = reg_rdata;
+      if (!command_write && command_address == ADDRESS_STATUS) begin
+        check_status_idle(request_edge, edge_count, reg_rdata);
+      end
       reg_ack_time = $realtime;
       if (command_write && reg_rdata !== '0) begin
         fail($sformatf("reg_rdata is %h with the acknowledge of a write", reg_rdata));
@@ -1861,6 +1916,8 @@ module psu_tb;
     $display("descriptors: %0d checked against their rows, %0s, and %0d primitives had beats withheld for a time",
              issues_checked, (issue_margin == NEVER) ? "none with a known write edge"
              : $sformatf("the closest %0d cycles after its last row write", issue_margin), beat_holds);
+    $display("idle: %0d STATUS reads made while the bench knew the block busy, %0d of them in the lane sweep",
+             status_checked, sweep_reads);
     $display("FIGURE cycles %0d", edge_count);
     $display("run %s: %0d primitives accepted, %0d descriptors, %0d beats, %0d reads (%0d checked), %0d launches, %0d releases",
              test_name, items_accepted, descriptors_received, beats_accepted, reads_total, reads_checked,
@@ -1933,6 +1990,10 @@ module psu_tb;
       fail("the workload did not run long enough to measure throughput");
     end
     rate = 1000.0 * (items_accepted - 1 - figure_fill_item) / (figure_last_offer - figure_fill_offer);
+    $display("throughput: seed %0d, %0d primitives in %0d cycles from primitive 32 on, rast_ready low in %0d of them (%0.1f%%)",
+             seed, items_accepted - 1 - figure_fill_item, figure_last_offer - figure_fill_offer,
+             figure_last_low - figure_fill_low,
+             100.0 * (figure_last_low - figure_fill_low) / (figure_last_offer - figure_fill_offer));
     $display("FIGURE prims_per_kcycle %0.1f", rate);
     if (rate < 245.0) begin
       fail($sformatf("sustained throughput %0.1f primitives per 1,000 cycles is below 245", rate));
@@ -2728,6 +2789,51 @@ module psu_tb;
     end
     send_prims(0, 40);
     wait_distributor_idle();
+
+    lane_sweep(48);
+  endtask
+
+  // Each trial sends one primitive of one row into an empty block, holds its beat back for
+  // delay cycles and reads STATUS as the beat enters the lanes, then once more. The first read
+  // samples while the beat is in the broadcast stage, a subtract stage or W, and over the trials
+  // it finds the primitive in setup, in the depth plane and in the queue. The block must not read
+  // idle there, because the lanes' idle term is never the only one that is low.
+  task automatic lane_sweep(int trials);
+    logic [31:0] value;
+    bit completed;
+    int item;
+    set_traffic(100, 100, 80, 1, 0, 0, 50, 50, 2);
+    wait_quiet();
+    set_config(4, 0);
+    for (int delay = 0; delay < trials; delay++) begin
+      while (!(items_accepted == items_pushed && beats_accepted == beats_pushed && expected_items.size() == 0)) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(16);
+      rast_hold_low = 1;
+      item = items_pushed;
+      withhold_beats(item, 0, delay);
+      push_item(reset_config_prim(delay), 4, 0);
+      while (items_accepted <= item) begin
+        @(posedge clk_core);
+      end
+
+      // The beat is accepted at the next edge and then spends the four cycles after the one that
+      // follows in the broadcast stage, the subtract stages and W. A request raised now is
+      // sampled three to six edges later, in one of those cycles.
+      wait_cycles(delay);
+      for (int read = 0; read < 2; read++) begin
+        reg_access(0, ADDRESS_STATUS, '0, 1, value, completed);
+        if (!completed || value[0]) begin
+          fail($sformatf("lane sweep, delay %0d: STATUS read %0d %s", delay, read,
+                         completed ? $sformatf("reads %h, idle, with the primitive not yet issued", value) : "was abandoned"));
+        end
+        sweep_reads++;
+      end
+      rast_hold_low = 0;
+    end
+    $display("lane sweep: %0d primitives, beats held back 0 to %0d cycles, STATUS read as each beat entered the lanes",
+             trials, trials - 1);
   endtask
 
   // Every variable is set here, because netlist runs start the bench from random values.
@@ -2756,9 +2862,19 @@ module psu_tb;
     rows_at_deadline = 0;
     rows_late = 0;
     offer_cycles = 0;
+    offer_ready_low = 0;
     figure_fill_item = 0;
     figure_fill_offer = 0;
+    figure_fill_low = 0;
     figure_last_offer = 0;
+    figure_last_low = 0;
+    for (int i = 0; i < 1024; i++) begin
+      idle_edge[i] = -1;
+      idle_busy[i] = 0;
+    end
+    request_edge = 0;
+    status_checked = 0;
+    sweep_reads = 0;
     drain_cycles = 0;
     drain_descriptors = 0;
     drain_measure = 0;
