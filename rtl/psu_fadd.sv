@@ -118,24 +118,27 @@ module psu_fadd (
   end
 
   // STAGE 1 REGISTERS
-  logic [23:0] stage1_large_significand;
-  logic [27:0] stage1_small;
+  // Only bits that carry information are stored. The hidden bit and the
+  // small operand's top bit (the subtract flag) are restored in stage 2, and
+  // the special value's copied and zero bits in stage 3.
+  logic [22:0] stage1_large_fraction;
+  logic [26:0] stage1_small;
   logic        stage1_sticky;
   logic        stage1_subtract;
   logic        stage1_sign;
   logic [7:0]  stage1_exponent;
   logic        stage1_special;
-  logic [31:0] stage1_special_value;
+  logic [2:0]  stage1_special_fields;     // sign, exponent of all ones, quiet bit
 
   always_ff @(posedge gated_clk) begin
-    stage1_large_significand <= a_larger ? a_significand : b_significand;
-    stage1_small <= {1'b0, a_larger ? (b_aligned & {27{~b_zero}}) : (a_aligned & {27{~a_zero}})} ^ {28{effective_subtract}};
+    stage1_large_fraction <= a_larger ? a[22:0] : b[22:0];
+    stage1_small <= (a_larger ? (b_aligned & {27{~b_zero}}) : (a_aligned & {27{~a_zero}})) ^ {27{effective_subtract}};
     stage1_sticky <= a_larger ? (b_sticky & ~b_zero) : (a_sticky & ~a_zero);
     stage1_subtract <= effective_subtract;
     stage1_sign <= a_larger ? a[31] : b_sign;
     stage1_exponent <= a_larger ? a[30:23] : b[30:23];
     stage1_special <= special;
-    stage1_special_value <= special_value;
+    stage1_special_fields <= {special_value[31], special_value[23:22]};
   end
 
   // STAGE 2: ADD
@@ -143,17 +146,19 @@ module psu_fadd (
   // the exact difference. Sticky then stands for the fraction below it.
   logic        carry_in;
   logic [27:0] addend;
+  logic [27:0] small_operand;
   logic [27:0] sum;
   logic [4:0]  zeros;
 
   assign carry_in = stage1_subtract & ~stage1_sticky;
-  assign addend = {1'b0, stage1_large_significand, 3'd0};
+  assign addend = {2'b01, stage1_large_fraction, 3'd0};
+  assign small_operand = {stage1_subtract, stage1_small};
 
   always_comb begin
     logic [27:0] group_generate;
     logic [27:0] group_propagate;
-    group_generate = addend & stage1_small;
-    group_propagate = addend ^ stage1_small;
+    group_generate = addend & small_operand;
+    group_propagate = addend ^ small_operand;
     group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
     for (int distance = 1; distance < 28; distance = distance * 2) begin
       for (int i = 27; i >= distance; i--) begin
@@ -161,7 +166,7 @@ module psu_fadd (
         group_propagate[i] = group_propagate[i] & group_propagate[i - distance];
       end
     end
-    sum = addend ^ stage1_small ^ {group_generate[26:0], carry_in};
+    sum = addend ^ small_operand ^ {group_generate[26:0], carry_in};
   end
 
   assign zeros = leading_zeros({sum, 4'd0});
@@ -173,7 +178,7 @@ module psu_fadd (
   logic        stage2_sign;
   logic [7:0]  stage2_exponent;
   logic        stage2_special;
-  logic [31:0] stage2_special_value;
+  logic [2:0]  stage2_special_fields;
 
   always_ff @(posedge gated_clk) begin
     stage2_sum <= sum;
@@ -182,7 +187,7 @@ module psu_fadd (
     stage2_sign <= stage1_sign;
     stage2_exponent <= stage1_exponent;
     stage2_special <= stage1_special;
-    stage2_special_value <= stage1_special_value;
+    stage2_special_fields <= stage1_special_fields;
   end
 
   // STAGE 3: NORMALIZE AND ROUND
@@ -233,7 +238,7 @@ module psu_fadd (
   // STAGE 3 REGISTER
   always_ff @(posedge gated_clk) begin
     if (stage2_special) begin
-      difference <= stage2_special_value;
+      difference <= {stage2_special_fields[2], {8{stage2_special_fields[1]}}, stage2_special_fields[0], 22'd0};
     end else if (exact_zero) begin
       difference <= 32'd0;
     end else if (overflow) begin

@@ -224,9 +224,11 @@ module psu_fma (
   assign exponent_base = addend_above ? 10'(c_exponent) + 10'd1 : 10'(a_exponent) + 10'(b_exponent) - 10'd99;
 
   // STAGE 1 REGISTERS
+  // The aligned addend never reaches bits 75 and 74, so after the inversion
+  // they equal the subtract flag and are not stored.
   logic [47:0] stage1_product_sum;
   logic [47:0] stage1_product_carry;
-  logic [75:0] stage1_addend;
+  logic [73:0] stage1_addend;
   logic        stage1_sticky;
   logic        stage1_subtract;
   logic        stage1_product_sign;
@@ -238,7 +240,7 @@ module psu_fma (
   always_ff @(posedge gated_clk) begin
     stage1_product_sum <= product_sum[47:0];
     stage1_product_carry <= product_carry[47:0];
-    stage1_addend <= effective_subtract ? ~addend_aligned : addend_aligned;
+    stage1_addend <= effective_subtract ? ~addend_aligned[73:0] : addend_aligned[73:0];
     stage1_sticky <= addend_sticky;
     stage1_subtract <= effective_subtract;
     stage1_product_sign <= product_sign;
@@ -255,6 +257,7 @@ module psu_fma (
   // its magnitude is the complement of sum_zero.
   logic [75:0]  merge_first;
   logic [75:0]  merge_second;
+  logic [75:0]  merge_third;
   logic [75:0]  merge_sum;
   logic [75:0]  merge_carry;
   logic [151:0] sums;
@@ -266,8 +269,9 @@ module psu_fma (
 
   assign merge_first = {28'd0, stage1_product_sum};
   assign merge_second = {28'd0, stage1_product_carry};
-  assign merge_sum = merge_first ^ merge_second ^ stage1_addend;
-  assign merge_carry = ((merge_first & merge_second) | (merge_first & stage1_addend) | (merge_second & stage1_addend)) << 1;
+  assign merge_third = {{2{stage1_subtract}}, stage1_addend};
+  assign merge_sum = merge_first ^ merge_second ^ merge_third;
+  assign merge_carry = ((merge_first & merge_second) | (merge_first & merge_third) | (merge_second & merge_third)) << 1;
   assign sums = compound_sum(merge_sum, merge_carry);
   assign sum_zero = sums[75:0];
   assign sum_one = sums[151:76];

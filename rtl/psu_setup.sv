@@ -324,11 +324,13 @@ module psu_setup (
 
   // LOW-BIT TERMS
   // 2 lA1 hB2 + lB2 A_1 - 2 lA2 hB1 - lB1 A_2, reduced to carry-save form at edge 3 with the two
-  // increments of the negations in the free carry bits, and added at edge 4.
+  // increments of the negations in the free carry bits, and added at edge 4. Every term is a sign
+  // extension from bit 24, so the sum word's bits 27 and 26 copy bit 25 and the carry word's bit 27
+  // copies bit 26. Those copies and the constant carry bit 0 are rebuilt at the adder.
   logic        term_clk;
   logic        low_terms_clk;
-  logic [27:0] term_sum_q;
-  logic [27:0] term_carry_q;
+  logic [25:0] term_sum_q;
+  logic [26:1] term_carry_q;
   logic [27:0] term_1;
   logic [27:0] term_2;
   logic [27:0] term_3;
@@ -361,8 +363,8 @@ module psu_setup (
   );
 
   always_ff @(posedge term_clk) begin
-    term_sum_q <= term_sum;
-    term_carry_q <= term_carry;
+    term_sum_q <= term_sum[25:0];
+    term_carry_q <= term_carry[26:1];
   end
 
   psu_icg u_icg_low_terms (
@@ -373,7 +375,7 @@ module psu_setup (
   );
 
   always_ff @(posedge low_terms_clk) begin
-    low_terms <= term_sum_q + term_carry_q;
+    low_terms <= {{2{term_sum_q[25]}}, term_sum_q} + {term_carry_q[26], term_carry_q, 1'b1};
   end
 
   // DETERMINANT

@@ -90,94 +90,6 @@ names = [
 ]
 reason = "no register has a writable field above bit 12, so synthesis removes those bits of the held write data"
 
-# REGISTERS THAT SYNTHESIS MADE CONSTANT
-# Each takes a constant, so synthesis ties its fan-out to that value. Until the first clock edge the RTL's
-# register may hold the other value, which is why the proof finds no partner for it.
-
-[[retimed]]
-registers = [
-  "u_setup.term_carry_q[0]",
-  "g_lane[0].u_lane.u_fadd_d1.addend[26]", "g_lane[0].u_lane.u_fadd_d2.addend[26]",
-  "g_lane[1].u_lane.u_fadd_d1.addend[26]", "g_lane[1].u_lane.u_fadd_d2.addend[26]",
-  "g_lane[2].u_lane.u_fadd_d1.addend[26]", "g_lane[2].u_lane.u_fadd_d2.addend[26]",
-  "g_lane[3].u_lane.u_fadd_d1.addend[26]", "g_lane[3].u_lane.u_fadd_d2.addend[26]",
-]
-reason = "the setup's carry word has a constant 1 in bit 0, and the lanes' adders a constant hidden bit in the larger significand; synthesis replaces each register by its constant"
-
-# Found by the rtl check of run r06 ("only in the RTL"): the synthesized netlist has no register of these names.
-[[retimed]]
-registers = [
-  "g_lane[0].u_lane.u_fadd_d1.stage1_special_value[24]", "g_lane[0].u_lane.u_fadd_d1.stage1_special_value[25]",
-  "g_lane[0].u_lane.u_fadd_d1.stage1_special_value[26]", "g_lane[0].u_lane.u_fadd_d1.stage1_special_value[27]",
-  "g_lane[0].u_lane.u_fadd_d1.stage1_special_value[28]", "g_lane[0].u_lane.u_fadd_d1.stage1_special_value[29]",
-  "g_lane[0].u_lane.u_fadd_d1.stage1_special_value[30]", "g_lane[0].u_lane.u_fadd_d1.stage2_special_value[24]",
-  "g_lane[0].u_lane.u_fadd_d1.stage2_special_value[25]", "g_lane[0].u_lane.u_fadd_d1.stage2_special_value[26]",
-  "g_lane[0].u_lane.u_fadd_d1.stage2_special_value[27]", "g_lane[0].u_lane.u_fadd_d1.stage2_special_value[28]",
-  "g_lane[0].u_lane.u_fadd_d1.stage2_special_value[29]", "g_lane[0].u_lane.u_fadd_d1.stage2_special_value[30]",
-  "g_lane[0].u_lane.u_fadd_d2.stage1_special_value[24]", "g_lane[0].u_lane.u_fadd_d2.stage1_special_value[25]",
-  "g_lane[0].u_lane.u_fadd_d2.stage1_special_value[26]", "g_lane[0].u_lane.u_fadd_d2.stage1_special_value[27]",
-  "g_lane[0].u_lane.u_fadd_d2.stage1_special_value[28]", "g_lane[0].u_lane.u_fadd_d2.stage1_special_value[29]",
-  "g_lane[0].u_lane.u_fadd_d2.stage1_special_value[30]", "g_lane[0].u_lane.u_fadd_d2.stage2_special_value[24]",
-  "g_lane[0].u_lane.u_fadd_d2.stage2_special_value[25]", "g_lane[0].u_lane.u_fadd_d2.stage2_special_value[26]",
-  "g_lane[0].u_lane.u_fadd_d2.stage2_special_value[27]", "g_lane[0].u_lane.u_fadd_d2.stage2_special_value[28]",
-  "g_lane[0].u_lane.u_fadd_d2.stage2_special_value[29]", "g_lane[0].u_lane.u_fadd_d2.stage2_special_value[30]",
-  "g_lane[1].u_lane.u_fadd_d1.stage1_special_value[24]", "g_lane[1].u_lane.u_fadd_d1.stage1_special_value[25]",
-  "g_lane[1].u_lane.u_fadd_d1.stage1_special_value[26]", "g_lane[1].u_lane.u_fadd_d1.stage1_special_value[27]",
-  "g_lane[1].u_lane.u_fadd_d1.stage1_special_value[28]", "g_lane[1].u_lane.u_fadd_d1.stage1_special_value[29]",
-  "g_lane[1].u_lane.u_fadd_d1.stage1_special_value[30]", "g_lane[1].u_lane.u_fadd_d1.stage2_special_value[24]",
-  "g_lane[1].u_lane.u_fadd_d1.stage2_special_value[25]", "g_lane[1].u_lane.u_fadd_d1.stage2_special_value[26]",
-  "g_lane[1].u_lane.u_fadd_d1.stage2_special_value[27]", "g_lane[1].u_lane.u_fadd_d1.stage2_special_value[28]",
-  "g_lane[1].u_lane.u_fadd_d1.stage2_special_value[29]", "g_lane[1].u_lane.u_fadd_d1.stage2_special_value[30]",
-  "g_lane[1].u_lane.u_fadd_d2.stage1_special_value[24]", "g_lane[1].u_lane.u_fadd_d2.stage1_special_value[25]",
-  "g_lane[1].u_lane.u_fadd_d2.stage1_special_value[26]", "g_lane[1].u_lane.u_fadd_d2.stage1_special_value[27]",
-  "g_lane[1].u_lane.u_fadd_d2.stage1_special_value[28]", "g_lane[1].u_lane.u_fadd_d2.stage1_special_value[29]",
-  "g_lane[1].u_lane.u_fadd_d2.stage1_special_value[30]", "g_lane[1].u_lane.u_fadd_d2.stage2_special_value[24]",
-  "g_lane[1].u_lane.u_fadd_d2.stage2_special_value[25]", "g_lane[1].u_lane.u_fadd_d2.stage2_special_value[26]",
-  "g_lane[1].u_lane.u_fadd_d2.stage2_special_value[27]", "g_lane[1].u_lane.u_fadd_d2.stage2_special_value[28]",
-  "g_lane[1].u_lane.u_fadd_d2.stage2_special_value[29]", "g_lane[1].u_lane.u_fadd_d2.stage2_special_value[30]",
-  "g_lane[2].u_lane.u_fadd_d1.stage1_special_value[24]", "g_lane[2].u_lane.u_fadd_d1.stage1_special_value[25]",
-  "g_lane[2].u_lane.u_fadd_d1.stage1_special_value[26]", "g_lane[2].u_lane.u_fadd_d1.stage1_special_value[27]",
-  "g_lane[2].u_lane.u_fadd_d1.stage1_special_value[28]", "g_lane[2].u_lane.u_fadd_d1.stage1_special_value[29]",
-  "g_lane[2].u_lane.u_fadd_d1.stage1_special_value[30]", "g_lane[2].u_lane.u_fadd_d1.stage2_special_value[24]",
-  "g_lane[2].u_lane.u_fadd_d1.stage2_special_value[25]", "g_lane[2].u_lane.u_fadd_d1.stage2_special_value[26]",
-  "g_lane[2].u_lane.u_fadd_d1.stage2_special_value[27]", "g_lane[2].u_lane.u_fadd_d1.stage2_special_value[28]",
-  "g_lane[2].u_lane.u_fadd_d1.stage2_special_value[29]", "g_lane[2].u_lane.u_fadd_d1.stage2_special_value[30]",
-  "g_lane[2].u_lane.u_fadd_d2.stage1_special_value[24]", "g_lane[2].u_lane.u_fadd_d2.stage1_special_value[25]",
-  "g_lane[2].u_lane.u_fadd_d2.stage1_special_value[26]", "g_lane[2].u_lane.u_fadd_d2.stage1_special_value[27]",
-  "g_lane[2].u_lane.u_fadd_d2.stage1_special_value[28]", "g_lane[2].u_lane.u_fadd_d2.stage1_special_value[29]",
-  "g_lane[2].u_lane.u_fadd_d2.stage1_special_value[30]", "g_lane[2].u_lane.u_fadd_d2.stage2_special_value[24]",
-  "g_lane[2].u_lane.u_fadd_d2.stage2_special_value[25]", "g_lane[2].u_lane.u_fadd_d2.stage2_special_value[26]",
-  "g_lane[2].u_lane.u_fadd_d2.stage2_special_value[27]", "g_lane[2].u_lane.u_fadd_d2.stage2_special_value[28]",
-  "g_lane[2].u_lane.u_fadd_d2.stage2_special_value[29]", "g_lane[2].u_lane.u_fadd_d2.stage2_special_value[30]",
-  "g_lane[3].u_lane.u_fadd_d1.stage1_special_value[24]", "g_lane[3].u_lane.u_fadd_d1.stage1_special_value[25]",
-  "g_lane[3].u_lane.u_fadd_d1.stage1_special_value[26]", "g_lane[3].u_lane.u_fadd_d1.stage1_special_value[27]",
-  "g_lane[3].u_lane.u_fadd_d1.stage1_special_value[28]", "g_lane[3].u_lane.u_fadd_d1.stage1_special_value[29]",
-  "g_lane[3].u_lane.u_fadd_d1.stage1_special_value[30]", "g_lane[3].u_lane.u_fadd_d1.stage2_special_value[24]",
-  "g_lane[3].u_lane.u_fadd_d1.stage2_special_value[25]", "g_lane[3].u_lane.u_fadd_d1.stage2_special_value[26]",
-  "g_lane[3].u_lane.u_fadd_d1.stage2_special_value[27]", "g_lane[3].u_lane.u_fadd_d1.stage2_special_value[28]",
-  "g_lane[3].u_lane.u_fadd_d1.stage2_special_value[29]", "g_lane[3].u_lane.u_fadd_d1.stage2_special_value[30]",
-  "g_lane[3].u_lane.u_fadd_d2.stage1_special_value[24]", "g_lane[3].u_lane.u_fadd_d2.stage1_special_value[25]",
-  "g_lane[3].u_lane.u_fadd_d2.stage1_special_value[26]", "g_lane[3].u_lane.u_fadd_d2.stage1_special_value[27]",
-  "g_lane[3].u_lane.u_fadd_d2.stage1_special_value[28]", "g_lane[3].u_lane.u_fadd_d2.stage1_special_value[29]",
-  "g_lane[3].u_lane.u_fadd_d2.stage1_special_value[30]", "g_lane[3].u_lane.u_fadd_d2.stage2_special_value[24]",
-  "g_lane[3].u_lane.u_fadd_d2.stage2_special_value[25]", "g_lane[3].u_lane.u_fadd_d2.stage2_special_value[26]",
-  "g_lane[3].u_lane.u_fadd_d2.stage2_special_value[27]", "g_lane[3].u_lane.u_fadd_d2.stage2_special_value[28]",
-  "g_lane[3].u_lane.u_fadd_d2.stage2_special_value[29]", "g_lane[3].u_lane.u_fadd_d2.stage2_special_value[30]"
-]
-reason = "bits 24 to 30 of each lane adder's special value always equal bit 23 (quiet NaN, infinity with its 8'hFF exponent, or zero), and synthesis merged them into bit 23's register"
-
-[[retimed]]
-registers = [
-  "u_setup.term_sum_q[26]", "u_setup.term_sum_q[27]", "u_setup.term_carry_q[27]",
-  "u_depth.u_fma_0.stage1_addend[75]", "u_depth.u_fma_1.stage1_addend[75]",
-  "u_depth.u_fma_2.stage1_addend[75]", "g_lane[0].u_lane.u_fadd_d1.stage1_small[27]",
-  "g_lane[0].u_lane.u_fadd_d2.stage1_small[27]", "g_lane[1].u_lane.u_fadd_d1.stage1_small[27]",
-  "g_lane[1].u_lane.u_fadd_d2.stage1_small[27]", "g_lane[2].u_lane.u_fadd_d1.stage1_small[27]",
-  "g_lane[2].u_lane.u_fadd_d2.stage1_small[27]", "g_lane[3].u_lane.u_fadd_d1.stage1_small[27]",
-  "g_lane[3].u_lane.u_fadd_d2.stage1_small[27]"
-]
-reason = "synthesis kept no register of these names: the rtl check of run r06 lists them as only in the RTL, each removed as a constant or merged into an equal register"
-
 # POWER
 # Each rail is fed as the chip's bumps would feed it: bumps 50 um apart, VDD centred on (25, 25) um and VSS on
 # (50, 50) um, each moved to the nearest M9 strap of its net. A bump's 16 um pad joins the strap under it along
