@@ -35,11 +35,170 @@ add_pdn_connect -grid mesh -layers $strap_layers -cut_pitch $cut_pitch
 
 # MACROS
 # The macros' supply pins are horizontal M4 bars across their whole width, joined to each M9 strap above them.
+# The macro grid has M8 straps of its own where the core grid's would be, since pdngen keeps the core grid's off
+# the macros. pdngen leaves out a bar's stack where it would meet an M8 strap of the other net.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0} \
   -voltage_domains Core
+add_pdn_stripe -grid macros -layer $lower_strap -width $lower_strap_width \
+  -spacing [expr {$lower_strap_gap - $lower_strap_width}] -pitch $lower_strap_pitch -offset $lower_strap_offset
 add_pdn_connect -grid macros -layers [list M4 $upper_strap] -max_columns 2 -cut_pitch $cut_pitch
+add_pdn_connect -grid macros -layers $strap_layers -cut_pitch $cut_pitch
 
 pdngen
+
+# M8 BRIDGES
+# pdngen ends each M8 strap at the last M9 strap of its grid, so the straps over a macro and those beside it do
+# not meet. Each gap along a strap is filled where no shape of the other net lies within the M8 spacing.
+set block [ord::get_db_block]
+set m8 [[ord::get_db_tech] findLayer $lower_strap]
+set dbu [$block getDbUnitsPerMicron]
+set strap_height [expr {round($lower_strap_width * $dbu)}]
+set clearance [expr {round(0.05 * $dbu)}]
+foreach net_name {VDD VSS} other_name {VSS VDD} {
+  set blockers [dict create]
+  foreach swire [[$block findNet $other_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] origin_x origin_y
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] eq $m8} {
+            set y0 [expr {$origin_y + [$shape yMin]}]
+            dict lappend blockers [expr {$y0 / $dbu}] [list [expr {$origin_x + [$shape xMin]}] $y0 \
+              [expr {$origin_x + [$shape xMax]}] [expr {$origin_y + [$shape yMax]}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m8} {
+        for {set row [expr {[$box yMin] / $dbu}]} {$row <= [$box yMax] / $dbu} {incr row} {
+          dict lappend blockers $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set pieces [dict create]
+  set net [$block findNet $net_name]
+  set target [lindex [$net getSWires] 0]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] == $strap_height} {
+        dict lappend pieces [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set added 0
+  set blocked 0
+  dict for {y spans} $pieces {
+    set spans [lsort -integer -index 0 $spans]
+    set reach [lindex $spans 0 1]
+    foreach span [lrange $spans 1 end] {
+      lassign $span left right
+      if {$left > $reach} {
+        set free 1
+        set nearby {}
+        for {set row [expr {$y / $dbu - 1}]} {$row <= $y / $dbu + 1} {incr row} {
+          if {[dict exists $blockers $row]} {
+            lappend nearby {*}[dict get $blockers $row]
+          }
+        }
+        foreach blocker $nearby {
+          lassign $blocker bx0 by0 bx1 by1
+          if {$bx1 > $reach - $clearance && $bx0 < $left + $clearance
+              && $by1 > $y - $clearance && $by0 < $y + $strap_height + $clearance} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          odb::dbSBox_create $target $m8 $reach $y $left [expr {$y + $strap_height}] STRIPE
+          incr added
+        } else {
+          incr blocked
+        }
+      }
+      set reach [expr {max($reach, $right)}]
+    }
+  }
+  puts "M8 bridges on $net_name: $added added, $blocked blocked by the other net"
+}
+
+# RAIL END TAPS
+# A rail that ends at a macro would hang from a single stack up to 17 um from its end, where the clock buffers of
+# run r06 saw the worst drop. Such rails get a stack under every M9 strap of their net, each a copy of a stack
+# that pdngen built on a rail at the same height.
+set core_span [expr {round($core_width * $dbu)}]
+set strap_width [expr {round($upper_strap_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set columns {}
+  set rails {}
+  set stacks [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        dict lappend stacks $y [list $x $box $swire]
+      } elseif {[[$box getTechLayer] getName] eq $upper_strap && [$box getDX] == $strap_width} {
+        lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+      } elseif {[[$box getTechLayer] getName] eq $upper_rail && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend stacks pads [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $swire]
+      }
+    }
+  }
+  set columns [lsort -integer -unique $columns]
+  set added 0
+  foreach rail $rails {
+    lassign $rail left right y
+    if {$right - $left >= $core_span || ![dict exists $stacks $y]} {
+      continue
+    }
+    # The stack to copy: the vias of one column on this rail's height.
+    set reference {}
+    set tapped {}
+    foreach entry [dict get $stacks $y] {
+      lassign $entry x box
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && ![string match "via1_2_*" [$via getName]]} {
+        lappend tapped $x
+        if {$reference eq ""} {
+          set reference $x
+        }
+      }
+    }
+    if {$reference eq ""} {
+      continue
+    }
+    foreach column $columns {
+      if {$column - $strap_width / 2 < $left || $column + $strap_width / 2 > $right} {
+        continue
+      }
+      if {[lsearch -exact $tapped $column] >= 0} {
+        continue
+      }
+      foreach entry [dict get $stacks $y] {
+        lassign $entry x box swire
+        set via [$box getBlockVia]
+        if {$x == $reference && $via ne "NULL" && ![string match "via1_2_*" [$via getName]]} {
+          odb::dbSBox_create $swire $via $column $y STRIPE
+        }
+      }
+      foreach pad [dict get $stacks pads] {
+        lassign $pad layer x0 y0 x1 y1 swire
+        if {$x0 < $reference && $x1 > $reference && $y0 < $y && $y1 > $y} {
+          set shift [expr {$column - $reference}]
+          odb::dbSBox_create $swire $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 DRCFILL
+        }
+      }
+      incr added
+    }
+  }
+  puts "rail end taps on $net_name: $added stacks added"
+}
+
 
 check_power_grid -net VDD
 check_power_grid -net VSS

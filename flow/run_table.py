@@ -56,3 +56,17 @@ print(f"{'run':<5}  {'commit':<8}  {'stage reached':<19}  {'WNS (ps)':>8}  {'TNS
       f"{'overflow':>8}  {'DRC':>5}  {'area (um2)':>11}  sign-off")
 print(f"{'new':<5}  {commit:<8}  {stage:<19}  {min(wns, 0.0):>8.1f}  {tns / 1000:>8.3f}  {hold:>+9.1f}  "
       f"{overflow:>8}  {violations:>5}  {area:>11,.0f}  {verdict}")
+
+# STAGE TIMES
+# Each tool call of the flow adds a line to logs/stages.txt; a stage that ran twice shows its last call.
+stages = {}
+for line in read(f"{arguments.flow}/logs/stages.txt").splitlines():
+    match = re.fullmatch(r"(\S+) ([\d.]+) s (\d+) kB", line.strip())
+    if not match:
+        sys.exit(f"run_table: unparsed line in stages.txt: {line}")
+    stages[match[1]] = (float(match[2]), int(match[3]))
+print()
+print(f"{'stage':<22}  {'wall (min)':>10}  {'peak (GB)':>9}")
+for name, (seconds, kilobytes) in stages.items():
+    print(f"{name:<22}  {seconds / 60:>10.1f}  {kilobytes / 1024**2:>9.1f}")
+print(f"{'all':<22}  {sum(seconds for seconds, _ in stages.values()) / 60:>10.1f}")
