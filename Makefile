@@ -23,7 +23,7 @@ REPORTS := $(FLOW_DIR)/reports
 COMMON := flow/settings.tcl $(STAMP)
 OPEN := flow/open.tcl $(COMMON)
 
-.PHONY: all synth floorplan pdn scan place cts grt drt final ci-flow check-floorplan FORCE
+.PHONY: all synth floorplan pdn scan place cts grt drt eco final ci-flow check-floorplan FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -124,11 +124,11 @@ $(FLOW_DIR)/11_drt.odb: $(FLOW_DIR)/11_drt.sha
 	STAGE_INPUT=10_grt.odb THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/drt.tcl > $(LOGS)/11_drt.log 2>&1 \
 	  || { tail -20 $(LOGS)/11_drt.log; false; }
 
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/11_drt.odb flow/final.tcl $(OPEN) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/12_eco.odb flow/final.tcl $(OPEN) $(SDC_FUNC) FORCE
 	@$(STAMP) $@ -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
-	STAGE_INPUT=11_drt.odb THREADS=$(THREADS) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 \
+	STAGE_INPUT=12_eco.odb THREADS=$(THREADS) CLOCK_TREE_BUILT=1 $(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 \
 	  || { tail -20 $(LOGS)/final.log; false; }
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb

@@ -568,6 +568,113 @@ loads in fF.
   and cuts only the setup check from it, because it changes only while the
   clocks run at the shift rate, where ``shift`` times it.
 
+Timing margins
+--------------
+
+Timing repair after global routing works on the global router's parasitic estimates, while sign-off times the
+routed design on extracted parasitics. Global-route repair therefore has to hold setup and hold slack some margin
+above zero, so that the extracted design passes or misses by little. The ECO stage then repairs on the extracted
+parasitics and closes the rest. We derived both sets of margins from run r06, comparing the slack of every endpoint
+in the global-routed database with the slack of the same endpoint after detailed routing and extraction.
+
+Method
+~~~~~~
+
+- Both sides were timed in the flow's own session: SS and FF loaded together, the functional constraints as the flow
+  reads them (``scan_en`` free), clocks propagated, setup at SS and hold at FF.
+- Global route: the global-routed database with the router's estimates. It reads +0.3 ps of setup slack, as repair
+  left it. Its least hold slack is 5.5 ps, against the 10 ps that repair held before legalization and rerouting.
+- Extracted: the routed database with the SPEF that sign-off extracted from it (OpenRCX, the platform's rules and
+  via resistances). On paths between registers this session agrees with sign-off's own slack within 0.05 ps, but
+  for 18 scan inputs, which differ by less than 1 ps because sign-off holds ``scan_en`` by case analysis.
+- Port paths differ from sign-off by up to a fixed amount. At SS, inputs read up to 10.3 ps worse at sign-off and
+  outputs up to 10.3 ps better. At FF, outputs read up to 5.3 ps worse and inputs up to 5.3 ps better. Port budgets
+  count from the register nearest the mean clock arrival. With both corners loaded, the flow picks the register
+  that is nearest at both corners, which lies 10.3 ps from the SS mean, and sign-off, with one corner in each
+  session, picks another one.
+- The detailed route of r06 still had 5,941 short markers. The router's report and the sign-off routing check name
+  6,965 signal nets in them. An endpoint was left out when the data part of its worst path, at global route or
+  extracted, crosses one of these nets, or when the path starts at a ``pt_in`` input. Shorted signal nets extract
+  heavier than the others (median 0.99 of their estimated wire capacitance, against 0.88) and gain 2.5 ps of wire
+  delay on average, against 0.4 ps, so their figures say little about a clean route.
+- Endpoints whose clock path crosses a shorted clock net (1,066 nets) were kept. These nets extract like the clock
+  nets without shorts (median 0.76 and 0.67 of the estimate, 0.2 ps less wire delay on average), and almost every
+  endpoint has one of them on its clock path.
+- The scan enable pins (15,830 hold endpoints) were left out. Sign-off holds ``scan_en`` constant in both modes and
+  times none of them.
+- Only the functional mode was compared. In the flow's view the shift mode has the same hold checks (the same
+  minimum port delays, uncertainty and exceptions, and hold does not depend on the period), and its binding setup
+  checks are the crossing bounds that both modes share.
+
+Results
+~~~~~~~
+
+Change of slack from global route to extracted, per endpoint, in ps. A negative value is slack lost.
+
+============================================  =========  =====  =====  =====  ======  ======
+Endpoints                                     Count      Mean   5 %    1 %    0.1 %   Worst
+============================================  =========  =====  =====  =====  ======  ======
+Setup at SS, kept                             23,622     +2.3   -10.9  -22.1  -32.8   -70.0
+Setup at SS, kept, under 100 ps at global     933        +4.1   -24.9  -28.9  -34.9   -35.0
+Setup at SS, through a shorted net            9,441      +2.7   -31.3  -41.6  -54.2   -67.6
+Setup at SS, from ``pt_in``                   272        -21.8  -59.5  -79.7  -118.2  -118.2
+Hold at FF, kept                              28,074     -0.2   -5.0   -9.4   -14.1   -22.9
+Hold at FF, kept, under 20 ps at global       11,989     -0.6   -4.0   -8.1   -12.9   -22.9
+Hold at FF, through a shorted net             4,953      +3.8   -5.0   -10.3  -13.8   -14.6
+Hold at FF, from ``pt_in``                    272        +23.4  +0.7   -15.9  -24.0   -24.0
+============================================  =========  =====  =====  =====  ======  ======
+
+The worst setup loss among all kept endpoints (-70.0 ps) falls on a path with 545 ps of slack. What matters is the
+tail of the endpoints that repair leaves near zero:
+
+=====================  ===========================================  ============================================
+Loss larger than       Setup, of 933 kept endpoints under 100 ps    Hold, of 11,989 kept endpoints under 20 ps
+=====================  ===========================================  ============================================
+10 ps                  242                                          50
+15 ps                  187                                          3
+20 ps                  139                                          2
+25 ps                  43                                           0
+30 ps                  4                                            0
+35 ps                  1                                            0
+=====================  ===========================================  ============================================
+
+Run r06 against these figures:
+
+- Setup: 207 endpoints missed at sign-off. 32 start at ``pt_in`` (worst -120.2 ps), 174 cross a shorted net (worst
+  -58.4 ps, on the tag logic's launch and release registers and the SRAM write data), and one is kept: an SRAM
+  address pin fed from the reset synchronizer, which lost 23.2 ps and missed by 16.6 ps.
+- Hold: 14 endpoints missed at sign-off (worst -9.6 ps), all of them kept, none through a shorted net. They lost 12
+  to 23 ps from global route, where they had 11 to 16 ps.
+
+Margins
+~~~~~~~
+
+===========================  ==================  ==================
+Stage                        Setup at SS (ps)    Hold at FF (ps)
+===========================  ==================  ==================
+Global-route repair          30                  15
+ECO on extracted wires       12                  6
+===========================  ==================  ==================
+
+- Setup at global route, 30 ps. Of the kept endpoints that repair leaves within 100 ps, 4 in 933 lose more than
+  30 ps, the worst 35.0 ps, so the ECO is left with a few endpoints that miss by up to 5 ps. Input ports lose
+  the 10.3 ps of the reference register on top, and the ECO covers that. At r06, 380 endpoints outside ``pt_in``
+  lay between 0 and 30 ps, so the extra repair is small.
+- Hold at global route, 15 ps. Of the kept endpoints within 20 ps, 3 in 11,989 lose more than 15 ps, against 50
+  that lose more than 10 ps. Legalization and rerouting after repair cost up to 4.5 ps more at r06, so a few tens of
+  endpoints may still reach the ECO. At r06, 2,238 endpoints lay between 10 and 15 ps, which is the order of the
+  extra hold buffers, against 1,510 that the 10 ps margin needed.
+- ECO setup, 12 ps. The ECO times the same way as the flow, so input ports need the 10.3 ps of the reference
+  register. Nets that the ECO changes are timed on the global router's estimates until they are routed, and those
+  run above the extracted wires (median 0.88 of the estimate for signal nets), which errs on the safe side for
+  setup. 2 ps are added for the rerouting of the changed nets.
+- ECO hold, 6 ps. Output ports need the 5.3 ps of the reference register at FF. A hold buffer's estimated wires make
+  it look slower than it will be once extracted, by less than 1 ps on the short nets that hold repair builds.
+
+The margins rest on a route that still had shorts and on r06's clock tree. The reference register's offset depends
+on the tree, and the kept population changes with the route. Both are measured again, the same way, on the first
+clean route and after the clock tree is redesigned.
+
 Floorplan
 ---------
 

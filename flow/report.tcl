@@ -15,7 +15,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # The timer takes extracted parasitics only from a SPEF file.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $flow_dir/reports/[file rootname $::env(STAGE_INPUT)].spef
+  write_spef $spef
+  read_spef $spef
   puts "Parasitics: extracted from the routed wires"
 } elseif {$placed} {
   estimate_parasitics -placement

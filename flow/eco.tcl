@@ -1,0 +1,254 @@
+source $::env(FLOW_SCRIPTS)/settings.tcl
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+
+# MODES AND CORNERS
+# Repair sees both modes at SS and FF: func with the scenes ss and ff, shift with shift_ss and shift_ff. open.tcl
+# sets up one mode only. The order below matters: a mode named after its SDC is read loses the constraints, and the
+# estimator sizes its layer values by the scenes that exist when they are first set.
+set_mode func
+define_corners ss ff
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner ff $lib
+}
+read_db $flow_dir/$::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# EXTRACTION
+# extract_parasitics rewrites the routed wires in memory and drops the router's patches, so the routed database is
+# extracted in a session of its own (ECO_STEP=extract), and the repair session reads the SPEF. The cut layers take
+# the platform's via resistances, which the technology LEF lacks and the estimates already use.
+proc extract {spef} {
+  global platform
+  set rc [open $platform/setRC.tcl]
+  foreach line [split [read $rc] "\n"] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kiloohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kiloohms * 1000.0}]
+    }
+  }
+  close $rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract $flow_dir/11_drt.spef
+  exit
+}
+
+# FILL
+# Fill comes out so that new and resized cells can be legalized, and goes back after routing. It comes out before
+# any parasitics are set, because removing it changes the supply nets, and the estimator stops at that later on
+# (EST-0104).
+remove_fillers
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_mode shift
+define_scene shift_ss -mode shift -liberty [concat $slow_libs $macro_libs]
+define_scene shift_ff -mode shift -liberty [concat $fast_libs $macro_libs]
+# The port-budget helper refuses a second input delay with a reference pin on a port, because OpenSTA crashes when
+# one is replaced. Its list of such ports knows no modes, and the shift mode's delays replace nothing, so the list
+# starts empty for them.
+if {[namespace exists ::clock_arrival]} {
+  set ::clock_arrival::referenced {}
+}
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
+set scenes {ss ff shift_ss shift_ff}
+
+# PARASITICS
+# As in open.tcl, for every scene.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+proc read_parasitics {spef} {
+  global scenes
+  foreach scene $scenes {
+    read_spef -corner $scene $spef
+  }
+}
+
+# Worst slack, total negative slack and failing endpoints of each scene, and the worst paths.
+proc report_scenes {file title} {
+  global scenes
+  set out [open $file w]
+  puts $out $title
+  puts $out [format "\n%-10s %-6s %12s %12s %10s" scene check "worst (ps)" "TNS (ps)" failing]
+  foreach scene $scenes {
+    foreach {side check} {max setup min hold} {
+      set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+      if {$worst > 1e-6} {
+        error "scene $scene has no constrained $check path: its SDC was not read into it"
+      }
+      set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+      set failing [llength [sta::find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]]
+      puts $out [format "%-10s %-6s %12.1f %12.1f %10d" $scene $check [expr {$worst * 1e12}] [expr {$total * 1e12}] \
+        $failing]
+    }
+  }
+  close $out
+  foreach {scene side} {ss max ff min shift_ss max shift_ff min} {
+    report_checks -path_delay $side -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $file
+  }
+  report_check_types -max_slew -max_capacitance -violators >> $file
+  puts [exec cat $file]
+}
+
+# Every net starts from its extracted parasitics. The estimate ahead of them only sets where a net that the repair
+# changes takes new ones from, the global router's estimates.
+estimate_parasitics -global_routing
+read_parasitics $flow_dir/11_drt.spef
+report_scenes $reports/12_eco_before.txt "Before the ECO: [file tail $::env(STAGE_INPUT)], extracted"
+
+# SNAPSHOT
+# Every cell's master, place and orientation, and every net's pins, so that changes can be found after repair.
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# TIMING REPAIR AT SS AND FF IN BOTH MODES
+# The global router notes every net that the repair and the legalization touch, from here to -end_incremental.
+# With both corners loaded, the port budgets count from another register than in sign-off's sessions of one corner
+# each. At r06 inputs read 10.3 ps worse there at SS, and outputs 5.3 ps worse at FF. The margins cover that and
+# the rerouting of the changed nets.
+set eco_setup_margin 12.0          ;# ps
+set eco_hold_margin 6.0            ;# ps
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+report_scenes $reports/12_eco_repaired.txt "After repair, before routing: extracted wires, estimates on changed nets"
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other placed cell is locked around the legalizer.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    lappend changed $inst
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $before_insts $name] 0]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Legalizing [llength $changed] new or resized cells, [llength $locked] cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net loses its wires when its pins changed or a cell on it was replaced or moved. The resizer already drops the
+# wires of the nets that it touches, also where it undid a trial move, so this mostly confirms that no wire is left
+# on an old pin.
+set master_swaps 0
+set moved 0
+set dirty {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]} {
+    lassign [dict get $before_insts $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      incr master_swaps
+    } elseif {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      continue
+    } else {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "$master_swaps cells resized or swapped, $moved other cells moved"
+puts "[dict size $dirty] nets changed, $destroyed of them lost their wires here, $unrouted nets to route"
+
+# INCREMENTAL ROUTE
+# The layers keep what grt.tcl holds back. Where new cells land in a full region a gcell or two can overflow, which
+# stops the global router with an error. The detailed router settles such spots, and its violation report counts.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M4 0.15
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/12_eco_congestion.rpt
+
+# With nothing to route, the detailed router would still check the whole design again, which takes minutes.
+if {$unrouted > 0} {
+  detailed_route -output_drc $reports/12_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+} else {
+  puts "No net to route"
+}
+
+# FILL
+# As in drt.tcl, filler cells only, since a decap cell's M1 shapes could meet a routed neighbour's pin access.
+set route_fill [lsearch -all -inline -not -glob $fill_cells DECAP*]
+filler_placement [concat $route_fill [lmap cell $route_fill {string map {75t_L 75t_SL} $cell}]]
+check_placement -verbose
+global_connect
+
+# ANTENNAS
+check_antennas -report_file $reports/12_eco_antennas.rpt
+
+# DATABASE
+# It is written before the check's extraction, which drops the router's patches.
+write_db $flow_dir/12_eco.odb
+
+# CHECK
+extract $flow_dir/12_eco.spef
+read_parasitics $flow_dir/12_eco.spef
+report_scenes $reports/12_eco_after.txt "After the ECO: 12_eco.odb, extracted"
