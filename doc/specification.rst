@@ -773,11 +773,29 @@ must feed the block at least this densely (see the integration notes). The
 specification's limit on static drop is 3% per rail, with 3 mW per ring macro
 and 2 mW per queue macro.
 
-The grid is checked at placement with OpenROAD's static analysis of the placed
-database, fed at the same points (``make ir-estimate``). Its power comes from
-default switching activity at SS, so the figure is an estimate; the sign-off ir
-check on the routed design decides. On run r06's grid the estimate read 10.7%
-on VDD and 11.4% on VSS, against 12.0% and 11.5% at sign-off.
+The grid is checked before routing with OpenROAD's static analysis of the
+database after the clock tree, fed at the same points (``make ir-estimate``).
+Its power comes from OpenSTA's default switching activity at SS, 116 mW with
+the macros, so its figures are estimates, and the sign-off ir check on the
+routed design, with the workload's power, decides.
+
+============================================  ==========  ==========  ==========  ==========
+grid (same placement and tree, run r07)       VDD mean    VDD worst   VSS mean    VSS worst
+============================================  ==========  ==========  ==========  ==========
+r07: narrow M8 straps, every second M9 tap    11.6 mV     77.0 mV     12.7 mV     104 mV
+above, with M8 over the macros, bridges and   6.3 mV      76.7 mV     8.5 mV      104 mV
+taps at every M9 strap on rails that end at
+a macro
+============================================  ==========  ==========  ==========  ==========
+
+The changes halve the mean drop and clear the macro band, where the worst
+cells of r07's grid lay (56 mV at a lane's clock gate beside a ring macro on
+the estimate before the tree). The worst figures of both grids come from one
+spot at the north edge above the ring-control column, whose cells draw 4 to
+6 uW each with the default activity and under 1 uW in the workload (sign-off's
+power of run r06), so they say little about the grid. On r06's grid the
+estimate before the tree read 10.7% on VDD and 11.4% on VSS, against 12.0% and
+11.5% at sign-off.
 
 Scan
 ----

@@ -34,11 +34,13 @@ report-stall:
 # STATIC DROP ESTIMATE
 # OpenROAD's drop analysis of the placed database, fed at the sign-off configuration's points. An estimate
 # ahead of routing; the ir check of sign-off decides.
-IR_INPUT ?= 6_dpl.odb
+# It reads a database that the flow has made and builds none, as a stage rebuilt with other settings would move.
+IR_INPUT ?= 9_cts.odb
 
 .PHONY: ir-estimate
 
-ir-estimate: $(FLOW_DIR)/$(IR_INPUT)
+ir-estimate:
+	@test -f $(FLOW_DIR)/$(IR_INPUT) || { echo "ir-estimate: no database $(FLOW_DIR)/$(IR_INPUT)"; exit 1; }
 	@mkdir -p $(REPORTS)
 	STAGE_INPUT=$(IR_INPUT) SIGNOFF_CONFIG=signoff/psu.toml THREADS=2 $(OPENROAD) flow/ir.tcl \
 	  > $(REPORTS)/ir_estimate.txt.log 2>&1 || { tail -20 $(REPORTS)/ir_estimate.txt.log; false; }
