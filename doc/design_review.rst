@@ -128,3 +128,41 @@ products on two multipliers in the four-cycle interval, the 512-bit
 descriptor, port budgets, the pass-through on M6, counter reads during a core
 reset, handshakes with one side reset mid-handshake, entering and leaving scan
 shift, and 16 chains at 100 MHz.
+
+Review of run r06
+-----------------
+
+A review of run r06's record, layout picture, worst paths and router log, the
+flow scripts and the specification raised the points below. Each row names
+the run or test that covers the fix, or says what is still open.
+
+========  ==================================================  ==================================================  ====================================
+point     failing case                                        fix                                                 covered by
+========  ==================================================  ==================================================  ====================================
+P1        ``make signoff`` from a clean checkout took 1 h     fill cells go in after detailed routing, so the     run r07 (stage times in its record);
+          36 min to global route, 2 h 10 min for one          router works on about 90,000 instances instead of   open: the whole of ``make signoff``
+          router round at 38 GB and 65 min of sign-off:       250,000; detailed routing takes 12 threads          inside six and a half hours
+          more than a session                                 (``DRT_THREADS``); every tool call logs its wall
+                                                              time and peak memory (``logs/stages.txt``)
+P2        one router round left 39,051 violations, 10,872     ``flow/drc_map.py`` maps the markers: most sit      run r07 (router count per round);
+          of them end-of-line keep-outs on M2                 away from stacks and macros, but 60% of the M3      open: a route with no violation
+                                                              shorts and most M6 spacing markers lie beside
+                                                              stacks, the M6 ones over the macros; the grid
+                                                              below cuts the rail stacks by a third
+P3        the grid dropped a stack at every rail under        narrow M8 straps on their own rails, M9 straps of   ``make ir-estimate`` on r07's
+          every M9 strap, its M8 straps were cut at every     2 um, rails tapped every 17.28 um, M8 over the      placement (specification, power
+          stack of the other net, and static drop read 12%    macros with bridges at their edges, and a stack     grid); open: sign-off ir on a
+                                                              under every M9 strap on rails that end at a macro;  routed design
+                                                              derived in the specification
+P5        setup was met with no margin at global route,       margins derived from r06's endpoint slack (30 ps    ECO stage on the flow's gcd example
+          and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the ECO); to a clean route; open: the stage
+                                                              a scripted ECO stage (``make eco``) repairs setup   on psu after a clean route
+                                                              and hold on the extracted routed design
+P6        setup -120.2 ps and slew up to 0.72 ns on           of the 207 setup misses 32 start at ``pt_in`` and   open: judged again on a clean route
+          ``pt_in`` inputs                                    174 cross nets that the route left shorted; the
+                                                              figures are judged again on a clean route
+P7        135 registers constant or copies of another bit     the RTL stores only the informative bits, and       ``signoff run --only rtl`` on the
+          stood under ``[[retimed]]``                         ``[[retimed]]`` is empty                            new synthesis: all points proved
+P8        the ring's 256 tag counts spread over the north     not moved; the specification states their place     open: a placed region for the tags
+          band, far from the launch and release pins          and the worst paths of run r07
+========  ==================================================  ==================================================  ====================================

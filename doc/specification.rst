@@ -706,6 +706,22 @@ macros, holds the input registers along the north edge, position setup and the
 depth plane in the west and the broadcast stage and lanes in the east, above
 their ring pairs. Macros keep a halo of 1 um, and tap cells stand every 25 um.
 
+The ring's 256 tag slots (3,698 named cells and their counts' logic, about
+24,800 cells in all) have no region of their own. The ring-control column has
+room for about a fifth of them at 54%, and the placer spreads them over the
+north band above the ring pairs: in run r07 the slots' cells lie between x = 144 and
+244 um and y = 71 and 139 um (tenth to ninetieth percentile), while the launch
+and release pins sit on the south edge at x = 104 to 122 um. The launch and
+release ports reach their first registers with 186 and 199 ps to spare at SS.
+The binding path runs from the release tag register through the decode to all
+256 slots into the open-tag register, -56.6 ps at global route in a one-corner
+session: four buffers of the fanout tree drive 24 to 55 fF each, and the
+capturing flop's clock arrives 100 ps before the launching one's. The flow's
+own two-corner repair read +0.2 ps there. A region sized from the slots' area
+between the pins and the retire logic would shorten the fanout tree, and a
+clock tree that brings the two registers together would recover most of the
+100 ps. Neither is done yet.
+
 Pins are placed by interface on tracks with a free track between any two pins:
 the distributor on the north edge on M5 (attribute vertex v over its ring pair),
 the rasterizer's 259 pins spread under the queue pair and each pair's read data
