@@ -796,20 +796,24 @@ the macros, so its figures are estimates, and the sign-off ir check on the
 routed design, with the workload's power, decides.
 
 ============================================  ==========  ==========  ==========  ==========
-grid (same placement and tree, run r07)       VDD mean    VDD worst   VSS mean    VSS worst
+grid (placement and tree of run r07)          VDD mean    VDD worst   VSS mean    VSS worst
 ============================================  ==========  ==========  ==========  ==========
 r07: narrow M8 straps, every second M9 tap    11.6 mV     77.0 mV     12.7 mV     104 mV
 above, with M8 over the macros, bridges and   6.3 mV      76.7 mV     8.5 mV      104 mV
 taps at every M9 strap on rails that end at
 a macro
+the same grid on run r08's own placement and  6.1 mV      64.3 mV     8.0 mV      65.1 mV
+tree (RTL of commit 17f48a0, 110 mW)
 ============================================  ==========  ==========  ==========  ==========
 
 The changes halve the mean drop and clear the macro band, where the worst
 cells of r07's grid lay (56 mV at a lane's clock gate beside a ring macro on
-the estimate before the tree). The worst figures of both grids come from one
-spot at the north edge above the ring-control column, whose cells draw 4 to
-6 uW each with the default activity and under 1 uW in the workload (sign-off's
-power of run r06), so they say little about the grid. On r06's grid the
+the estimate before the tree). The worst figures of both grids on r07's placement
+come from one spot near the north edge at x = 100 um, whose cells draw 4 to 6 uW
+each with the default activity and under 1 uW in the workload (sign-off's power
+of run r06), so they say little about the grid. On r08's placement the worst
+cells lie in the west strip and in the column above the queue pair, at 40 to
+65 mV, and everything east of x = 140 um stays under 20 mV. On r06's grid the
 estimate before the tree read 10.7% on VDD and 11.4% on VSS, against 12.0% and
 11.5% at sign-off.
 
