@@ -14,7 +14,7 @@ signoff:
 	$(MAKE) --no-print-directory final FLOW_DIR=build/flow || status=1; \
 	signoff run signoff/psu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
 	tail -n 3 $(REPORTS)/signoff.txt; \
-	for check in check-db check-reset-x check-scan report-stall; do \
+	for check in check-db check-reset-x check-scan report-stall views; do \
 	  $(MAKE) --no-print-directory $$check FLOW_DIR=build/flow RESET_NETLIST=build/flow/final.v \
 	    SCAN_NETLIST=build/flow/final.v > $(REPORTS)/$$check.txt 2>&1 \
 	    && echo "$$check: pass" || { echo "$$check: FAIL"; status=1; }; \

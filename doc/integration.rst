@@ -1,0 +1,358 @@
+Stonecrop-PSU integration notes
+===============================
+
+``psu`` is delivered to the GPU top level as one flat ASAP7 hard macro of
+300.24 x 152.28 um, one instance per graphics processing cluster. Its function
+is in the specification and what is seen at its ports in the interface
+specification (Stonecrop-PSU specification, Stonecrop-PSU interface). These
+notes say what the top level receives, what it must provide and what the views
+leave out.
+
+Every figure below names the run that made it. The figures of run r06 come
+from a route that still has shorts (2,127 at sign-off, VDD to VSS among them),
+so they show what the views look like and will be replaced from the closing
+run's database. Pin positions, budgets and the supply scheme do not depend on
+the route.
+
+Views
+-----
+
+``make views`` writes the views from the final database (see Rebuilding the
+views). None of them is committed.
+
+======================  ========================================================================
+file                    contents
+======================  ========================================================================
+psu.gds                 layout of the final database with the standard cells' layouts; the SRAM
+                        macros are references to empty cells (below)
+psu.lef                 abstract: outline, signal pins, supply pins on M8 and M9, obstructions
+psu_ss.lib, psu_ff.lib  timing models at SS and FF in ``func``
+psu.v                   netlist without fill, decap and tap cells and without supply pins
+psu_pg.v                netlist with every cell and its supply connections
+psu_ss.spef             parasitics for SS (maximum RC)
+psu_ff.spef             parasitics for FF (minimum RC)
+psu_func.sdc            constraints of ``func``, standing alone
+psu_shift.sdc           constraints of ``shift``, standing alone
+======================  ========================================================================
+
+The kit ships no layout for ``fakeram_256x128`` or ``fakeram7_64x256``, only
+their LEF and Liberty views. In ``psu.gds`` the six ring macros and the two
+queue macros are therefore references to empty cells of those names, placed as
+in the DEF, and the chip's GDS must bring their layouts in under the same
+names. The views' GDS report lists them (run r06: 6 and 2 instances).
+
+The kit's extraction rules hold a single corner, so ``psu_ss.spef`` and
+``psu_ff.spef`` come from one extraction and are the same file. The cuts are
+given the platform's estimated resistances (17.2 ohm on V1 to V3, 11.8 on V4
+and V5, 8.2 on V6 and V7, 6.3 on V8), because the technology LEF gives them
+none.
+
+Pins
+----
+
+Every signal pin lies on the outline, on the layer of its edge: M5 on the
+north and south edges, M4 on the west edge, and M6 for the pass-through on the
+east and west edges. Pins on M4 and M5 are 0.024 um wide and those on M6
+0.032 um, and each reaches 0.384 um into the block. Positions are along the
+edge from the south-west corner, x on the north and south edges and y on the
+east and west edges (run r06).
+
+=====  =====  ==============================================  ===========  ==================================
+edge   layer  ports                                           from, to um  note
+=====  =====  ==============================================  ===========  ==================================
+north  M5     ``prim_data``, ``prim_valid``, ``prim_ready``   2.3, 122.0
+north  M5     ``attr_data``, ``attr_valid``, ``attr_ready``   123.4, 283.9 each vertex's scalars over its ring
+                                                                           pair
+north  M5     ``clk_core``, ``rst_core_n``                    149.9, 150.3 amid the attribute pins
+south  M5     ``rast_data``, ``rast_last``, ``rast_valid``,   16.3, 102.7  under the queue pair
+              ``rast_ready``
+south  M5     ``launch_*``, ``release_*``                     104.3, 121.7 under the ring-control column
+south  M5     ``ring_rd_rdata``                               123.4, 283.9 each bank's bits under its pair
+south  M5     ``ring_rd_addr``, ``ring_rd_valid``,            177.0, 181.2 amid the read data, under v0
+              ``ring_rd_ready``, ``ring_rd_rvalid``
+east   M6     ``pt_in``                                       2.3, 86.0    bit i at the height of ``pt_out[i]``
+west   M6     ``pt_out``                                      2.3, 86.0
+west   M4     ``clk_reg``, ``reg_*``, ``rst_reg_n``           88.3, 119.0
+west   M4     ``scan_en``, ``scan_in``, ``scan_out``,         120.6, 149.7
+              ``test_mode``
+=====  =====  ==============================================  ===========  ==================================
+
+The views' pin report (``reports/pins.txt``) gives each bus's span and checks
+that every pin touches the outline. Each ``pt_in[i]`` sits at the same height
+as ``pt_out[i]``, so the texture return bus can run straight on M6 into and
+out of the block.
+
+Clocks
+------
+
+``clk_core`` runs at 1.0 GHz and ``clk_reg`` at 250 MHz, asynchronous to it.
+Both run at 100 MHz in ``shift``. There are no generated clocks and no clock
+outputs. The port budgets count from the mean clock arrival at the block's
+registers (Stonecrop-PSU interface, section Ports), so the top level's tree
+must clock each partner's registers at the block's pin arrival plus the
+insertion delay below, or convert the budgets by the difference.
+
+==========  ======  ==============  ==================  ======================
+clock       corner  mean arrival    reference register  model's clock tree
+                    (sign-off)      late, early         path, least, greatest
+==========  ======  ==============  ==================  ======================
+clk_core    SS      398.7 ps        432.7, 364.6 ps     289.3, 494.1 ps
+clk_core    FF      241.8 ps        259.5, 224.1 ps     179.2, 354.9 ps
+clk_reg     SS      126.1 ps        138.7, 113.5 ps     92.0, 107.0 ps
+clk_reg     FF      73.0 ps         79.2, 66.9 ps       56.9, 64.0 ps
+==========  ======  ==============  ==================  ======================
+
+All figures are of run r06 in ``func`` and of rising edges. The reference
+register is the one that the constraints count the budgets from, the register
+nearest the mean, and its arrivals include the 5% derates. The model's clock
+tree paths are the earliest and latest arrival at any clocked pin, without
+derates. Their spread takes in the SRAM clock pins, which the tree puts about
+60 ps ahead of the mean, and the east pass-through stage, which run r06's
+sign-off found 121.7 ps behind it. The clock pins load the top level's tree with 12.8 fF
+(``clk_core``) and 6.3 fF (``clk_reg``) at SS, and the block was timed with a
+``BUFx2_ASAP7_75t_L`` driving each of them.
+
+Port budgets
+~~~~~~~~~~~~
+
+The hand-off SDC writes each budget as a delay against the clock at the
+block's pin: a budget plus the reference register's late arrival at SS in
+every ``-max`` delay, and its early arrival at FF in every ``-min`` delay.
+These are where setup and hold bind. Both files take the references of
+``func``, since the tree is the same in ``shift`` and sign-off finds the same
+mean arrival in both modes. Timed on the flat design with its SPEF, the
+``func`` file gives the source SDC's setup slack at SS and hold slack at FF to
+within 0.01 ps at all 2,009 timed ports (run r06). At the other corner each
+check is off by up to 173 ps, so a check there must use the budgets of the
+interface specification against that corner's arrival.
+
+The ``shift`` file is checked the same way on the 600 ports that OpenSTA times
+in ``shift``. OpenSTA passes no clock through a clock gate whose test enable is
+held at 1, so it leaves the gated registers unclocked there, and its mean
+arrival in ``shift`` is that of the ungated registers (33.5 ps later at SS than
+in ``func`` for ``clk_core``, run r06). Every port's slack then differs from the
+source SDC's by exactly that offset, to within 0.01 ps.
+
+==================  =====  ======  ==============  =============  ===============  ==============
+interface           edge   budget  input max, SS   input min, FF  output max, SS   output min, FF
+==================  =====  ======  ==============  =============  ===============  ==============
+distributor         north  400 ps  832.73 ps       224.14 ps      -32.73 ps        -224.14 ps
+rasterizer          south  400 ps  832.73 ps       224.14 ps      -32.73 ps        -224.14 ps
+ring read           south  550 ps  982.73 ps       224.14 ps      117.27 ps        -224.14 ps
+launch and release  south  500 ps  932.73 ps       224.14 ps      67.27 ps         -224.14 ps
+pass-through        east,  450 ps  882.73 ps       224.14 ps      67.27 ps         -224.14 ps
+                    west   in,
+                           500 ps
+                           out
+register port       west   1.6 ns  1738.70 ps      66.85 ps       1461.30 ps       -66.85 ps
+==================  =====  ======  ==============  =============  ===============  ==============
+
+The scan ports take 400 ps on ``clk_core`` (chains 0 to 14) and 1.6 ns on
+``clk_reg`` (chain 15) in ``func``, and 40% of the 10 ns period in ``shift``.
+Every input has a ``BUFx2_ASAP7_75t_L`` driver and every output a load of
+4 fF in both SDC files. Figures are of run r06.
+
+Resets and the partners' rules
+------------------------------
+
+``rst_core_n`` (north, M5) and ``rst_reg_n`` (west, M4) are active low and
+asynchronous. Each is released inside the block by a reset synchronizer in its
+own domain, so the top level needs no timing on the release. Assertion is
+bounded in the SDC to one core period from the pin, with the clock latency
+ignored. The only path from an input port to an output port is the assertion
+of ``rst_core_n`` to the gated ready and valid outputs (Stonecrop-PSU
+interface, opening paragraph).
+
+The rules for the partners are the interface specification's (Stonecrop-PSU
+interface, sections Resets and Integration notes). Those that bind the top
+level's wiring are:
+
+- The distributor, the rasterizer and the warp launch side are reset with
+  ``rst_core_n``, or are idle while it is asserted, because neither stream nor
+  the 8-bit tag carries anything that survives a reset of one side.
+- The shader crossbar takes a ring read response in every cycle.
+- The pass-through runs while ``clk_core`` runs, in either reset, so the
+  texture return bus needs no reset of its own.
+- Software rewrites the configuration after every core reset and changes the
+  attribute count only while the distributor is idle.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the straps
+of the block's grid on M9 (north to south) and M8 (east to west). The grid
+declares its pins on M9, and the views add the M8 straps of each net as pins
+of that net in the LEF and the GDS, so that the top level can join either
+layer.
+
+=======  =====  ========  =============  ======
+net      layer  shapes    width          run
+=======  =====  ========  =============  ======
+VDD      M9     34        1.6 um         r06
+VSS      M9     35        1.6 um         r06
+VDD      M8     52        1.6 um         r06
+VSS      M8     69        1.6 um         r06
+=======  =====  ========  =============  ======
+
+The grid was redesigned after run r06 (Stonecrop-PSU specification, section
+Power grid, commit b8ca737): M9 straps of 2.0 um with one VDD and one VSS strap
+in every 8.64 um, and M8 straps of 0.40 um with one of each net in every
+2.16 um, also over the macros. The views' pin report lists the shapes of each
+build; the table above is r06's.
+
+The static drop analysis feeds each rail at bumps 50 um apart on its M9
+straps, VDD and VSS interleaved, as a fine-pitch bump array over the block
+would. Each bump's 16 um pad joins the strap under it, which the sign-off
+configuration's ``[power]`` sources give as three points 6 um apart along the
+strap. The bumps sit over r06's outline at 18 VDD positions (x of 25.92,
+77.76, 120.96, 172.80, 224.64 and 276.48 um, y of 25, 75 and 125 um) and
+15 VSS positions (x of 47.52, 99.36, 151.20, 203.04 and 246.24 um, y of 50,
+100 and 149.2 um, the last row's pads cut by the north edge).
+
+The top level must provide:
+
+- a source at each of these points, or a denser set. The analysis takes each
+  point as an ideal source on the strap, so the resistance of the bump and its
+  via stack belongs to the top level's share of the drop;
+- the current: run r06's sign-off power of 108.0 mW at TT is 154 mA on each
+  rail at 0.7 V, about 8.6 mA at each VDD point and 10.3 mA at each VSS point
+  if the points share it evenly (an estimate; the analysis does not report the
+  current of each point);
+- its own share of the drop. The specification's limit of 3% per rail is the
+  block's alone, counted from the feed points, and the top level's drop up to
+  them adds to it.
+
+Run r06's drop was 11.98% on VDD and 11.46% on VSS, on a route that shorts VDD
+to VSS, so it says nothing of the new grid.
+
+Obstructions
+------------
+
+The LEF obstructs the whole outline on every layer that the block uses: M1 to
+M9 and the threshold-voltage layers LVTN, LVTP, SLVTN and SLVTP. No top-level
+signal or supply wire may cross the block. The texture return bus goes through
+the pass-through, and the supply joins the pins from above. Cut layers are not
+listed, since every cut lies between two obstructed metals.
+
+Timing models
+-------------
+
+The models are OpenROAD's ``write_timing_model`` of the extracted design in
+``func``, one session per corner (with both corners loaded, the fast model
+would take the slow clock-to-output). The SDC is read without its input
+drivers, because the model would count a driving cell into every arc from its
+port, the clock's included, and the top level has its own. Each model holds,
+for every pin, a setup and a hold check against its clock, a clock-to-output
+table over the load, the least and greatest clock tree path of each clock, and
+the pin capacitance.
+
+What the models leave out:
+
+- Derates. The arcs carry none. The top level's derates reach the delay arcs
+  but not the setup and hold checks, which makes the inputs' checks
+  optimistic by about 5% of the internal data path and clock insertion, up to
+  48 ps at SS (run r06).
+- The short paths. A pin has one clock-to-output arc and one hold check, both
+  from its longest path, so a hold check at the top level is optimistic where
+  a port's shortest path is shorter. The spread is widest at ``attr_ready``
+  (329.4 ps at SS) and ``prim_ready`` (242.2 ps at FF), run r06.
+- The reset assertion. The models have no arc from ``rst_core_n`` to the ready
+  and valid outputs, and they turn the release into a setup check against the
+  clock with the insertion delay in it, where the SDC bounds the pin's path
+  with the clock latency ignored.
+- ``shift``. ``scan_en`` is held at 0, so it has no arc, and ``test_mode``
+  drives no logic. Shift timing needs the netlist, the SPEF and
+  ``psu_shift.sdc``.
+- The unused inputs: the 96 bits of 1/w in ``prim_data`` and ``reg_wdata``
+  above bit 12 have no arc.
+- Slew and capacitance limits, and power.
+
+No port path reaches an SRAM pin, so no port figure rests on the SRAMs'
+typical-only model, and the model check would mark one that did.
+
+Model check
+~~~~~~~~~~~
+
+``make views-check`` times the ports of each model in a top module of the
+block's ports, under the same port delays, drivers and loads as the flat
+design's sign-off timing at that corner, and compares them with the flat
+design and its SPEF. It does the same once more with no derate on either side.
+The table gives the range of the difference over the interfaces (model's worst
+slack less the flat design's, positive where the model is optimistic).
+
+======================  ================  ================  ========================
+check                   SS                FF                SS, FF without derates
+======================  ================  ================  ========================
+input setup             +5 to +46 ps      +3 to +38 ps      -6 to +3 ps
+input hold              +14 to +48 ps     +6 to +28 ps      -1 to +10 ps
+clock to output, setup  -12 to +4 ps      -8 to -2 ps       -12 to +4 ps
+clock to output, hold   +16 to +231 ps    +9 to +168 ps     +9 to +243 ps
+======================  ================  ================  ========================
+
+The largest difference is +233.8 ps, the hold of ``attr_ready`` at SS, and it
+stays +246.1 ps without derates. In the flat design ``attr_ready`` leaves
+525.9 ps after the clock edge at the earliest and 855.2 ps at the latest; the
+model gives 759.6 and 851.1 ps, both from its one arc, which follows the
+longest path. The inputs' differences go almost entirely with the derates.
+Run r06, all in ``func``, with the full table in the views' model check
+report.
+
+We therefore use the models for setup and for the floorplan of the top level,
+and time hold at the block's boundary on the netlist with the SPEF.
+
+Scan
+----
+
+The scan ports are on the west edge on M4. There are 16 chains, chain i from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk_core``
+and chain 15 by ``clk_reg``. Every flop of a chain is an ``SDFHx1``, which has
+only an inverted output, so each chain inverts at every flop. ``make
+check-scan`` traces each chain's length and inversions from the netlist.
+
+=========  ========  ===============================
+chains     clock     flops per chain (run r06)
+=========  ========  ===============================
+0 to 14    clk_core  993 to 1,023, 15,127 in all
+15         clk_reg   65
+=========  ========  ===============================
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz, so a full load of the longest chain takes 10.2 us. ``test_mode`` has
+no function in this revision.
+
+Rebuilding the views
+--------------------
+
+The views are built from the final database that is there. ``make views``
+never starts the flow and writes nothing into the flow's folder, so ``make
+final`` (or ``make signoff``) comes first.
+
+.. code-block:: sh
+
+   make views                                # views in build/views
+   make views-check                          # model check, build/views/reports/model_check.txt
+   make views FLOW_DIR=other/flow VIEWS_DIR=other/views VIEWS_RUN=rNN
+
+Each step is stamped with the hash of the database and of its scripts, so a
+new database rebuilds every view, and a second ``make views`` with nothing
+changed runs no tool. ``VIEWS_DB`` names another database than
+``final.odb``. Logs and each step's wall time and peak memory are in
+``logs/``, the pin, GDS and model check reports in ``reports/`` and the
+intermediate files in ``work/``. On run r06's database, at two threads on a
+shared machine:
+
+===========================  =========================================  ================  ========
+views                        made by                                    time              memory
+===========================  =========================================  ================  ========
+psu.lef, psu.v, psu_pg.v     flow/views_abstract.tcl                    34 to 40 s        0.9 GB
+psu.gds                      KLayout with the flow's def2stream.py,     35 s              1.0 GB
+                             then flow/views_gds.py
+psu_ss.spef, psu_ff.spef     flow/views_spef.tcl                        89 to 117 s       0.7 GB
+psu_ss.lib, psu_ff.lib       flow/views_model.tcl, once per corner      156 to 193 s      2.1 GB
+psu_func.sdc, psu_shift.sdc  flow/views_timing.tcl in func at SS and    175 to 228 s      2.3 GB
+                             FF, then flow/views_sdc.py                 each
+model check                  flow/views_timing.tcl in 12 more           7 to 195 s each,  2.3 GB
+                             sessions, then flow/views_model_check.py   about 25 min
+===========================  =========================================  ================  ========
+
+A rebuild of every step but the GDS took 37 minutes.
