@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 set dbu [$block getDbUnitsPerMicron]
 foreach net_name {VDD VSS} {
+  set table ""
   regexp "sources\\.$net_name = \\\[(.*?)\\n\\\]" $config -> table
   set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $table]
   if {[llength $points] == 0} {

@@ -200,6 +200,82 @@ foreach net_name {VDD VSS} {
 }
 
 
+# V8 OVERLAPS
+# Where an M9 strap crosses a macro's halo, pdngen can put a rail stack's V8 pair inside the M8 to M9 array of
+# the same crossing, with cuts that overlap or stand closer than the V8 spacing (V8.W.1 in the deck). The rail
+# stack's M8 landing lies on the M8 strap there, so the smaller array is removed and the larger one joins both.
+set removed 0
+foreach net_name {VDD VSS} {
+  set arrays {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match "via8_9_*" [[$box getBlockVia] getName]]} {
+        lassign [$box getViaXY] origin_x origin_y
+        set cuts {}
+        foreach shape [[$box getBlockVia] getBoxes] {
+          if {[[$shape getTechLayer] getName] eq "V8"} {
+            lappend cuts [list [expr {$origin_x + [$shape xMin]}] [expr {$origin_y + [$shape yMin]}] \
+              [expr {$origin_x + [$shape xMax]}] [expr {$origin_y + [$shape yMax]}]]
+          }
+        }
+        lappend arrays [list $box $cuts]
+      }
+    }
+  }
+  set buckets [dict create]
+  foreach array $arrays {
+    lassign $array box
+    dict lappend buckets "[expr {[$box xMin] / 2000}] [expr {[$box yMin] / 2000}]" $array
+  }
+  set spacing [expr {round(0.057 * $dbu)}]
+  set doomed {}
+  foreach array $arrays {
+    lassign $array box cuts
+    set column [expr {[$box xMin] / 2000}]
+    set row [expr {[$box yMin] / 2000}]
+    foreach key [list "[expr {$column - 1}] $row" "$column $row" "[expr {$column + 1}] $row" \
+                   "$column [expr {$row - 1}]" "$column [expr {$row + 1}]"] {
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach other [dict get $buckets $key] {
+        lassign $other other_box other_cuts
+        if {$other_box eq $box || [llength $other_cuts] < [llength $cuts]} {
+          continue
+        }
+        if {[llength $other_cuts] == [llength $cuts] && [$other_box getId] < [$box getId]} {
+          continue
+        }
+        set clash 0
+        foreach cut $cuts {
+          foreach other_cut $other_cuts {
+            if {$cut eq $other_cut} {
+              continue
+            }
+            lassign $cut x0 y0 x1 y1
+            lassign $other_cut u0 v0 u1 v1
+            if {max($u0 - $x1, $x0 - $u1) < $spacing && max($v0 - $y1, $y0 - $v1) < $spacing} {
+              set clash 1
+              break
+            }
+          }
+          if {$clash} {
+            break
+          }
+        }
+        if {$clash && [lsearch -exact $doomed $box] < 0} {
+          lappend doomed $box
+        }
+      }
+    }
+  }
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+puts "V8 arrays removed where they clashed with a larger one: $removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
