@@ -135,6 +135,7 @@ foreach net_name {VDD VSS} {
   set columns {}
   set rails {}
   set stacks [dict create]
+  set pads [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -145,7 +146,8 @@ foreach net_name {VDD VSS} {
       } elseif {[[$box getTechLayer] getName] eq $upper_rail && [$box getWireShapeType] eq "FOLLOWPIN"} {
         lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
       } elseif {[$box getWireShapeType] eq "DRCFILL"} {
-        dict lappend stacks pads [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $swire]
+        dict lappend pads [expr {([$box yMin] + [$box yMax]) / 2}] \
+          [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $swire]
       }
     }
   }
@@ -186,7 +188,10 @@ foreach net_name {VDD VSS} {
           odb::dbSBox_create $swire $via $column $y STRIPE
         }
       }
-      foreach pad [dict get $stacks pads] {
+      if {![dict exists $pads $y]} {
+        continue
+      }
+      foreach pad [dict get $pads $y] {
         lassign $pad layer x0 y0 x1 y1 swire
         if {$x0 < $reference && $x1 > $reference && $y0 < $y && $y1 > $y} {
           set shift [expr {$column - $reference}]
@@ -205,18 +210,28 @@ foreach net_name {VDD VSS} {
 # the same crossing, with cuts that overlap or stand closer than the V8 spacing (V8.W.1 in the deck). The rail
 # stack's M8 landing lies on the M8 strap there, so the smaller array is removed and the larger one joins both.
 set removed 0
+set via_cuts [dict create]
 foreach net_name {VDD VSS} {
   set arrays {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match "via8_9_*" [[$box getBlockVia] getName]]} {
+        set via [$box getBlockVia]
+        if {![dict exists $via_cuts $via]} {
+          set offsets {}
+          foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getName] eq "V8"} {
+              lappend offsets [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+          }
+          dict set via_cuts $via $offsets
+        }
         lassign [$box getViaXY] origin_x origin_y
         set cuts {}
-        foreach shape [[$box getBlockVia] getBoxes] {
-          if {[[$shape getTechLayer] getName] eq "V8"} {
-            lappend cuts [list [expr {$origin_x + [$shape xMin]}] [expr {$origin_y + [$shape yMin]}] \
-              [expr {$origin_x + [$shape xMax]}] [expr {$origin_y + [$shape yMax]}]]
-          }
+        foreach offset [dict get $via_cuts $via] {
+          lassign $offset x0 y0 x1 y1
+          lappend cuts [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] \
+            [expr {$origin_y + $y1}]]
         }
         lappend arrays [list $box $cuts]
       }
@@ -244,6 +259,10 @@ foreach net_name {VDD VSS} {
           continue
         }
         if {[llength $other_cuts] == [llength $cuts] && [$other_box getId] < [$box getId]} {
+          continue
+        }
+        if {[$other_box xMin] >= [$box xMax] + $spacing || [$box xMin] >= [$other_box xMax] + $spacing
+            || [$other_box yMin] >= [$box yMax] + $spacing || [$box yMin] >= [$other_box yMax] + $spacing} {
           continue
         }
         set clash 0
