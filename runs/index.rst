@@ -7,7 +7,9 @@ so they are estimates. r05's are after the clock tree and global-route repair,
 with parasitics from the global routes, hold at SS and FF. r06's are the
 flow's own final report, with parasitics extracted from a route that still had
 39,051 violations after one round (its DRC column is the router's count); the
-sign-off figures of r06 are in its record.
+sign-off figures of r06 are in its record. r07's and r08's are the flow's report
+at global route, whose parasitics are estimated from placement, and r07's DRC column is the router's count after its first
+round.
 
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 run    commit    stage reached        WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC     area (um2)   record
@@ -18,6 +20,8 @@ r03    cf79f2a   detailed placement   0         0         +8.6       \-        \
 r04    c8fff6b   detailed placement   0         0         +8.6       \-        \-      25,644       ``r04-placement``
 r05    4fb7d4d   global route         0         0         -18.0      0         \-      27,437       ``r05-first-layout``
 r06    35a4a50   GDS, sign-off        0         0         -51.5      0         39,051  27,484       ``r06-first-signoff``
+r07    de08ff4   detailed route (1)   0         0         -6.1       0         26,990  27,445       ``r07-grid-and-route``
+r08    b7cea0f   global route         0         0         +9.5       0         \-      27,710       ``r08-global-route``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 
 Area is the synthesized standard-cell area for r01 and the placed design area

@@ -18,36 +18,44 @@ orange, M5 red, M6 purple, M7 teal, over the cells' M1 in grey. M6 carries the
 pass-through bus east to west over the macros, which block M1 to M4.
 
 **The design is not signed off.** Run r06 took the frozen RTL from a clean
-checkout through every stage to GDS and ran `signoff run` on it. Its detailed
-route had one round of search and repair instead of 64, to fit the session, and
-left 39,051 violations; the sign-off run therefore fails on routing, DRC, LVS
-and the checks that read the routed wires. Every miss stands in
-`signoff/pending` with its figure, and `runs/r06-first-signoff.rst` is the
-run's record.
+checkout through every stage to GDS and ran `signoff run` on it, with one round
+of detailed routing instead of 64; every miss stands in `signoff/pending` with
+its figure, and `runs/r06-first-signoff.rst` is its record. Since then the
+supply grid has been rebuilt (run r07 routed one round with the first version,
+`runs/r07-grid-and-route.rst`), the fill cells go in after routing, global
+route holds margins derived from r06, an ECO stage repairs the routed design,
+and `make views` writes the hand-off views. No route of the current flow has
+been finished yet, so the sign-off figures below are still r06's.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 9f90590. From there on an RTL change needs a reason
-from a report, a review or a failing test. The outline follows from the frozen
-netlist (run r05): 12,084 um2 of standard cells and 11,539 um2 of macros over
-0.54, as a 2:1 rectangle long east to west, give a core of 295.92 x 147.96 um
-and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
+The RTL was frozen at commit 9f90590. From there on an RTL change needs a
+reason from a report, a review or a failing test. The one change since is
+commit 17f48a0: the rtl check of run r06 found 135 registers that held a
+constant or a copy of another bit, and the RTL now stores only the informative
+bits (proved equal to the old modules, and r06's netlist proved equal to the
+new synthesis). The outline follows from the frozen netlist (run r05): 12,084
+um2 of standard cells and 11,539 um2 of macros over 0.54, as a 2:1 rectangle
+long east to west, give a core of 295.92 x 147.96 um and, with a margin of
+2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2. The floorplan takes
+these as fixed numbers (`flow/settings.tcl`), so that no RTL fix or ECO moves
+them, and the locked limits hold the die area as a goal.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | -120.2 ps on 207 pass-through inputs, TNS -3.12 ns (sign-off, on a route with 39,051 violations) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50 |
+| setup slack at SS in `func` | not negative, extracted parasitics | -120.2 ps on 207 endpoints, TNS -3.12 ns (sign-off, on a route with 39,051 violations): 32 from `pt_in`, 174 through nets that the route shorted, one clean at -16.6 ps | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50 |
 | hold slack at SS and FF, both modes | not negative, extracted parasitics | -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (sign-off, same route) | r06 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | 55.6 to 64.4 ps at SS (placement parasitics) | r06 |
 | port registers against their mean arrival | within 50 ps | up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (sign-off) | r06 |
-| global-route overflow | none | none after 11 extra rounds, 1.22 m of wire | r06 |
-| detailed route | no violation | 39,051 after one round of 64 (2 h 10 min, 38.2 GB) | r06 |
+| global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08) | r07, r08 |
+| detailed route | no violation | 26,990 after the first round (1 h 33 min at ten threads, 36.1 GB; r06: 39,051 in 2 h 10 min at eight, 38.2 GB); stopped in the second round | r07 |
 | LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
-| static IR drop | at most 3% a rail | 11.98% on VDD, 11.46% on VSS (with VDD shorted to VSS) | r06 |
+| static IR drop | at most 3% a rail | sign-off: 11.98% on VDD, 11.46% on VSS, r06's grid; estimate before routing with the new grid (default activity): mean 6.1 and 8.0 mV, worst 64 and 65 mV (10.2% and 10.3% of 0.63 V) | r06 sign-off; r08, `make ir-estimate` |
 | slew and capacitance | Liberty's and the SDC's limits | 373 pins over the slew limit at SS, worst 0.72 ns on a pass-through input; one output over its capacitance limit | r06 |
-| throughput, `FIGURE prims_per_kcycle` | at least 245 | 249.8 | bench `workload`, clean-clone CI run of commit 35a4a50 |
-| synthesized cells | about 50,000 planned, at most 100,000 | 91,425 (91,417 by the sign-off count) | r06, frozen RTL |
+| throughput with `rast_ready` low on a quarter of cycles, result (a) | at least 245 | 249.8 on the RTL and on r06's final netlist, seed 1, ready low in 2,122 of 8,674 cycles | `make throughput`, `runs/result-a-throughput.rst` |
+| synthesized cells | about 50,000 planned, at most 100,000 | 91,686 (r06: 91,425) | r08, RTL of commit 17f48a0 |
 | starting utilization | 54% | 53.95% | r06 |
 | SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
 | RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 35a4a50 |
@@ -58,55 +66,65 @@ and, with a margin of 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2.
 
 ## Closed and open
 
-Closed: the specification with its reviews (findings R1 to R25), the
-bit-exact model and vectors, the Murphi models of the ring, the RTL at four
-lanes (frozen), the self-checking bench (twelve runs, all passing), coverage and
-mutants in CI, the constraints for both modes, and the flow from synthesis to
-GDS. Run r06 (`make signoff DRT_END_ITER=0` from a clean checkout of commit
-35a4a50) went through every stage to GDS and through `signoff run`; scan
-stitching, the clock tree, global routing without overflow, the own checks and
-the sign-off checks that do not read the routed wires pass on it.
+Closed: the specification with its reviews (findings R1 to R25, and points P1
+to P8 of the review of run r06), the bit-exact model and vectors, the Murphi
+models of the ring, the RTL at four lanes, the self-checking bench (twelve
+runs, all passing), coverage and mutants in CI, the constraints for both
+modes, the flow from synthesis to GDS with an ECO stage on the routed
+database, the hand-off views and their model check (`runs/r06-views-model-check.rst`),
+the integration notes, and result (a). Run r06 went through every stage to GDS
+and through `signoff run`; the sign-off checks that do not read the routed
+wires pass on it.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- Detailed routing: run r06 had one round of 64 and left 39,051 violations,
-  so routing, DRC (19 of 22 rule items) and LVS (2,127 shorts) fail, and the
-  slack, slew and IR figures, which read the extracted wires, are to be judged
-  again on a clean route. The next run holds back 60% of M2 and 50% of M3 in
-  global routing (commit db7e6d6), which took 36% of the demand off M2 in a
-  trial, and routes all rounds, from an empty `build` more than one session's
-  eight hours at eight threads.
-- Setup at SS: -120.2 ps on 207 pass-through inputs, whose extracted loads
-  point at the route's shorts. Hold at FF: -9.6 ps on 14 endpoints; the hold
-  ECO on the routed database, as a scripted stage, is not written yet.
-- IR drop 12% on each rail against 3%, with VDD shorted to VSS by the route.
+- No full detailed route yet. Run r06 had one round and left 39,051
+  violations, so routing, DRC and LVS fail, and the slack, slew, IR and clock
+  figures, which read the extracted wires, are to be judged again on a clean
+  route. Run r07 routed the first round with 26,990 and was stopped in the
+  second to free the machine; run r08 (grid of commit b8ca737, margins of
+  commit b7cea0f, RTL of commit 17f48a0) reached global route and is the
+  database for the next full route.
+- `make signoff` from a clean checkout inside six and a half hours: r07's
+  stages took 1 h 21 min to global route at eight threads and 1 h 33 min for
+  the first router round at ten; the rounds after it and the ECO stage have not
+  been timed on psu.
+- Setup at SS: of r06's 207 misses, 32 start at `pt_in` and 174 cross nets
+  the route shorted; one clean SRAM address path missed by 16.6 ps. Hold at
+  FF: -9.6 ps on 14 clean endpoints. Global route now holds 30 ps of setup and
+  15 ps of hold, and the ECO stage repairs on extracted wires; neither has run
+  to a routed psu.
+- IR drop: 12% on each rail at r06 with a grid whose M8 was cut at every
+  stack. The new grid halves the mean drop in OpenROAD's estimate before
+  routing, whose worst cells (64 and 65 mV) rest on the default activity;
+  sign-off has not read it on a routed design.
 - Clock: the east pass-through stage's flops arrive up to 121.7 ps after the
-  port registers' mean at SS (limit 50 ps); the tree was built to the SRAM
-  pins' target only. Clock slew 223 ps at TT on 56 clock pins (limit 60 ps),
-  to be read again on a clean route.
-- 760 markers of the minimum M8 length and some V3 spacing beside the supply
-  grid's via stacks at x 155 to 164 um, not yet diagnosed.
-- The rtl check of r06 failed on 365 registers behind the merged and constant
-  bits of the lanes' adders' special value (135 RTL registers without
-  partner), which it did not report on r05's database; why is not found. With
-  the 135 under `[[retimed]]` (commit 5284ab4), `signoff run --only rtl` on
-  r06's databases passes: all but 105 of 47,952 compare points proved, those
-  105 on 20,000 random cycles.
-- `make signoff` of commit 35a4a50 still ran the old result (b) script, which
-  stopped on the scan chain; the script of commit 0cf0467 reported every copy
-  on the same database.
-- No `runs/signoff.csv` yet: the run was made without `--record`, so the
-  `record` check has nothing to compare with.
+  port registers' mean at SS (limit 50 ps); clock slew 223 ps at TT on 56
+  clock pins (limit 60 ps). The tree is still the builder's default.
+- The M8 minimum-length and V3 spacing markers of r06 beside the grid's
+  stacks: r06's M8 straps were cut into short pieces there; the new grid keeps
+  them whole but has not been through the DRC deck.
+- No `runs/signoff.csv` yet, so the `record` check has nothing to compare with.
+- The ring's 256 tag slots have no region of their own and spread over the
+  north band; the binding path from the release tag register to the open-tag
+  register read -56.6 ps at r07's global route in a one-corner session, with
+  100 ps of clock skew against it (specification, floorplan).
+- Output hold in the Liberty models is up to 231 ps optimistic, because
+  OpenROAD's `write_timing_model` keeps one arc per output; the integration
+  notes say to time output hold on the netlist.
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
   of 100,000 holds. The ring's 256 tags (about 24,800 cells) and the three FMA
   units are the largest items.
-- The ring's tag slots spread over the north band instead of the ring-control
-  column (runs r03 to r05).
-- One mutant survives that no port can observe: `STATUS.idle` takes an idle
-  term of the lanes (`u_regs.idle_lanes` stuck at 1 survives). While a beat is
-  in the lanes, its primitive's descriptor is somewhere between the input
-  register and the output buffer, so another unit's idle term is always low.
-  The same holds for the ring's term.
+- One mutant survives that no port can observe: `u_regs.idle_lanes` stuck at
+  1. While a beat is in the lanes its primitive is between acceptance and
+  issue, so the input, position or queue term is low as well. The bench now
+  reads STATUS on every read against its own record of work in flight, and
+  run `registers` reads it as a lone primitive's beat passes the lanes, for
+  beat delays of 0 to 47 cycles; a local RTL copy that drops a real idle term
+  fails there. The bench cannot reach inside the design (sign-off forbids
+  it), so the claim on the lanes' term itself was checked on every cycle of
+  the twelve runs by a probe outside the repository (74,164 cycles), not by a
+  committed assertion.
 - `LANES` = 2 is buildable but not tested by the top-level bench, which cannot
   override parameters.
 
@@ -125,6 +143,9 @@ a bad input made by a script outside the repository.
 | final database | `make check-db` | SLVT share (at most 28%), starting utilization, pin sides and layers, macro orientation, supply wires on M1, M2, M8 and M9 only, two flops for each pass-through bit and their strips | 33% SLVT; a stray threshold voltage; a pass-through bypass; a moved flop; a strap on M5; a turned macro; a pin on the wrong edge; 55.7% utilization |
 | result (b) | `make report-stall` | fanout, buffer depth and worst slack at SS of the stall copies and the broadcast registers | a renamed term flop; an unconstrained copy; a partly routed database |
 | congestion map | `make build/flow/10_grt_congestion.png` | the global router's usage of each gcell, worst layer | a placed database without global routes |
+| drop estimate | `make ir-estimate` | OpenROAD's static drop analysis of the database after the clock tree, fed at the sign-off configuration's points; an estimate with default activity | a configuration without feed points |
+| result (a) | `make throughput`, `make throughput NETLIST=...` | the sustained workload with `rast_ready` low on a random quarter of cycles, on the RTL or a netlist, at least 245 primitives per 1,000 cycles | the RTL started from random values, where a `unique case` assertion fires |
+| views and models | `make views`, `make views-check` | every hand-off view from the final database; the Liberty models and the hand-off SDC timed against the flat design | a pin moved off the edge; an SDC the writer has no rule for; a model missing an arc; wrong reference arrivals; a wrong top cell in the GDS |
 
 ## Using the repository
 
@@ -137,16 +158,17 @@ pytest (installed by CI), rumur for `make model`, and the sign-off command
 |---|---|
 | `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
-| `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, fill, detailed route, the final database, DEF, netlist and GDS |
-| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above and the run table; it takes hours and runs outside CI (run r06: `make signoff DRT_END_ITER=0` from a clean checkout took about 4 h to GDS, 65 minutes of sign-off and 5 h 15 min in all) |
+| `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`), the final database, DEF, netlist and GDS |
+| `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
+| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above, the hand-off views and the run table; it takes hours and runs outside CI (run r06, with one router round: about 4 h to GDS, 65 minutes of sign-off) |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
-A stage is redone when the content of its inputs changes, and the thread count
-is fixed (`THREADS`, default 8) so that runs repeat. `DRT_END_ITER` is the
-detailed router's last round, counted from 0 (default 64); run r06 used 0, one
-round, which took 2 h 10 min at eight threads and 38 GB. A session that takes
-the design from an empty `build` to GDS with the full 64 rounds needs more
-than eight hours at eight threads.
+A stage is redone when the content of its inputs changes, and the thread
+counts are fixed so that runs repeat: `THREADS` (default 8) for every stage
+but detailed routing, which runs alone and takes `DRT_THREADS` (default 12).
+`DRT_END_ITER` is the detailed router's last round, counted from 0 (default
+64). Every tool call adds its wall time and peak memory to
+`build/flow/logs/stages.txt`, and the run table prints them.
 
 ## Documents
 
@@ -155,5 +177,7 @@ than eight hours at eight threads.
 - `doc/interface.rst`: ports, registers and the outcome of colliding requests
 - `doc/units.rst`: the RTL units and their signals
 - `doc/design_review.rst`: review findings and what covers them
+- `doc/integration.rst`: the hand-off views, pins, clocks, budgets, supplies and
+  what the top level must provide
 - `runs/`: the run table and a record of each run that decided something
 - `signoff/pending`: every open sign-off item with its figure
