@@ -779,6 +779,17 @@ stack in run r06, which left the rails to carry the current sideways and gave
 layers, to 7,164 rail stacks from r06's 13,826, since every stack blocks a few
 vertical tracks of M3, M5 and M7 and cuts M4 and M6 at its rail.
 
+Three details of the grid follow from the macros. pdngen keeps the core grid's
+M8 off the macros, so the macro grid has M8 straps of its own at the same
+heights, and the grid script bridges the gaps between M8 pieces at the macros'
+edges where the other net leaves room (938 bridges, none blocked). A rail that
+ends at a macro would hang from one stack up to 17 um from its end, so such
+rails get a stack under every M9 strap of their net (1,993 more, 9,132 rail
+stacks in all). Where an M9 strap crosses a macro's halo, pdngen can put a rail
+stack's V8 pair inside the M8 to M9 array of the same crossing, which breaks
+the V8 width rule, so the smaller of two clashing arrays is removed (79 in the
+grid).
+
 Each rail is fed as the chip's bumps would feed it: bumps 50 um apart with VDD
 and VSS interleaved, each with a 16 um pad on the M9 strap under it. We take
 50 um because it is a usual pitch for the fine-pitch bump arrays over the dense
