@@ -25,7 +25,10 @@ supply grid has been rebuilt (run r07 routed one round with the first version,
 `runs/r07-grid-and-route.rst`), the fill cells go in after routing, global
 route holds margins derived from r06, an ECO stage repairs the routed design,
 and `make views` writes the hand-off views. No route of the current flow has
-been finished yet, so the sign-off figures below are still r06's.
+been finished yet, so the sign-off figures below are still r06's. The figures
+come from run r06 (commit 35a4a50), run r07 (a clone of commit de08ff4) and
+run r08 (commit b8ca737 with the global-route margins of commit b7cea0f), each
+named in the table.
 
 ## RTL freeze and outline
 
