@@ -61,11 +61,11 @@ them, and the locked limits hold the die area as a goal.
 | synthesized cells | about 50,000 planned, at most 100,000 | 91,686 (r06: 91,425) | r08, RTL of commit 17f48a0 |
 | starting utilization | 54% | 53.95% | r06 |
 | SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 35a4a50 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 35a4a50 |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 4556556 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 4556556 |
 | scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
 | result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 863 s, with an rtl check running beside it; 1,181 s for commit 35a4a50 beside r06's global route | commit 5284ab4 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 1,058 s, beside a helper's clock-tree runs (commit 3f18f08: 1,397 s beside a global route, a DRC run and a grid test) | commit 4556556 |
 
 ## Closed and open
 
