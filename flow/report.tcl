@@ -19,7 +19,14 @@ if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $flow_dir/reports/[file rootname $::env(STAGE_INPUT)].spef
   write_spef $spef
-  read_spef $spef
+  # One read for both corners can leave the fast corner's hold a few ps off sign-off's, so each corner reads it.
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "ss ff"} {
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
   puts "Parasitics: extracted from the routed wires"
 } elseif {$placed} {
   estimate_parasitics -placement
