@@ -23,7 +23,7 @@ REPORTS := $(FLOW_DIR)/reports
 COMMON := flow/settings.tcl $(STAMP)
 OPEN := flow/open.tcl $(COMMON)
 
-.PHONY: all synth floorplan pdn scan place cts grt drt eco final ci-flow check-floorplan FORCE
+.PHONY: all synth floorplan pdn scan place cts grt drt eco final ci-flow check-floorplan clock-report FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -89,7 +89,7 @@ $(FLOW_DIR)/6_dpl.odb: $(FLOW_DIR)/6_dpl.sha
 	STAGE_INPUT=5_gpl.odb THREADS=$(THREADS) $(OPENROAD) flow/dpl.tcl > $(LOGS)/6_dpl.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_dpl.log; false; }
 
-$(FLOW_DIR)/7_tree.sha: $(FLOW_DIR)/6_dpl.odb flow/tree.tcl $(OPEN) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/7_tree.sha: $(FLOW_DIR)/6_dpl.odb flow/tree.tcl flow/clock_trunk.tcl $(OPEN) $(SDC_FUNC) FORCE
 	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/7_tree.odb: $(FLOW_DIR)/7_tree.sha
@@ -103,14 +103,14 @@ $(FLOW_DIR)/8_chains.odb: $(FLOW_DIR)/8_chains.sha
 	$(PYTHON_OPENROAD) flow/chains.py > $(LOGS)/8_chains.log 2>&1 || { tail -20 $(LOGS)/8_chains.log; false; }
 
 # From the clock tree on, timing repair sees SS and FF.
-$(FLOW_DIR)/9_cts.sha: $(FLOW_DIR)/8_chains.odb flow/cts.tcl $(OPEN) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/9_cts.sha: $(FLOW_DIR)/8_chains.odb flow/cts.tcl flow/clock_trunk.tcl $(OPEN) $(SDC_FUNC) FORCE
 	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts.sha
 	STAGE_INPUT=8_chains.odb THREADS=$(THREADS) CORNERS="ss ff" $(OPENROAD) flow/cts.tcl > $(LOGS)/9_cts.log 2>&1 \
 	  || { tail -20 $(LOGS)/9_cts.log; false; }
 
-$(FLOW_DIR)/10_grt.sha: $(FLOW_DIR)/9_cts.odb flow/grt.tcl $(OPEN) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/10_grt.sha: $(FLOW_DIR)/9_cts.odb flow/grt.tcl flow/route_layers.tcl $(OPEN) $(SDC_FUNC) FORCE
 	@$(STAMP) $@ THREADS=$(THREADS) -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/10_grt.odb: $(FLOW_DIR)/10_grt.sha
@@ -174,6 +174,23 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.png.sha
 	klayout -zz -r flow/image.py -rd def_file=$(FLOW_DIR)/$*.def -rd png_file=$@ \
 	  $(if $(filter final,$*),-rd routed=1) > $(LOGS)/$*.image.log 2>&1 \
 	  || { tail -20 $(LOGS)/$*.image.log; false; }
+
+# CLOCK REPORT
+# Latency, port registers by edge, SRAM lead and clock slew of a named database, one session a corner, since a
+# session with several corners mixes them. CLOCK_ROUTE=1 reads an unrouted tree on the wires of a global route.
+CLOCK_DB ?= 9_cts.odb
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_ROUTE ?= 0
+clock-report:
+	@test -f $(FLOW_DIR)/$(CLOCK_DB) || { echo "clock-report: no $(FLOW_DIR)/$(CLOCK_DB)"; false; }
+	@mkdir -p $(LOGS) $(REPORTS)
+	@for corner in $(CLOCK_CORNERS); do \
+	  report=$(REPORTS)/clock_$(basename $(CLOCK_DB))_$${corner}$(if $(filter 1,$(CLOCK_ROUTE)),_route).txt; \
+	  STAGE_INPUT=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_ROUTE=$(CLOCK_ROUTE) THREADS=$(THREADS) \
+	    $(OPENROAD) flow/clock_report.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	  mv $$report.log $$report; \
+	  grep "over the limit\|over 8 SRAMs\|Worst clock slew" $$report; \
+	done
 
 # CI
 # Synthesis through global placement, then the constraint, macro and supply checks in both modes, and the

@@ -154,10 +154,16 @@ P3        the grid dropped a stack at every rail under        narrow M8 straps o
           stack of the other net, and static drop read 12%    macros with bridges at their edges, and a stack     grid); open: sign-off ir on a
                                                               under every M9 strap on rails that end at a macro;  routed design
                                                               derived in the specification
+P4        the builder's tree hung ten east-edge leaves on     an own tree (specification, clock tree): an H-tree  run ct8 on r08's placement: port
+          one 257 um net (134 ps of wire delay, 403 ps of     trunk with ladders and group buffers balanced on    registers within 36 ps of the mean
+          slew); r06's sign-off put the east pass-through     port registers, local nets parted at macro edges    at every corner and 33 ps at global
+          stage 121.7 ps after the mean, 307 of 3,520 port    and kept within 30 and 60 um, no horizontal clock   route (``make clock-report``); open:
+          registers over 50 ps, and clock slew at 223 ps at   run beside a macro, and SRAM clock pins 50 to 60    sign-off clocks on a detailed route
+          TT                                                  ps ahead at FF
 P5        setup was met with no margin at global route,       margins derived from r06's endpoint slack (30 ps    ECO stage on the flow's gcd example
-          and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the ECO); to a clean route; open: the stage
-                                                              a scripted ECO stage (``make eco``) repairs setup   on psu after a clean route
-                                                              and hold on the extracted routed design
+          and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the       to a clean route; open: the stage
+                                                              ECO); a scripted ECO stage (``make eco``) repairs   on psu after a clean route
+                                                              setup and hold on the extracted routed design
 P6        setup -120.2 ps and slew up to 0.72 ns on           of the 207 setup misses 32 start at ``pt_in`` and   open: judged again on a clean route
           ``pt_in`` inputs                                    174 cross nets that the route left shorted; the
                                                               figures are judged again on a clean route

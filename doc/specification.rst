@@ -524,23 +524,354 @@ is a scan flip-flop, in 16 chains, each within one clock domain.
 Clock tree
 ~~~~~~~~~~
 
-One tree serves each clock, built on M4 to M7 from ``BUFx4f``, ``BUFx6f`` and
-``BUFx12f`` with a ``BUFx12f`` root, and estimated with M5's resistance before
-routing. The tree builder balances the gated branches behind the clock gates
-with the free ones. The port registers on all four edges must arrive within
-50 ps of the registers' mean arrival at every corner.
+The ``clk_core`` tree is built in two parts. We let the tree builder make the local trees, which are the
+subtree below every clock gate and the leaf clusters of the ungated registers. We reshape those so that no clock
+wire is long and none crosses a macro sideways, and we replace everything above them with a trunk of our own,
+taken from the floorplan. Then we hang every local tree on the trunk at the point that brings its registers to
+the register mean. The ``clk_reg`` tree (68 registers at the west edge) stays as the builder makes it.
 
-The eight SRAM clock pins are left out of the tree, which would give them a
-macro tree of their own. Afterwards each gets a ``BUFx4f`` beside its pin, fed
-from the net of the ungated tree whose arrival puts the pin about 60 ps ahead
-of the registers' mean arrival. That covers the macros' 50 ps input hold
-without hold buffers, paid for by the input paths' slack, while the read paths
-gain it. The net is chosen four times, each choice aiming off by the error of
-the last, and the closest stays.
+Structure
+^^^^^^^^^
 
-After the tree the constraints are read again, so that the port budgets follow
-its mean arrival, and setup and hold are repaired at SS and FF together with a
-hold margin of 10 ps.
+- Root. One buffer sits at the ``clk_core`` pin in the middle of the north edge, and the pin's net carries that
+  buffer only. Its net runs to the centre of the core, where the trunk starts.
+- Trunk. The trunk is an H-tree from the core centre. Each box is halved across its longer side until both sides
+  are at most 40 um. On the 295.9 x 148.0 um core this takes five levels and ends in 32 boxes of 37 x 37 um. A
+  buffer sits at the centre of every box that holds a sink, and the last buffers are the region taps (31 on run
+  r08's placement, since one box holds none). A segment longer than 50 um gets a repeater half-way, which applies
+  to the root net and the first level. A trunk buffer whose centre falls beside a macro, below the macro's top,
+  is lifted to 2 um above that top (see macro zones below). The core centre lies in the channel of the first
+  ring pair, so the first level already runs above the ring macros.
+- Top sinks. The local trees join the trunk at their top sinks: the clock pin of each clock gate that the root
+  feeds, and the input of each leaf buffer of the ungated registers (713 top sinks on run r08's placement). Below its
+  pin, each keeps the latency that its local tree has, from 24 ps (one leaf buffer) to 209 ps (a gate whose 256
+  registers spread over 230 um).
+- Ladders and groups. Each region tap drives a ladder, a row of buffers that delays the clock in steps of about
+  17 ps at SS. A top sink hangs on a group buffer, which serves at most 12 top sinks of one zone and sits at
+  their centre. The group buffer is fed from one point of its region's chain, which is the tap, a ladder step,
+  or a trunk buffer above the tap that lies within 40 um of the sink. The point is chosen so that the sink's
+  registers arrive at the register mean. A sink with a deep local tree takes an early point, and a single leaf
+  buffer takes a late one.
+- Local trees. The builder clusters registers up to its buffer's load, and in run r06 some of its leaves reached
+  across a macro or sat far from their registers. We work up from the registers. The loads of every local net
+  are first parted by zone, and then a leaf net wider than 30 um (half-perimeter, a little more than one macro
+  channel) or another local net wider than 60 um is split. Each further part gets a copy of its driver, fed from
+  the same net, so that the registers keep their depth, and each driver then sits at the centre of its loads.
+  The builder's dummy loads, which only even out its own leaves, are removed first, since they would stretch
+  these nets. The buffer that a clock gate feeds is never copied, since the gate (``ICGx1``) is a weak driver.
+  It sits beside the gate. When its loads lie in several zones, each zone gets a buffer above the zone's top, and
+  when they lie in one zone but spread wider than 60 um they are halved as often as the widest part needs, with
+  a buffer at the centre of each part. Finally, leaves below one gate that arrive a half step or more before its
+  latest leaf get one buffer in front of them for each whole step.
+- SRAMs. The SRAM clock pins are kept off the builder, which would put them on a macro tree of their own. Each
+  pin gets its own buffer beside it, fed from the trunk point that puts the pin 55 ps ahead of the register mean
+  at FF. The lead exists for the macros' 50 ps input hold, which binds at FF, where the launching register's
+  clock-to-output adds to it. Points come in steps of about 10 ps at FF, so we aim at the middle of 50 to 60 ps.
+  The lead is made of buffer delay, so it grows with the corner to about 64 to 70 ps at TT and 85 to 93 ps at
+  SS. The input paths pay for it out of about 800 ps of slack, and the read paths gain it.
+- Cells. Every trunk, ladder, group, zone and SRAM buffer is ``BUFx12f``, as are the builder's. An SRAM clock
+  pin loads 25 fF, which a ``BUFx4f`` drove with 62 ps of slew at SS.
+
+Macro zones
+^^^^^^^^^^^
+
+The macros stand on the south edge of the core: the six ``fakeram_256x128`` ring macros are 84.0 um tall and
+the two ``fakeram7_64x256`` queue macros 46.8 um. The macros block M1 to M4, so over them M6 is the only
+horizontal clock layer, and it also carries the 272 pass-through wires. Run ct5 showed what that costs. The
+local tree of clock gate ``u_depth.u_fma_1`` (439 registers) crossed the first ring macro sideways, and at
+global route those registers came out about 120 ps late, against a few ps in the placement estimate.
+
+The tree script therefore divides the band of the macros into zones. Below the top of the macros of one
+height, a zone is the free stretch between two macro edges (halo included). A channel between two ring macros
+is one zone from the core's edge up to their top. Above the macros of one height the stretches of the lower
+tier merge, so the strip above the queue macros is one zone up to the ring macros' top. Above every macro there
+are no zones. The tree keeps to three rules:
+
+- A local net never has loads in two zones. Loads are parted by zone before a net is split by span.
+- A net that joins several zones, or that reaches a zone from a point outside the zone's edges, meets the zone
+  at a buffer 2 um above the zone's top. The horizontal run then lies above the macros, and only vertical runs
+  (M5 and M7, free over the macros) enter a channel. This holds for trunk buffers, for the zone buffers below a
+  clock gate, and for group buffers whose point lies beyond their zone's edges.
+- The clearance of 2 um keeps those buffers out of the routing cells that a macro's top edge blocks.
+
+A vertical run into a channel can be up to 85 um long, so these rules trade some long wires for direct ones.
+
+Layers and rule
+^^^^^^^^^^^^^^^
+
+- Clock nets route on M4 to M7, the flow's clock layers.
+- The trunk nets carry the non-default rule ``clock_trunk``, which doubles the spacing on every layer and keeps
+  the default width. They are the longest clock nets. A wider wire would break the width tables of M4 to M7,
+  which allow 24 nm and then 120 nm on M4 and M5, and 32 nm and then 160 nm on M6 and M7. The builder gives the
+  root net of each of its local trees a rule of its own.
+- Run r06 failed on long clock wires. A 257 um routed net from one branch buffer to ten east-edge leaves added
+  134 ps of wire delay and 403 ps of slew. The span limits and the zones keep local nets short and direct.
+
+Skew target
+^^^^^^^^^^^
+
+- Port registers on every edge are held within 30 ps of the register mean at SS, TT and FF. The specification's
+  limit is 50 ps, and the difference is kept for the change from placement estimates to routed wires.
+- The balance works on top sinks. Each balancing round measures every top sink at SS on legal placement and
+  moves the sink to the point whose arrival best makes up its error. A sink with port registers below it is
+  measured by the middle of their arrivals, since only port registers have a limit against the mean, and any
+  other sink by the mean of its registers. A move must gain more than 3 ps. The rounds stop when nothing moves,
+  or after eight. The round kept is the one with the least deviation over the registers, and not the one with
+  the smallest worst group, because a deep local tree can leave one group that no point reaches. The ladder step
+  sets the resolution at about 9 ps either way.
+- Clock slew is held to 60 ps at TT on every register and SRAM clock pin.
+
+Results
+^^^^^^^
+
+Runs ct6 to ct8 took run r08's placed database (``6_dpl.odb``) through the tree, scan chain and clock-tree
+repair stages at three threads. Each step added one change:
+
+======  ============================================================================================
+run     tree
+======  ============================================================================================
+ct6     local nets parted by zone, zone buffers on the zone's top, groups parted by zone, SRAM aim 55 ps
+ct7     as ct6, with trunk buffers and far groups lifted above the macros, and sinks with port registers
+        balanced on those
+ct8     as ct7, with ladders of up to 16 steps and the balancing round kept by its deviation
+======  ============================================================================================
+
+The figures are read from ``9_cts.odb`` by ``flow/clock_report.tcl`` in one session a corner, with parasitics
+estimated from placement and clock wires at the M5 resistance. Latency is taken midway between the early and
+the late arrival, and offsets are against the mean over the 15,127 ``clk_core`` registers.
+
+.. list-table:: ``clk_core`` after the clock-tree stage, run ct8 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Latency min / mean / max
+     - Port registers, north
+     - South
+     - East
+     - West
+     - SRAM lead
+     - Worst slew, registers / SRAMs
+   * - SS
+     - 447.4 / 469.4 / 496.0
+     - -22.0 to +24.3
+     - -18.9 to +11.0
+     - -13.7 to +7.5
+     - -10.8 to +16.3
+     - 84.7 to 92.8
+     - 27.1 / 25.9
+   * - TT
+     - 335.5 / 353.0 / 378.3
+     - -17.5 to +17.0
+     - -12.3 to +25.3
+     - -8.8 to +6.3
+     - -7.7 to +10.7
+     - 63.9 to 69.3
+     - 20.3 / 18.4
+   * - FF
+     - 271.7 / 287.0 / 323.0
+     - -15.2 to +13.0
+     - -8.8 to +36.0
+     - -6.5 to +5.4
+     - -7.2 to +10.6
+     - 52.4 to 56.2
+     - 17.1 / 14.7
+
+We also read each run's ``9_cts.odb`` at SS after a global route of the whole design (``make clock-report
+CLOCK_ROUTE=1``), with the layer adjustments of the global-route stage, without pin access, and with
+parasitics estimated from the routes. No run overflowed. The reading of run ct8 was made again with the make
+target and gave the same figures.
+
+.. list-table:: ``clk_core`` at SS on global-route parasitics (ps)
+   :header-rows: 1
+
+   * - Run
+     - Latency min / mean / max
+     - Port registers, north
+     - South
+     - East
+     - West
+     - SRAM lead
+     - Worst slew, registers / SRAMs
+   * - ct6
+     - 458.1 / 492.5 / 545.6
+     - -33.0 to +16.6
+     - -33.1 to +20.2
+     - -18.5 to -4.0
+     - -15.8 to +10.2
+     - 92.7 to 100.5
+     - 30.4 / 27.5
+   * - ct7
+     - 451.0 / 491.2 / 537.1
+     - -40.2 to +34.7
+     - -25.1 to +19.2
+     - -19.0 to +6.0
+     - -26.1 to +11.0
+     - 83.2 to 102.6
+     - 30.6 / 27.8
+   * - ct8
+     - 461.6 / 494.3 / 547.5
+     - -32.6 to +31.0
+     - -20.8 to +23.8
+     - -7.5 to +15.8
+     - -22.0 to +9.3
+     - 79.0 to 104.0
+     - 30.4 / 27.8
+
+.. list-table:: Clock nets and their change at global route, SS
+   :header-rows: 1
+
+   * - Run
+     - Nets beside macros in zones apart
+     - Nets over 60 um
+     - Largest register shift (ps)
+     - Registers shifted over 20 ps
+     - Port registers over 30 / 40 / 50 ps
+   * - ct6
+     - 16 (11 trunk, 5 local)
+     - 35
+     - 54.7
+     - 593
+     - 9 / 0 / 0
+   * - ct7
+     - 1 (trunk)
+     - 47
+     - 30.5
+     - 117
+     - 16 / 3 / 0
+   * - ct8
+     - 1 (trunk)
+     - 48
+     - 38.6
+     - 186
+     - 8 / 0 / 0
+
+A register's shift is its change against the change of the mean (+22 to +25 ps in every run). In run ct5 one
+port register read +51.7 ps and 48 read over 40 ps at this reading. In run ct8 none is over 40 ps, and the
+worst are two ``g_slot`` groups of the tag ring at -32.6 and +31.0 ps.
+
+- Parting local nets by zone (ct6) took the largest shift from about 120 ps in run ct5 to 54.7 ps.
+- Lifting the trunk above the macros (ct7) removed the trunk runs beside the macros and cut the largest shift
+  to 30.5 ps (38.6 ps in ct8). It also left an even shift between the halves of the core: registers west of
+  the first ring macro come out 7 to 10 ps early and those east of it 8 to 10 ps late. The first trunk levels,
+  long runs whose routed layers differ from the estimate, are the likely cause, which we have not traced.
+- The largest shifts left (+36 to +39 ps) are registers of ``u_ring.g_pair[0].u_pair.deferred_clk`` in the
+  first and third ring channels, below that gate's zone buffers. They reach +48.7 ps from the mean, and none of
+  them is a port register.
+- In run ct7 the leaf buffers of two corner regions ran out of ladder steps at ten
+  (``u_ring.u_tags.free_tags`` at -30.7 ps and the east pass-through stage at -28.0 ps at SS). Their group
+  stayed the worst in every round, so the balance kept the first round that reached it. Run ct8 allows 16
+  steps and keeps the round with the least deviation (6.2 ps).
+
+The clock nets number 4,785 in run ct8 (4,248 local, 382 trunk and ladder, 155 group), with 8 SRAM nets
+added in the next stage. One net still has pins in zones that do not overlap: a ladder step of region
+``01010`` (102 um), whose loads lie in the first ring channel and above the queue macros. The 48 nets over
+60 um are 10 trunk nets, 30 local nets (from a wide gate's buffer to its zone buffers, and from a zone buffer
+down a channel) and 8 group nets that run down a channel.
+
+Hold
+^^^^
+
+Hold repair at the clock-tree stage works on both corners with a 10 ps margin. We compared it with the
+builder's tree on the same placement (run r08) and took the failing hold endpoints just before repair apart by
+kind of path.
+
+.. list-table:: Hold repair at the clock-tree stage, r08's placement
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Endpoints to repair
+     - Worst before repair (ps)
+     - TNS before repair (ns)
+     - Hold buffers (``BUFx2``)
+     - Area
+   * - r08
+     - builder
+     - 3,232
+     - -117.9
+     - -40.9
+     - 7,685
+     - +2.1%
+   * - ct6
+     - own
+     - 3,419
+     - -78.9
+     - -37.9
+     - 7,274
+     - +2.0%
+   * - ct7
+     - own
+     - 3,535
+     - -85.9
+     - -40.1
+     - 7,878
+     - +2.1%
+   * - ct8
+     - own
+     - 3,553
+     - -84.3
+     - -39.0
+     - 7,838
+     - +2.1%
+
+.. list-table:: Hold endpoints under 0 ps before repair, worst corner of each (count, TNS in ns, the part that is clock skew in brackets)
+   :header-rows: 1
+
+   * - Path
+     - r08, builder's tree
+     - ct8, own tree
+   * - input port to register
+     - 614, -14.5
+     - 667, -35.6
+   * - register to register, data
+     - 653, -11.0 (-9.4)
+     - 728, -5.2 (-2.8)
+   * - register to register, scan input
+     - 345, -4.6 (-3.4)
+     - 362, -2.8 (-1.4)
+   * - input port to scan input or enable
+     - 22, -0.5
+     - 33, -1.1
+
+The ct8 figures come from the database written just before hold repair. For r08 we took the stage's
+``9_cts.odb`` and removed its hold buffers again, so its cells stand where legalization left them after
+repair. The skew part is the capture register's arrival at FF less the launch register's, where positive, up
+to the endpoint's miss.
+
+The own tree does not add hold work. Both trees need about 3,500 endpoints repaired, about 40 ns of TNS by the
+repair's count, and 7,300 to 7,900 ``BUFx2`` for 2.0 to 2.1% of area. Note that run r08's log reports 3,773
+hold buffers, while its ``9_cts.odb`` holds 7,685 instances named ``hold*``, whose 560 um2 match the +2.1% of
+area in the same log. The own-tree runs' logs and databases agree, so the 4,628 buffers of run ct5 against
+3,773 compared different placements and a count of a different kind.
+
+The split differs. Between registers the own tree misses hold by a third as much skew as the builder's tree.
+Into input ports it misses more, and that comes from the stage's session rather than the tree. The session
+holds SS and FF, so the constraints take as reference for the port delays the register nearest the mean at
+both corners. In run r08 that register (``u_ring.g_pair[0].u_pair.deferred_data_q[19]``) is 20.1 ps after
+the mean at FF, which let repair ask about 20 ps less of every input path at FF than a reading of FF alone, as
+the sign-off makes it. In run ct8 the reference register (``g_lane[1].u_lane.u_fadd_d1.addend[3]``) is within
+6 ps of the mean at both corners. A short input path then misses hold at FF by the capture register's offset,
+10% of the insertion delay for the early and late derates (29 ps), the 8 ps of uncertainty and the hold time,
+less its own delay (-57.9 ps at ``u_input.setup_prim[3]``). About 4 ps of that comes from the own tree's
+longer insertion delay (287.0 ps at FF against 243.8 ps). We have not changed the tree for hold.
+
+Open points
+^^^^^^^^^^^
+
+- Every figure here is a placement or global-route estimate. The tree has not been detail-routed, and the
+  sign-off ``clocks`` check has not been run on it.
+- The global-route reading leaves out pin access, and ``flow/clock_route.tcl`` repeats the layer adjustments of
+  the global-route stage, so the two must be changed together.
+- The two halves of the core move about 18 ps apart at global route, which leaves the port registers 17 ps
+  from the limit.
+- One ladder net still joins zones that do not overlap, and 48 clock nets are longer than 60 um, most of them
+  vertical runs down a channel.
+- The balance cycles: 21 sinks move back and forth between two points in the last rounds.
+- At FF the ``g_pair[2]`` read-data registers on the south edge sit +36.0 ps after the mean, over the 30 ps
+  aim. Their local tree probably holds more wire than the points that balance it at SS, which we have not
+  checked.
+- The gated registers of ``u_queue.g_entry`` spread over 230 um, which sets the deepest local tree (209 ps)
+  and so the mean latency.
 
 Constraints
 -----------

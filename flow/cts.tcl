@@ -9,6 +9,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
+source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -17,71 +18,55 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCKS
-# The SRAM clock pins are aimed 60 ps ahead of the registers' mean arrival, so that the macros' 50 ps input hold
-# is met without buffers.
+# The lead of the SRAM clock pins over the registers is there for the macros' 50 ps input hold, which binds at
+# FF, so it is set there, to which the launching register's clock-to-output adds. Points come in steps of about
+# 10 ps at FF, so the aim is the middle of 50 to 60 ps. The lead is made of buffer delay and grows at the slower
+# corners.
+set sram_lead 55.0
+set scene ff
 set total 0.0
 set count 0
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set total [expr {$total + [clock_scene_arrival $iterm $scene]}]
   incr count
 }
 set register_mean [expr {$total / $count}]
-set histogram {}
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  dict incr histogram [expr {int([get_property $pin arrival_max_rise] / 25) * 25}]
-}
-foreach bin [lsort -integer [dict keys $histogram]] {
-  puts [format "arrival %4d ps to %4d ps: %5d registers" $bin [expr {$bin + 25}] [dict get $histogram $bin]]
-}
-set sram_target [expr {$register_mean - 60.0}]
-puts [format "Register clock arrival mean %.1f ps over %d registers, SRAM target %.1f ps" \
+set sram_target [expr {$register_mean - $sram_lead}]
+puts [format "Register clock arrival mean at %s %.1f ps over %d registers, SRAM target %.1f ps" $scene \
   $register_mean $count $sram_target]
 
-# Taps are the nets of the ungated tree, from the clock port through buffers only.
-set taps {}
-set pending [list [[$block findBTerm clk_core] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$driver ne ""} {
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lassign [[$driver getInst] getLocation] x y
-    lappend taps [list $net [get_property $pin arrival_max_rise] $x $y]
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
+# Points are the trunk's buffers, the region taps and their ladder steps, which drive no sink of their own.
+set points {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clk_trunk_* $name] && ![string match *_point* $name]} {
+    lappend points $inst
   }
 }
-puts "[llength $taps] tap nets on the ungated tree"
+puts "[llength $points] trunk points"
 
-# SRAM CLOCK BUFFERS
-# Each SRAM clock pin gets a buffer of its own beside it, so that its load and wire leave the tap net's other
-# sinks alone. The tap is chosen four times, each aiming off by the error that the last choice left, and the
-# closest choice stays.
-proc choose_tap {x y target taps} {
+# Each SRAM clock pin gets a buffer of its own beside it. The point is chosen four times, each aiming off by the
+# error that the last choice left, and the closest choice stays.
+proc choose_point {x y target points scene} {
   set best {}
   set best_cost 1e12
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+  foreach point $points {
+    lassign [$point getLocation] point_x point_y
+    set distance [expr {(abs($point_x - $x) + abs($point_y - $y)) / 1000.0}]
+    set arrival [clock_scene_arrival [clock_output $point] $scene]
     set cost [expr {abs($arrival + 0.5 * $distance - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best $net
+      set best [clock_output_net $point]
     }
   }
   return $best
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# An SRAM clock pin loads 25 fF, which a BUFx4f drives with 62 ps of slew at SS.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffers {}
 foreach iterm $sram_pins {
   set index [llength $buffers]
@@ -104,29 +89,30 @@ foreach iterm $sram_pins {
 }
 set best {}
 for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
   foreach buffer $buffers {
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     lassign [$buffer getLocation] x y
-    $input connect [choose_tap $x $y [dict get $aim $buffer] $taps]
+    $input connect [choose_point $x $y [dict get $aim $buffer] $points $scene]
   }
   estimate_parasitics -placement
   foreach buffer $buffers iterm $sram_pins {
-    set name [[$iterm getInst] getName]/clk
-    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set arrival [clock_scene_arrival $iterm $scene]
     set error [expr {$arrival - $sram_target}]
     dict set aim $buffer [expr {[dict get $aim $buffer] - $error}]
     if {![dict exists $best $buffer] || abs($error) < [lindex [dict get $best $buffer] 1]} {
       dict set best $buffer [list [[$buffer findITerm A] getNet] [expr {abs($error)}]]
     }
-    puts [format "round %d: %s from %s, arrival %.1f ps, %.1f ps ahead of the register mean" $round $name \
-      [[[$buffer findITerm A] getNet] getName] $arrival [expr {$register_mean - $arrival}]]
+    set source [[[$buffer findITerm A] getNet] getName]
+    puts [format "round %d: %s from %s, arrival %.1f ps, %.1f ps ahead of the register mean at %s" $round \
+      [clock_pin_name $iterm] $source $arrival [expr {$register_mean - $arrival}] $scene]
   }
 }
 
-# The best round's tap stays.
+# The best round's point stays.
 foreach buffer $buffers iterm $sram_pins {
   set input [$buffer findITerm A]
   $input disconnect
@@ -134,10 +120,9 @@ foreach buffer $buffers iterm $sram_pins {
 }
 estimate_parasitics -placement
 foreach buffer $buffers iterm $sram_pins {
-  set name [[$iterm getInst] getName]/clk
-  set arrival [get_property [get_pins $name] arrival_max_rise]
-  puts [format "%s from %s, arrival %.1f ps, %.1f ps ahead of the register mean" $name \
-    [[[$buffer findITerm A] getNet] getName] $arrival [expr {$register_mean - $arrival}]]
+  set arrival [clock_scene_arrival $iterm $scene]
+  puts [format "%s from %s, arrival %.1f ps, %.1f ps ahead of the register mean at %s" [clock_pin_name $iterm] \
+    [[[$buffer findITerm A] getNet] getName] $arrival [expr {$register_mean - $arrival}] $scene]
 }
 
 # CONSTRAINTS AGAIN
