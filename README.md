@@ -50,8 +50,9 @@ them, and the locked limits hold the die area as a goal.
 |---|---|---|---|
 | setup slack at SS in `func` | not negative, extracted parasitics | -120.2 ps on 207 endpoints, TNS -3.12 ns (sign-off, on a route with 39,051 violations): 32 from `pt_in`, 174 through nets that the route shorted, one clean at -16.6 ps | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50 |
 | hold slack at SS and FF, both modes | not negative, extracted parasitics | -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (sign-off, same route) | r06 |
-| SRAM clock pins ahead of the registers' mean arrival | about 60 ps | 55.6 to 64.4 ps at SS (placement parasitics) | r06 |
-| port registers against their mean arrival | within 50 ps | up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (sign-off) | r06 |
+| SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
+| port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
+| clock slew | at most 60 ps at TT | sign-off with the builder's tree: 223 ps on 56 clock pins (r06). Own tree, estimate on placement: 20.3 ps at TT, 30.4 ps at SS on global-route wires | r06 sign-off; ct8 |
 | global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08) | r07, r08 |
 | detailed route | no violation | 26,990 after the first round (1 h 33 min at ten threads, 36.1 GB; r06: 39,051 in 2 h 10 min at eight, 38.2 GB); stopped in the second round | r07 |
 | LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
@@ -101,9 +102,14 @@ Open (each sign-off miss has its row in `signoff/pending`):
   stack. The new grid halves the mean drop in OpenROAD's estimate before
   routing, whose worst cells (64 and 65 mV) rest on the default activity;
   sign-off has not read it on a routed design.
-- Clock: the east pass-through stage's flops arrive up to 121.7 ps after the
-  port registers' mean at SS (limit 50 ps); clock slew 223 ps at TT on 56
-  clock pins (limit 60 ps). The tree is still the builder's default.
+- Clock: with the builder's tree, r06's sign-off put the east pass-through
+  stage's flops 121.7 ps after the port registers' mean at SS (limit 50 ps)
+  and read 223 ps of clock slew at TT (limit 60 ps). The flow now builds its
+  own tree (commit 5d38151, specification, section Clock tree): in run ct8 on
+  r08's placement every port register lies within 36 ps of the mean at every
+  corner on placement estimates and within 33 ps at SS on global-route wires,
+  with 20.3 ps of clock slew at TT. No route with this tree exists yet, so
+  sign-off's `clocks` check has not read it.
 - The M8 minimum-length and V3 spacing markers of r06 beside the grid's
   stacks: r06's M8 straps were cut into short pieces there; the new grid keeps
   them whole but has not been through the DRC deck.
