@@ -171,4 +171,9 @@ P7        135 registers constant or copies of another bit     the RTL stores onl
           stood under ``[[retimed]]``                         ``[[retimed]]`` is empty                            new synthesis: all points proved
 P8        the ring's 256 tag counts spread over the north     not moved; the specification states their place     open: a placed region for the tags
           band, far from the launch and release pins          and the worst paths of run r07
+P9        run r06's sign-off ran without ``--record``, so     each run that decided something has its record in   records r07, r08 (global and
+          ``runs/signoff.csv`` has no row for ``psu`` and     ``runs/`` (the tool's lines, cause, fix, figures    detailed route) and ct8; open:
+          the record check has nothing to compare with        before and after, stage times) and a line in the    ``make signoff
+                                                              run index, and every README figure names its run    SIGNOFF_ARGS=--record`` from a clean
+                                                              and commit                                          checkout
 ========  ==================================================  ==================================================  ====================================

@@ -9,7 +9,9 @@ flow's own final report, with parasitics extracted from a route that still had
 39,051 violations after one round (its DRC column is the router's count); the
 sign-off figures of r06 are in its record. r07's and r08's are the flow's report
 at global route, whose parasitics are estimated from placement, and r07's DRC column is the router's count after its first
-round. ct8 took r08's placement through the clock-tree stages only, and its figures are clock figures, in its record.
+round. ct8 took r08's placement through the clock-tree stages only, and its figures are clock figures, in its record. r08's
+second line is its detailed route, timed on the extracted wires by the ECO stage before repair (hold at FF), with the router's
+count as DRC.
 
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 run    commit    stage reached        WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC     area (um2)   record
@@ -22,6 +24,7 @@ r05    4fb7d4d   global route         0         0         -18.0      0         \
 r06    35a4a50   GDS, sign-off        0         0         -51.5      0         39,051  27,484       ``r06-first-signoff``
 r07    de08ff4   detailed route (1)   0         0         -6.1       0         26,990  27,445       ``r07-grid-and-route``
 r08    b7cea0f   global route         0         0         +9.5       0         \-      27,710       ``r08-global-route``
+r08    1d2be20   detailed route       -40.4     -1.33     +3.7       0         0       \-           ``r08-detailed-route``
 ct8    5d38151   clock tree           \-        \-        \-         \-        \-      \-           ``ct8-clock-tree``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 

@@ -17,7 +17,7 @@ synthesis              5.4 min     91,686 cells (r06 91,425), 15,195 flops
 power grid             5.3 min     938 M8 bridges, 1,993 rail end taps, both nets connected
 global placement       12.0 min
 detailed placement     1.7 min
-clock tree, repair     18.5 min    3,773 hold buffers (r06 and r07: 1,624)
+clock tree, repair     18.5 min    3,773 hold buffers in the log (database: 7,685)
 drop estimate          7.3 min     mean 6.1 and 8.0 mV, worst 64 and 65 mV (default activity)
 global route, repair   1 h 47 min  no overflow after 11 extra rounds, 1.218 m of wire
 =====================  ==========  ========================================================
@@ -47,7 +47,9 @@ Not run or not checked
   within the session.
 - Why the clock-tree stage needed 3,773 hold buffers against 1,624 on r06's
   placement was not traced; the worst endpoint was a scan input of the ring's
-  read data.
+  read data. Read later (run ct8's record), r08's ``9_cts.odb`` holds 7,685
+  hold instances, whose area matches the log's +2.1%, so the log's count is
+  not the number of buffers in the database; why they differ was not found.
 - The V8 clash at the halo of ring macro d1b that the DRC deck found on this
   database after the tree (36 markers in 100 of 496 windows, the only judged
   rule that failed) is fixed in commit 1eea530, after r08's grid was built;

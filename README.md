@@ -10,12 +10,13 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-![Routed design, signal wires coloured by layer](runs/r06-layout.png)
+![Routed design, signal wires coloured by layer](runs/r08-route-layout.png)
 
-The picture shows run r06 after one round of detailed routing (`make signoff
-DRT_END_ITER=0` in a clean checkout of commit 35a4a50): M2 blue, M3 green, M4
-orange, M5 red, M6 purple, M7 teal, over the cells' M1 in grey. M6 carries the
-pass-through bus east to west over the macros, which block M1 to M4.
+The picture shows run r08 after detailed routing with no violation (router's
+count, `runs/r08-detailed-route.rst`): M2 blue, M3 green, M4 orange, M5 red,
+M6 purple, M7 teal. M6 carries the pass-through bus east to west over the
+macros, which block M1 to M4. Run r06's picture after one router round is
+`runs/r06-layout.png`.
 
 **The design is not signed off.** Run r06 took the frozen RTL from a clean
 checkout through every stage to GDS and ran `signoff run` on it, with one round
@@ -24,11 +25,14 @@ its figure, and `runs/r06-first-signoff.rst` is its record. Since then the
 supply grid has been rebuilt (run r07 routed one round with the first version,
 `runs/r07-grid-and-route.rst`), the fill cells go in after routing, global
 route holds margins derived from r06, an ECO stage repairs the routed design,
-and `make views` writes the hand-off views. No route of the current flow has
-been finished yet, so the sign-off figures below are still r06's. The figures
-come from run r06 (commit 35a4a50), run r07 (a clone of commit de08ff4) and
-run r08 (commit b8ca737 with the global-route margins of commit b7cea0f), each
-named in the table.
+and `make views` writes the hand-off views. Run r08 routed the rebuilt grid
+with no router violation (`runs/r08-detailed-route.rst`), and the flow now
+builds its own clock tree (run ct8), but sign-off has not read a route of the
+current flow yet, so the sign-off figures below are still r06's. The figures
+come from run r06 (commit 35a4a50), run r07 (a clone of commit de08ff4), run
+r08 (commit b8ca737 with the global-route margins of commit b7cea0f, routed
+from a clone of commit 1d2be20) and run ct8 (the tree of commit 5d38151 on
+r08's placement), each named in the table.
 
 ## RTL freeze and outline
 
@@ -48,13 +52,13 @@ them, and the locked limits hold the die area as a goal.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | -120.2 ps on 207 endpoints, TNS -3.12 ns (sign-off, on a route with 39,051 violations): 32 from `pt_in`, 174 through nets that the route shorted, one clean at -16.6 ps | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50 |
-| hold slack at SS and FF, both modes | not negative, extracted parasitics | -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (sign-off, same route) | r06 |
+| setup slack at SS in `func` | not negative, extracted parasitics | sign-off: -120.2 ps on 207 endpoints, TNS -3.12 ns, on a route with 39,051 violations (r06). Clean route, the flow's reading before the ECO: -40.4 ps on 168 endpoints, TNS -1.33 ns, the worst from `pt_in` to the east pass-through stage (r08) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50; r08, `runs/r08-detailed-route.rst` |
+| hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off: -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (r06). Clean route, the flow's reading before the ECO: +3.7 ps at FF, +17.8 ps at SS (r08) | r06; r08 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
 | port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
 | clock slew | at most 60 ps at TT | sign-off with the builder's tree: 223 ps on 56 clock pins (r06). Own tree, estimate on placement: 20.3 ps at TT, 30.4 ps at SS on global-route wires | r06 sign-off; ct8 |
 | global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08) | r07, r08 |
-| detailed route | no violation | 26,990 after the first round (1 h 33 min at ten threads, 36.1 GB; r06: 39,051 in 2 h 10 min at eight, 38.2 GB); stopped in the second round | r07 |
+| detailed route | no violation | no violation after seven rounds (router's count), 4 h 46 min at eleven threads, 41.0 GB; first round 28,486 (r06: 39,051), second 2,802, third 1,492; sign-off has not read it | r08, `runs/r08-detailed-route.rst` |
 | LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
 | static IR drop | at most 3% a rail | sign-off: 11.98% on VDD, 11.46% on VSS, r06's grid; estimate before routing with the new grid (default activity): mean 6.1 and 8.0 mV, worst 64 and 65 mV (10.2% and 10.3% of 0.63 V) | r06 sign-off; r08, `make ir-estimate` |
 | slew and capacitance | Liberty's and the SDC's limits | 373 pins over the slew limit at SS, worst 0.72 ns on a pass-through input; one output over its capacitance limit | r06 |
@@ -82,17 +86,18 @@ wires pass on it.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- No full detailed route yet. Run r06 had one round and left 39,051
-  violations, so routing, DRC and LVS fail, and the slack, slew, IR and clock
-  figures, which read the extracted wires, are to be judged again on a clean
-  route. Run r07 routed the first round with 26,990 and was stopped in the
-  second to free the machine; run r08 (grid of commit b8ca737, margins of
-  commit b7cea0f, RTL of commit 17f48a0) reached global route and is the
-  database for the next full route.
+- Sign-off on a full route. Run r06 had one round and left 39,051
+  violations, so routing, DRC and LVS failed there, and the slack, slew, IR
+  and clock figures, which read the extracted wires, are still r06's. Run r08
+  (builder's tree, grid of commit b8ca737) has now routed with no violation in
+  seven rounds (`runs/r08-detailed-route.rst`), but its final database and
+  sign-off did not run in the session. Run r09 (commit 5d38151, own clock
+  tree, grid of commit 1eea530) reached global route.
 - `make signoff` from a clean checkout inside six and a half hours: r07's
-  stages took 1 h 21 min to global route at eight threads and 1 h 33 min for
-  the first router round at ten; the rounds after it and the ECO stage have not
-  been timed on psu.
+  stages took 1 h 21 min to global route at eight threads, and r08's detailed
+  route took 4 h 46 min at eleven (its second round 1 h 53 min). With r06's
+  65 minutes of sign-off that adds up to 7 h 12 min before the ECO stage, the
+  final database and the views, so the flow as it stands does not fit.
 - Setup at SS: of r06's 207 misses, 32 start at `pt_in` and 174 cross nets
   the route shorted; one clean SRAM address path missed by 16.6 ps. Hold at
   FF: -9.6 ps on 14 clean endpoints. Global route now holds 30 ps of setup and
