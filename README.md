@@ -75,7 +75,7 @@ them, and the locked limits hold the die area as a goal.
 ## Closed and open
 
 Closed: the specification with its reviews (findings R1 to R25, and points P1
-to P8 of the review of run r06), the bit-exact model and vectors, the Murphi
+to P9 of the review of run r06), the bit-exact model and vectors, the Murphi
 models of the ring, the RTL at four lanes, the self-checking bench (twelve
 runs, all passing), coverage and mutants in CI, the constraints for both
 modes, the flow from synthesis to GDS with an ECO stage on the routed
@@ -175,6 +175,7 @@ pytest (installed by CI), rumur for `make model`, and the sign-off command
 | `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`), the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
 | `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above, the hand-off views and the run table; it takes hours and runs outside CI (run r06, with one router round: about 4 h to GDS, 65 minutes of sign-off) |
+| `make clock-report CLOCK_DB=9_cts.odb` | latency, port registers by edge, SRAM lead and clock slew of a database in `build/flow`, one session a corner; `CLOCK_ROUTE=1` reads a tree on global-route wires. A report only: it fails when a session fails, not on a limit |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
 A stage is redone when the content of its inputs changes, and the thread
