@@ -79,6 +79,20 @@ the port budget counts from (-40.4 ps; bits 195 and 197 at -31.6 and -28.7
 ps). That is the pass-through miss of run r06 on a clean route. Hold is met
 at both corners, by 3.7 ps at FF, against r06's -9.6 ps.
 
+The ECO's repair, with 12 ps of setup and 6 ps of hold margin, first
+repaired slew on 114 nets with 139 buffers, then setup and hold, after
+which no pass-through path fails. Its reading after repair, on the extracted wires
+with estimates on the changed nets (``reports/12_eco_repaired.txt``)::
+
+    scene      check    worst (ps)     TNS (ps)    failing
+    ss         setup          -3.1         -3.1          1
+    ss         hold           17.8          0.0          0
+    ff         setup         167.1          0.0          0
+    ff         hold            6.2          0.0          0
+
+The one endpoint left is the enable of clock gate ``u_queue.g_entry[2]``
+(setup repair: 110 cells resized, 10 buffers, 2 clones; hold: 11 buffers).
+
 Within a round the router's progress slowed in two stretches of its workers,
 at 10 to 20% and 60 to 70% of each round, which took two to three times as
 long as the others. Where they lie on the die was not traced.
@@ -108,8 +122,9 @@ Not run or not checked
 - r08's route carries the grid from before commit 1eea530, so its GDS still
   has the 36 V8 clashes, and the builder's clock tree, which r06's sign-off
   failed. Sign-off was not run on it in this session.
-- The ECO stage started on this database when the route ended and had not
-  finished when the session ended; only its reading before repair is here.
+- The ECO stage's incremental route had not finished when the session
+  ended, so the repaired design was not routed or read again on extracted
+  wires.
 - Run time: 4 h 46 min of routing, after 1 h 21 min from synthesis to
   global route at eight threads (r07; r08 took 2 h 39 min at four), leaves no
   room for ``make signoff`` inside six and a half hours. The second round
