@@ -52,7 +52,7 @@ them, and the locked limits hold the die area as a goal.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | sign-off: -120.2 ps on 207 endpoints, TNS -3.12 ns, on a route with 39,051 violations (r06). Clean route, the flow's reading before the ECO: -40.4 ps on 168 endpoints, TNS -1.33 ns, the worst from `pt_in` to the east pass-through stage (r08) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50; r08, `runs/r08-detailed-route.rst` |
+| setup slack at SS in `func` | not negative, extracted parasitics | sign-off: -120.2 ps on 207 endpoints, TNS -3.12 ns, on a route with 39,051 violations (r06). Clean route, the flow's reading before the ECO: -40.4 ps on 168 endpoints, TNS -1.33 ns, the worst from `pt_in` to the east pass-through stage; after the ECO's repair, before its incremental route: -3.1 ps on one clock-gate enable (r08) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50; r08, `runs/r08-detailed-route.rst` |
 | hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off: -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (r06). Clean route, the flow's reading before the ECO: +3.7 ps at FF, +17.8 ps at SS (r08) | r06; r08 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
 | port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
