@@ -27,6 +27,47 @@ foreach {stage port left right} [list stage_east pt_in $east [$core xMax] pt_out
   }
   puts "u_passthrough.$stage: $count flops moved"
 }
+
+# STALE INPUT BUFFERS
+# Global placement leaves stage 1 near the middle of the die, and design repair after it buffers each pt_in net
+# out to it. Once the flops sit at their pins, those buffers lead every input about 180 um west and back over the
+# macro band (run r09), so the chain between the input buffer and the flop comes out.
+set stale {}
+foreach inst [$block getInsts] {
+  if {![string match {u_passthrough.stage_east*} [$inst getName]]} {
+    continue
+  }
+  # Until the chains are stitched, a flop's scan input shares the net of its data input.
+  set sink $inst
+  set net [[$inst findITerm D] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set drivers {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } elseif {[$iterm getInst] ne $sink} {
+        lappend others $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [llength $others] > 0 || ![string match {BUF*} [[[lindex $drivers 0] getMaster] getName]]} {
+      break
+    }
+    set sink [lindex $drivers 0]
+    set input [lindex [lmap iterm [$sink getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    # The port's own buffer stays.
+    if {[llength [$input getBTerms]] > 0} {
+      break
+    }
+    lappend stale [$sink getName]
+    set net $input
+  }
+}
+puts "u_passthrough.stage_east: [llength $stale] buffers between input buffer and flop removed"
+# Called with no instance, remove_buffers takes out every buffer of the design.
+if {[llength $stale] > 0} {
+  remove_buffers {*}$stale
+}
 estimate_parasitics -placement
 repair_design
 
