@@ -5,7 +5,9 @@ set_propagated_clock [all_clocks]
 # The layers are those of set_routing_layers in the session's setup, M2 to M7, with pin access on M1.
 # DRT_END_ITER is the router's last round of search and repair, counted from 0 (-droute_end_iter 1 runs two
 # rounds). At eight threads the first round alone took 1 h 43 min on this design (run r05).
-detailed_route -output_drc $flow_dir/reports/11_drt_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+# From the second round on, each round's violations are kept (11_drt_drc.rpt-<round>.rpt) for flow/drc_map.py.
+detailed_route -output_drc $flow_dir/reports/11_drt_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
 # FILL
 # Rows are filled after routing, so that the router works on about 90,000 instances instead of 250,000. The

@@ -6,11 +6,11 @@
 eco: $(FLOW_DIR)/12_eco.odb
 
 $(FLOW_DIR)/12_eco.sha: $(FLOW_DIR)/11_drt.odb flow/eco.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
-	@$(STAMP) $@ THREADS=$(THREADS) DRT_END_ITER=$(DRT_END_ITER) -- $(filter-out FORCE,$^)
+	@$(STAMP) $@ THREADS=$(THREADS) DRT_END_ITER=$(DRT_END_ITER) ALLOCATOR=jemalloc -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	STAGE_INPUT=11_drt.odb THREADS=$(THREADS) ECO_STEP=extract $(OPENROAD) flow/eco.tcl \
 	  > $(LOGS)/12_eco_extract.log 2>&1 || { tail -20 $(LOGS)/12_eco_extract.log; false; }
 	STAGE_INPUT=11_drt.odb THREADS=$(THREADS) SDC_SHIFT=$(SDC_SHIFT) DRT_END_ITER=$(DRT_END_ITER) \
-	  $(OPENROAD) flow/eco.tcl > $(LOGS)/12_eco.log 2>&1 || { tail -20 $(LOGS)/12_eco.log; false; }
+	  $(ROUTER) flow/eco.tcl > $(LOGS)/12_eco.log 2>&1 || { tail -20 $(LOGS)/12_eco.log; false; }

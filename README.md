@@ -165,8 +165,9 @@ a bad input made by a script outside the repository.
 
 The project needs the installed tools of its machine: Verilator, Yosys with
 `read_slang`, OpenROAD and OpenSTA, KLayout, Icarus Verilog 13, Python 3 with
-pytest (installed by CI), rumur for `make model`, and the sign-off command
-`signoff`.
+pytest (installed by CI), rumur for `make model`, jemalloc (`libjemalloc2`,
+which the detailed router and the ECO stage run with), and the sign-off
+command `signoff`.
 
 | command | what it does |
 |---|---|
