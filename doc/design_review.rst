@@ -164,9 +164,13 @@ P5        setup was met with no margin at global route,       margins derived fr
           and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the       to a clean route; open: the stage
                                                               ECO); a scripted ECO stage (``make eco``) repairs   on psu after a clean route
                                                               setup and hold on the extracted routed design
-P6        setup -120.2 ps and slew up to 0.72 ns on           of the 207 setup misses 32 start at ``pt_in`` and   open: judged again on a clean route
-          ``pt_in`` inputs                                    174 cross nets that the route left shorted; the
-                                                              figures are judged again on a clean route
+P6        setup -120.2 ps and slew up to 0.72 ns on           on r08's clean route ``pt_in`` still missed by      run r10 at global route: 1.027 m of
+          ``pt_in`` inputs                                    40.4 ps: design repair after global placement had   wire against r09's 1.212 m, setup
+                                                              buffered every input out to where the placer left   +22.6 ps against +7.6 ps; open: the
+                                                              stage 1, and moving the flops to the east strip     extracted reading on r10's route
+                                                              left each input 350 um west and back; the buffers
+                                                              between port buffer and flop now come out (commit
+                                                              e5ebeaa)
 P7        135 registers constant or copies of another bit     the RTL stores only the informative bits, and       ``signoff run --only rtl`` on the
           stood under ``[[retimed]]``                         ``[[retimed]]`` is empty                            new synthesis: all points proved
 P8        the ring's 256 tag counts spread over the north     not moved; the specification states their place     open: a placed region for the tags

@@ -1,0 +1,58 @@
+Run r10: the pass-through inputs without their detour
+=====================================================
+
+Run r10 is run r09 with commit e5ebeaa, which takes out the placement buffers
+that led every ``pt_in`` input about 350 um west and back (see
+``r09-global-route``). It started from r09's ``5_gpl.odb`` in a clean clone of
+commit e5ebeaa at four threads, beside r09's first router round, and took
+commit f91fef2 (router under jemalloc, violations kept after every round)
+before its detailed route.
+
+Placement and global route
+--------------------------
+
+Detailed placement removed 544 buffers, two for each input. The rest of the
+design is r09's, so the two runs compare the fix alone.
+
+==========================================  ==============  ==============
+figure                                      r09             r10
+==========================================  ==============  ==============
+HPWL after detailed placement               748,726 um      652,761 um
+hold buffers at the clock tree              7,838           9,352
+global-route wire                           1.212 m         1.027 m
+demand on M4 / M5 / M6 / M7                 356,564 /       322,049 /
+                                            287,565 /       214,418 /
+                                            354,763 /       223,910 /
+                                            53,363          13,380
+setup repair, start (30 ps margin)          -230.0 ps on    -53.9 ps on
+                                            1,591           684
+                                            endpoints       endpoints
+setup slack after repair (router's          +7.6 ps         +22.6 ps
+estimates)
+hold buffers at global route                3,163           2,988
+stage report, setup / hold (placement       +11.45 /        +14.36 /
+parasitics)                                 +5.07 ps        +8.73 ps
+design area                                 27,829 um2      27,858 um2
+global-route stage, four threads            1 h 51 min      1 h 33 min
+==========================================  ==============  ==============
+
+The global router found no overflow in either run; r10's base route needed no
+extra rounds and took 54 s against r09's 8 min 9 s. The one endpoint left
+short of the 30 ps setup margin is again the enable of clock gate
+``u_queue.g_entry[2]``, at +22.6 ps.
+
+The detour had also been holding the inputs. The input delay of ``pt_in`` is 0
+at minimum, and the stage-1 flops' clock comes after that of the port register
+the delay counts from (``pt_in[196]``: 49 ps at FF, placement parasitics,
+after the clock tree), so a direct input misses hold. Hold repair at
+the clock tree now puts 1,514 buffers on the 272 inputs (5.6 an input, all in
+the east strip), where r09 needed none there.
+
+Hold repair at global route ran on one thread for about 50 minutes of the
+stage's 1 h 33 min.
+
+Not run or not checked
+----------------------
+
+- Stage times are wall times at four threads, with r09's router beside the
+  clock tree and the start of the global-route stage.
