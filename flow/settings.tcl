@@ -69,7 +69,10 @@ set scan_keep_patterns {{^u_(core|reg)_reset\.} {\.u_[a-z_]+_sync\.sync_stage1}}
 set placement_density 0.62
 
 # TIMING REPAIR
-set hold_margin 10.0               ;# ps
+# Hold repair at the clock tree holds the global-route stage's margin. With 10 ps there, the global-route stage's
+# hold repair on the router's estimates ran on one thread for about 50 minutes for 2,988 buffers (run r10), where
+# the clock-tree stage's had placed 9,352 in minutes.
+set hold_margin 15.0               ;# ps
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
