@@ -27,7 +27,8 @@ REPORTS := $(FLOW_DIR)/reports
 COMMON := flow/settings.tcl $(STAMP)
 OPEN := flow/open.tcl $(COMMON)
 
-.PHONY: all synth floorplan pdn scan place cts grt drt eco final ci-flow check-floorplan clock-report FORCE
+.PHONY: all synth floorplan pdn scan place cts grt drt eco final ci-flow ci-func ci-shift ci-floorplan check-floorplan \
+  clock-report FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -199,12 +200,15 @@ clock-report:
 # CI
 # Synthesis through global placement, then the constraint, macro and supply checks in both modes, and the
 # floorplan and scan targets.
-ci-flow: $(FLOW_DIR)/5_gpl.odb $(REPORTS)/5_gpl.txt
-	STAGE_INPUT=5_gpl.odb THREADS=2 MODE=func SDC=$(SDC_FUNC) $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_func.log 2>&1 \
-	  || { grep "CHECK FAIL\|WARNING STA\|ERROR" $(LOGS)/ci_func.log; false; }
-	STAGE_INPUT=5_gpl.odb THREADS=2 MODE=shift SDC=$(SDC_SHIFT) $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_shift.log 2>&1 \
-	  || { grep "CHECK FAIL\|WARNING STA\|ERROR" $(LOGS)/ci_shift.log; false; }
+# The checks are separate targets, so that CI runs them side by side (make -j).
+ci-flow: ci-func ci-shift ci-floorplan $(REPORTS)/5_gpl.txt
 	@grep -h "^CHECK" $(LOGS)/ci_func.log $(LOGS)/ci_shift.log
+
+ci-func ci-shift: ci-%: $(FLOW_DIR)/5_gpl.odb
+	STAGE_INPUT=5_gpl.odb THREADS=2 MODE=$* SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) $(OPENROAD) \
+	  flow/ci_checks.tcl > $(LOGS)/ci_$*.log 2>&1 || { grep "CHECK FAIL\|WARNING STA\|ERROR" $(LOGS)/ci_$*.log; false; }
+
+ci-floorplan: $(FLOW_DIR)/5_gpl.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED=5_gpl.odb
 
 PLACED ?= 6_dpl.odb

@@ -30,7 +30,7 @@ flow_side() {
   step place make build/ci-flow/5_gpl.odb FLOW_DIR=build/ci-flow THREADS=8
   if [ "$(cat build/ci/place.status)" = pass ]; then
     step early signoff run signoff/psu.toml --early build/ci-flow/5_gpl.odb --out build/signoff/ci-early &
-    step flow-checks make ci-flow FLOW_DIR=build/ci-flow THREADS=8
+    step flow-checks make -j 4 ci-flow FLOW_DIR=build/ci-flow THREADS=8
     wait
   else
     echo fail > build/ci/early.status
