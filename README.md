@@ -27,12 +27,17 @@ supply grid has been rebuilt (run r07 routed one round with the first version,
 route holds margins derived from r06, an ECO stage repairs the routed design,
 and `make views` writes the hand-off views. Run r08 routed the rebuilt grid
 with no router violation (`runs/r08-detailed-route.rst`), and the flow now
-builds its own clock tree (run ct8), but sign-off has not read a route of the
-current flow yet, so the sign-off figures below are still r06's. The figures
-come from run r06 (commit 35a4a50), run r07 (a clone of commit de08ff4), run
-r08 (commit b8ca737 with the global-route margins of commit b7cea0f, routed
-from a clone of commit 1d2be20) and run ct8 (the tree of commit 5d38151 on
-r08's placement), each named in the table.
+builds its own clock tree (run ct8). Run r09 took the own tree to global route
+and showed that every `pt_in` input ran about 350 um west and back through
+stale placement buffers (`runs/r09-global-route.rst`); with these removed, run
+r10's global route needs 15% less wire (`runs/r10-route.rst`). Sign-off has
+not read a route of the current flow yet, so the sign-off figures below are
+still r06's. The figures come from run r06 (commit 35a4a50), run r07 (a clone
+of commit de08ff4), run r08 (commit b8ca737 with the global-route margins of
+commit b7cea0f, routed from a clone of commit 1d2be20), run ct8 (the tree of
+commit 5d38151 on r08's placement), run r09 (a clone of commit 5d38151) and
+run r10 (a clone of commit e5ebeaa from r09's placement), each named in the
+table.
 
 ## RTL freeze and outline
 
@@ -52,12 +57,12 @@ them, and the locked limits hold the die area as a goal.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | sign-off: -120.2 ps on 207 endpoints, TNS -3.12 ns, on a route with 39,051 violations (r06). Clean route, the flow's reading before the ECO: -40.4 ps on 168 endpoints, TNS -1.33 ns, the worst from `pt_in` to the east pass-through stage; after the ECO's repair, before its incremental route: -3.1 ps on one clock-gate enable (r08) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50; r08, `runs/r08-detailed-route.rst` |
+| setup slack at SS in `func` | not negative, extracted parasitics | sign-off: -120.2 ps on 207 endpoints, TNS -3.12 ns, on a route with 39,051 violations (r06). Clean route, the flow's reading before the ECO: -40.4 ps on 168 endpoints, TNS -1.33 ns, the worst from `pt_in` to the east pass-through stage; after the ECO's repair, before its incremental route: -3.1 ps on one clock-gate enable (r08). Global route after repair, on the router's estimates, with the `pt_in` detour removed: +22.6 ps, against +7.6 ps with it (r10, r09) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50; r08, `runs/r08-detailed-route.rst`; r09, r10 |
 | hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off: -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (r06). Clean route, the flow's reading before the ECO: +3.7 ps at FF, +17.8 ps at SS (r08) | r06; r08 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
 | port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
 | clock slew | at most 60 ps at TT | sign-off with the builder's tree: 223 ps on 56 clock pins (r06). Own tree, estimate on placement: 20.3 ps at TT, 30.4 ps at SS on global-route wires | r06 sign-off; ct8 |
-| global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08) | r07, r08 |
+| global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r07, r08, r09, r10 |
 | detailed route | no violation | no violation after seven rounds (router's count), 4 h 46 min at eleven threads, 41.0 GB; first round 28,486 (r06: 39,051), second 2,802, third 1,492; sign-off has not read it | r08, `runs/r08-detailed-route.rst` |
 | LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
 | static IR drop | at most 3% a rail | sign-off: 11.98% on VDD, 11.46% on VSS, r06's grid; estimate before routing with the new grid (default activity): mean 6.1 and 8.0 mV, worst 64 and 65 mV (10.2% and 10.3% of 0.63 V) | r06 sign-off; r08, `make ir-estimate` |
@@ -101,8 +106,11 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - Setup at SS: of r06's 207 misses, 32 start at `pt_in` and 174 cross nets
   the route shorted; one clean SRAM address path missed by 16.6 ps. Hold at
   FF: -9.6 ps on 14 clean endpoints. Global route now holds 30 ps of setup and
-  15 ps of hold, and the ECO stage repairs on extracted wires; neither has run
-  to a routed psu.
+  15 ps of hold, and the ECO stage repairs on extracted wires. On r08's clean
+  route the worst setup paths still started at `pt_in` (-40.4 ps before the
+  ECO); their cause, a detour through stale placement buffers, is removed
+  (commit e5ebeaa), and r10 is the first route without it. The ECO stage has
+  not yet run to the end on a routed psu.
 - IR drop: 12% on each rail at r06 with a grid whose M8 was cut at every
   stack. The new grid halves the mean drop in OpenROAD's estimate before
   routing, whose worst cells (64 and 65 mV) rest on the default activity;
