@@ -227,9 +227,22 @@ set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M4 0.15
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/12_eco_congestion.rpt
 
+# The router's own schedule rips up and reroutes every net in its first three rounds, which on the routed design
+# costs as much as the first route (run r08's ECO took 4 min for a tenth of its first round). Its rounds are
+# stepped here instead: the first routes only the nets without wires (rip-up mode 3), and the later ones rip up only
+# nets at a violation (mode 0), up to DRT_END_ITER rounds in all. Shapes cost 8 and markers 32, and the workers'
+# offsets cycle from round to round.
 # With nothing to route, the detailed router would still check the whole design again, which takes minutes.
 if {$unrouted > 0} {
-  detailed_route -output_drc $reports/12_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+  detailed_route -output_drc $reports/12_eco_drc.rpt -single_step_dr -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
+  set offsets {0 -2 -4 -1 -3 -5 -6}
+  for {set round 1} {$round <= $::env(DRT_END_ITER) && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    drt::step_dr 7 [lindex $offsets [expr {$round % 7}]] 8 8 32 8 0.95 0 false
+    puts "ECO route round $round: [drt::detailed_route_num_drvs] violations"
+  }
+  drt::step_end
+  puts "ECO route: [drt::detailed_route_num_drvs] violations left"
 } else {
   puts "No net to route"
 }
