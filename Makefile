@@ -3,6 +3,8 @@ THREADS ?= 8
 # Detailed routing runs alone, so it takes more of the 15 cores.
 DRT_THREADS ?= 12
 DRT_END_ITER ?= 64
+# The router's own schedule (default), or repair: see flow/drt.tcl.
+DRT_SCHEDULE ?= default
 LANES ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC ?= constraints/func.sdc
@@ -123,10 +125,12 @@ $(FLOW_DIR)/10_grt.odb: $(FLOW_DIR)/10_grt.sha
 	  > $(LOGS)/10_grt.log 2>&1 || { tail -20 $(LOGS)/10_grt.log; false; }
 
 $(FLOW_DIR)/11_drt.sha: $(FLOW_DIR)/10_grt.odb flow/drt.tcl $(OPEN) $(SDC_FUNC) FORCE
-	@$(STAMP) $@ THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) ALLOCATOR=jemalloc -- $(filter-out FORCE,$^)
+	@$(STAMP) $@ THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) DRT_SCHEDULE=$(DRT_SCHEDULE) ALLOCATOR=jemalloc \
+	  -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/11_drt.odb: $(FLOW_DIR)/11_drt.sha
-	STAGE_INPUT=10_grt.odb THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) CLOCK_TREE_BUILT=1 $(ROUTER) flow/drt.tcl > $(LOGS)/11_drt.log 2>&1 \
+	STAGE_INPUT=10_grt.odb THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) DRT_SCHEDULE=$(DRT_SCHEDULE) \
+	  CLOCK_TREE_BUILT=1 $(ROUTER) flow/drt.tcl > $(LOGS)/11_drt.log 2>&1 \
 	  || { tail -20 $(LOGS)/11_drt.log; false; }
 
 $(FLOW_DIR)/final.sha: $(FLOW_DIR)/12_eco.odb flow/final.tcl $(OPEN) $(SDC_FUNC) FORCE
