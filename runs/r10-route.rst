@@ -51,6 +51,44 @@ the east strip), where r09 needed none there.
 Hold repair at global route ran on one thread for about 50 minutes of the
 stage's 1 h 33 min.
 
+First router round
+------------------
+
+The router's own schedule ran its first round on r10's global route (commit
+f91fef2, twelve threads, jemalloc, run r11's clock-tree stage at three threads
+beside it), and was then stopped to try the stepped schedule below. Markers
+after the round::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0    286      0    320      0     28      0     17      0
+    EOL                  0      0    978      0    106      0    134      0     24      0     39      0      4
+    Metal Spacing       98      0    515      0    494      0    571      0    206      0    652      0     18
+    Recheck             19      0   5558      0   2996      0    670      0    114      0     42      0      0
+    Short                0      1   1352     46    411      2    437     28    122      0     75     16     21
+    eolKeepOut           0      0   7839      0    435      0    555      0     87      0    182      0     38
+
+==========================================  ==============  ==============  ==============
+first router round                          r08             r09             r10
+==========================================  ==============  ==============  ==============
+violations                                  28,486          29,093          25,537
+M6 spacing / shorts / keep-outs             1,311 / 206 /   1,309 / 187 /   652 / 75 / 182
+                                            400             423
+M2 violations                               16,848          16,653          16,243
+routed wire                                 \-              1.017 m         0.849 m
+vias                                        \-              1,232,190       1,176,495
+wall time                                   1 h 05 min      1 h 20 min      1 h 07 min
+peak memory                                 36.8 GB         37.1 GB         34.0 GB
+==========================================  ==============  ==============  ==============
+
+The markers over the macro band, where M6 carried the detour, halved. M2,
+where most of the markers sit, did not change: they come from the cells' pin
+access, not from the detour. The round was not faster, at twelve threads
+against eleven. With jemalloc the router's resident memory fell back between
+batches of workers (its log reads 9.3 to 26.6 GB at the tenths of the round,
+and 3.7 GB after it), but its peak was about that of the earlier runs. At two
+threads on the flow's gcd example it routed the same wires 13% faster.
+
 Not run or not checked
 ----------------------
 
