@@ -22,7 +22,8 @@ TIMED = /usr/bin/time -a -o $(LOGS)/stages.txt -f "$(notdir $@) %e s %M kB"
 OPENROAD = $(TIMED) openroad -no_init -no_splash -exit
 PYTHON_OPENROAD = $(TIMED) openroad -no_splash -python -exit
 # The detailed router and the ECO stage run with jemalloc. Under glibc each router thread keeps an arena of its
-# own, and at a tenth of run r09's first round these held 19 GB of the router's 25 GB.
+# own, and at a tenth of run r09's first round these held 19 GB of the router's 25 GB, which glibc kept to the end.
+# jemalloc hands memory back between batches of workers, but the peak within a round stays (run r10: 34.0 GB).
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC) $(OPENROAD),$(error $(JEMALLOC) is missing (libjemalloc2)))
 REPORTS := $(FLOW_DIR)/reports
