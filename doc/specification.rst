@@ -771,9 +771,9 @@ down a channel) and 8 group nets that run down a channel.
 Hold
 ^^^^
 
-Hold repair at the clock-tree stage works on both corners with a 10 ps margin. We compared it with the
-builder's tree on the same placement (run r08) and took the failing hold endpoints just before repair apart by
-kind of path.
+Hold repair at the clock-tree stage works on both corners with the global-route stage's margin of 15 ps (10 ps
+up to run r10, and in the tables below). We compared it with the builder's tree on the same placement (run r08)
+and took the failing hold endpoints just before repair apart by kind of path.
 
 .. list-table:: Hold repair at the clock-tree stage, r08's placement
    :header-rows: 1
@@ -854,6 +854,27 @@ the sign-off makes it. In run ct8 the reference register (``g_lane[1].u_lane.u_f
 10% of the insertion delay for the early and late derates (29 ps), the 8 ps of uncertainty and the hold time,
 less its own delay (-57.9 ps at ``u_input.setup_prim[3]``). About 4 ps of that comes from the own tree's
 longer insertion delay (287.0 ps at FF against 243.8 ps). We have not changed the tree for hold.
+
+Since commit e5ebeaa the ``pt_in`` inputs reach their stage-1 flops directly, without the detour that had
+delayed them, and they need 1,514 hold buffers at this stage (run r10, 5.6 per input).
+
+The margin here was raised to 15 ps because hold repair on the global router's estimates is slow. It runs on
+one thread, and in run r10 it took about 50 minutes for the endpoints that this stage had left between 10 and
+15 ps. Run r11 repeated r10 from its scan-stitched database with 15 ps here:
+
+======================================  ==============  ==============
+hold repair                             r10 (10 ps)     r11 (15 ps)
+======================================  ==============  ==============
+buffers at the clock tree               9,352           12,643
+endpoints to repair at global route     3,393           716
+buffers at global route                 3,560           775
+hold instances in all                   12,912          13,418
+clock tree and global route, wall       1 h 54 min at   1 h 39 min at
+                                        four threads    three threads
+======================================  ==============  ==============
+
+Buffer counts are instances named ``hold*`` in the databases. Both runs end global route with no overflow and
+about 1.03 m of wire, and setup repair leaves +22.6 and +22.8 ps on the router's estimates.
 
 Open points
 ^^^^^^^^^^^

@@ -7,9 +7,9 @@ so they are estimates. r05's are after the clock tree and global-route repair,
 with parasitics from the global routes, hold at SS and FF. r06's are the
 flow's own final report, with parasitics extracted from a route that still had
 39,051 violations after one round (its DRC column is the router's count); the
-sign-off figures of r06 are in its record. r07's to r10's are the flow's report
-at global route, whose parasitics are estimated from placement, and r07's and r09's DRC column is the router's count after
-its first round. ct8 took r08's placement through the clock-tree stages only, and its figures are clock figures, in its record. r08's
+sign-off figures of r06 are in its record. r07's to r11's are the flow's report
+at global route, whose parasitics are estimated from placement, and the DRC column of r07, r09 and r10 is the router's count
+after its first round. ct8 took r08's placement through the clock-tree stages only, and its figures are clock figures, in its record. r08's
 second line is its detailed route, timed on the extracted wires by the ECO stage before repair (hold at FF), with the router's
 count as DRC.
 
@@ -27,7 +27,8 @@ r08    b7cea0f   global route         0         0         +9.5       0         \
 r08    1d2be20   detailed route       -40.4     -1.33     +3.7       0         0       \-           ``r08-detailed-route``
 ct8    5d38151   clock tree           \-        \-        \-         \-        \-      \-           ``ct8-clock-tree``
 r09    5d38151   detailed route (1)   0         0         +5.1       0         29,093  27,829       ``r09-global-route``
-r10    e5ebeaa   global route         0         0         +8.7       0         \-      27,858       ``r10-route``
+r10    e5ebeaa   detailed route (1)   0         0         +8.7       0         25,537  27,858       ``r10-route``
+r11    cc5e0bd   global route         0         0         +12.6      0         \-      27,896       ``r11-hold-margin``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 
 Area is the synthesized standard-cell area for r01 and the placed design area
