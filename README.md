@@ -63,7 +63,7 @@ them, and the locked limits hold the die area as a goal.
 | port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
 | clock slew | at most 60 ps at TT | sign-off with the builder's tree: 223 ps on 56 clock pins (r06). Own tree, estimate on placement: 20.3 ps at TT, 30.4 ps at SS on global-route wires | r06 sign-off; ct8 |
 | global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r07, r08, r09, r10 |
-| detailed route | no violation | no violation after seven rounds (router's count), 4 h 46 min at eleven threads, 41.0 GB; first round 28,486 (r06: 39,051), second 2,802, third 1,492; sign-off has not read it | r08, `runs/r08-detailed-route.rst` |
+| detailed route | no violation | no violation after seven rounds (router's count), 4 h 46 min at eleven threads, 41.0 GB; first round 28,486 (r06: 39,051), second 2,802, third 1,492; sign-off has not read it (r08). First round with the `pt_in` detour removed: 25,537, half the M6 markers over the macros (r10) | r08, `runs/r08-detailed-route.rst`; r10, `runs/r10-route.rst` |
 | LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
 | static IR drop | at most 3% a rail | sign-off: 11.98% on VDD, 11.46% on VSS, r06's grid; estimate before routing with the new grid (default activity): mean 6.1 and 8.0 mV, worst 64 and 65 mV (10.2% and 10.3% of 0.63 V) | r06 sign-off; r08, `make ir-estimate` |
 | slew and capacitance | Liberty's and the SDC's limits | 373 pins over the slew limit at SS, worst 0.72 ns on a pass-through input; one output over its capacitance limit | r06 |
@@ -97,12 +97,21 @@ Open (each sign-off miss has its row in `signoff/pending`):
   (builder's tree, grid of commit b8ca737) has now routed with no violation in
   seven rounds (`runs/r08-detailed-route.rst`), but its final database and
   sign-off did not run in the session. Run r09 (commit 5d38151, own clock
-  tree, grid of commit 1eea530) reached global route.
+  tree, grid of commit 1eea530) ran one router round, and run r10 (r09 with
+  the `pt_in` detour removed) is the route in progress (`runs/r10-route.rst`).
 - `make signoff` from a clean checkout inside six and a half hours: r07's
   stages took 1 h 21 min to global route at eight threads, and r08's detailed
   route took 4 h 46 min at eleven (its second round 1 h 53 min). With r06's
   65 minutes of sign-off that adds up to 7 h 12 min before the ECO stage, the
-  final database and the views, so the flow as it stands does not fit.
+  final database and the views, so the flow as it stands does not fit. The
+  router's own schedule reroutes every net in its first three rounds (4 h 06
+  min of r08's route), and the ECO's incremental route did the same on the
+  routed design. The ECO now routes only the changed nets and then repairs at
+  violations (commit d2d429f, on the gcd example so far), and
+  `DRT_SCHEDULE=repair` does the same for the main route after one full round;
+  it is being tried on r10 and is not the default. Hold repair to 15 ps at the
+  clock tree took 20 minutes off the global-route stage (run r11). jemalloc
+  did not lower the router's peak memory, so the thread count stays at twelve.
 - Setup at SS: of r06's 207 misses, 32 start at `pt_in` and 174 cross nets
   the route shorted; one clean SRAM address path missed by 16.6 ps. Hold at
   FF: -9.6 ps on 14 clean endpoints. Global route now holds 30 ps of setup and
