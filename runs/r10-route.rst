@@ -89,8 +89,36 @@ batches of workers (its log reads 9.3 to 26.6 GB at the tenths of the round,
 and 3.7 GB after it), but its peak was about that of the earlier runs. At two
 threads on the flow's gcd example it routed the same wires 13% faster.
 
+Stepped schedule
+----------------
+
+The router's own schedule reroutes every net in its first three rounds (4 h 06
+min of r08's 4 h 46 min). After the first round above, r10's route was
+started again with ``DRT_SCHEDULE=repair`` (commit ee0ddc1): one full round,
+then rounds that rip up only nets at a violation. Its first round gave the
+same 25,537 violations in 1 h 10 min. The second round's progress against
+r08's second round under the router's own schedule, from the logs:
+
+=============  ==========================  ==========================
+progress       r08, own schedule           r10, repair rounds
+=============  ==========================  ==========================
+10%            5 min 33 s                  5 min 33 s
+30%            29 min 45 s, 20,866         21 min 51 s, 17,818
+60%            1 h 00 min 48 s, 14,774     42 min 55 s, 12,046
+end            1 h 53 min, 2,802           not reached
+=============  ==========================  ==========================
+
+The count beside each time is the router's running count of violations. The
+round ran about 30% faster than r08's, from 10% fewer violations. The route
+was still in its second round, with a peak of 35.3 GB, when the session ended,
+which stopped it. Whether the repair rounds reach no violation, and in how many
+rounds, is open.
+
 Not run or not checked
 ----------------------
 
 - Stage times are wall times at four threads, with r09's router beside the
   clock tree and the start of the global-route stage.
+- r10 has no complete detailed route, ECO or sign-off. Its ``10_grt.odb``
+  stays in the build cache.
+- The stepped ECO route (commit d2d429f) ran on the flow's gcd example only.
