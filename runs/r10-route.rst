@@ -109,7 +109,9 @@ end            1 h 53 min, 2,802           not reached
 =============  ==========================  ==========================
 
 The count beside each time is the router's running count of violations. The
-round ran about 30% faster than r08's, from 10% fewer violations. The route
+round ran about 30% faster than r08's, from 10% fewer violations. The two runs
+differ in more than the schedule (r08 had the detour and the builder's tree),
+and the router's own second round was not run on r10. The route
 was still in its second round, with a peak of 35.3 GB, when the session ended,
 which stopped it. Whether the repair rounds reach no violation, and in how many
 rounds, is open.

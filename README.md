@@ -108,8 +108,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
   min of r08's route), and the ECO's incremental route did the same on the
   routed design. The ECO now routes only the changed nets and then repairs at
   violations (commit d2d429f, on the gcd example so far), and
-  `DRT_SCHEDULE=repair` does the same for the main route after one full round;
-  it is being tried on r10 and is not the default. Hold repair to 15 ps at the
+  `DRT_SCHEDULE=repair` does the same for the main route after one full round.
+  On r10 its second round reached 60% in 43 min against 61 min for r08's
+  second round under the router's own schedule, but the route was stopped
+  there at the end of the session; it is not the default. Hold repair to 15 ps at the
   clock tree took 20 minutes off the global-route stage (run r11). jemalloc
   did not lower the router's peak memory, so the thread count stays at twelve.
 - Setup at SS: of r06's 207 misses, 32 start at `pt_in` and 174 cross nets
