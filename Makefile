@@ -40,14 +40,14 @@ all: place
 
 synth: $(FLOW_DIR)/1_synth.v $(REPORTS)/1_synth.txt
 floorplan: $(FLOW_DIR)/2_2_pins.odb $(REPORTS)/2_1_floorplan.txt $(REPORTS)/2_2_pins.txt
-pdn: $(FLOW_DIR)/3_pdn.odb $(REPORTS)/3_pdn.txt
+pdn: $(FLOW_DIR)/3_pdn.odb $(REPORTS)/3_pdn.txt $(REPORTS)/3_pdn_grid.txt
 scan: $(FLOW_DIR)/4_scan.odb $(REPORTS)/4_scan.txt
 place: $(FLOW_DIR)/6_dpl.odb $(REPORTS)/5_gpl.txt $(REPORTS)/6_dpl.txt $(FLOW_DIR)/6_dpl.png
 cts: $(FLOW_DIR)/9_cts.odb $(REPORTS)/9_cts.txt
 grt: $(FLOW_DIR)/10_grt.odb $(REPORTS)/10_grt.txt $(FLOW_DIR)/10_grt_congestion.png
 drt: $(FLOW_DIR)/11_drt.odb
 # final also writes the reports and pictures of the earlier stages, so that make signoff leaves every one of them.
-final: place cts grt $(FLOW_DIR)/final.gds $(REPORTS)/final.txt $(FLOW_DIR)/final.png
+final: $(REPORTS)/3_pdn_grid.txt place cts grt $(FLOW_DIR)/final.gds $(REPORTS)/final.txt $(FLOW_DIR)/final.png
 
 # STAGES
 # Each stage has a stamp holding the digest of its inputs and settings, and is redone only when that changes.
@@ -76,6 +76,15 @@ $(FLOW_DIR)/3_pdn.sha: $(FLOW_DIR)/2_2_pins.odb flow/pdn.tcl $(COMMON) FORCE
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sha
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; false; }
+
+# The grid's connectivity check reads 3_pdn.odb and changes nothing, so it runs beside the later stages.
+$(REPORTS)/3_pdn_grid.sha: $(FLOW_DIR)/3_pdn.odb flow/pdn_check.tcl $(COMMON) FORCE
+	@$(STAMP) $@ -- $(filter-out FORCE,$^)
+
+$(REPORTS)/3_pdn_grid.txt: $(REPORTS)/3_pdn_grid.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/pdn_check.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+	mv $@.log $@
 
 $(FLOW_DIR)/4_scan.sha: $(FLOW_DIR)/3_pdn.odb flow/scan.py $(COMMON) FORCE
 	@$(STAMP) $@ -- $(filter-out FORCE,$^)
@@ -206,7 +215,7 @@ clock-report:
 # Synthesis through global placement, then the constraint, macro and supply checks in both modes, and the
 # floorplan and scan targets.
 # The checks are separate targets, so that CI runs them side by side (make -j).
-ci-flow: ci-func ci-shift ci-floorplan $(REPORTS)/5_gpl.txt
+ci-flow: ci-func ci-shift ci-floorplan $(REPORTS)/5_gpl.txt $(REPORTS)/3_pdn_grid.txt
 	@grep -h "^CHECK" $(LOGS)/ci_func.log $(LOGS)/ci_shift.log
 
 ci-func ci-shift: ci-%: $(FLOW_DIR)/5_gpl.odb

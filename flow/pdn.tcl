@@ -295,7 +295,5 @@ foreach net_name {VDD VSS} {
 }
 puts "V8 arrays removed where they clashed with a larger one: $removed"
 
-check_power_grid -net VDD
-check_power_grid -net VSS
-
+# The grid's connectivity check takes about a minute a net, so it runs in flow/pdn_check.tcl beside the later stages.
 write_db $flow_dir/3_pdn.odb

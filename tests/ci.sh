@@ -25,17 +25,25 @@ step function signoff run signoff/psu.toml --only lock,design,bench,mutants,cove
 function_job=$!
 
 # FLOW
-# The early sign-off checks and the flow's own checks both read the placed database, so they run side by side.
+# The early sign-off run judges the constraints and the rows' taps on the database before placement, beside global
+# placement and the supply grid's connectivity check. The flow's own checks then read the placed database side by side.
 flow_side() {
-  step place make build/ci-flow/5_gpl.odb FLOW_DIR=build/ci-flow THREADS=8
-  if [ "$(cat build/ci/place.status)" = pass ]; then
-    step early signoff run signoff/psu.toml --early build/ci-flow/5_gpl.odb --out build/signoff/ci-early &
-    step flow-checks make -j 4 ci-flow FLOW_DIR=build/ci-flow THREADS=8
+  step scan make build/ci-flow/4_scan.odb FLOW_DIR=build/ci-flow THREADS=8
+  if [ "$(cat build/ci/scan.status)" = pass ]; then
+    step early signoff run signoff/psu.toml --early build/ci-flow/4_scan.odb --out build/signoff/ci-early -j 3 &
+    step place make -j 2 build/ci-flow/5_gpl.odb build/ci-flow/reports/3_pdn_grid.txt FLOW_DIR=build/ci-flow THREADS=8
+    if [ "$(cat build/ci/place.status)" = pass ]; then
+      step flow-checks make -j 4 ci-flow FLOW_DIR=build/ci-flow THREADS=8
+    else
+      echo fail > build/ci/flow-checks.status
+      echo "ci: flow-checks FAILED, no placed database"
+    fi
     wait
   else
-    echo fail > build/ci/early.status
-    echo fail > build/ci/flow-checks.status
-    echo "ci: early and flow-checks FAILED, no placed database"
+    for name in early place flow-checks; do
+      echo fail > "build/ci/$name.status"
+    done
+    echo "ci: early, place and flow-checks FAILED, no database before placement"
   fi
 }
 flow_side &
