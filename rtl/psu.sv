@@ -437,6 +437,17 @@ module psu #(
     .held_rdata      (held_rdata)
   );
 
+  // IDLE TERMS
+  // While a beat is in the lanes, its primitive lies between acceptance and issue, so the input, position or queue
+  // term is low as well: the lanes' term is never the only low one, and no port can tell it from a constant 1. Every
+  // bench run checks this on every cycle. Synthesis, the mutants and the gate-level runs leave the assertion out.
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (idle_lanes || !(idle_input && idle_position && idle_ring && idle_queue))
+        else $error("psu: the lanes' idle term is the only low idle term");
+    end
+  end
+
   psu_regs u_regs (
     .clk               (clk_core),
     .rst_n             (rst_n),
