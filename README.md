@@ -46,7 +46,8 @@ reason from a report, a review or a failing test. The one change since is
 commit 17f48a0: the rtl check of run r06 found 135 registers that held a
 constant or a copy of another bit, and the RTL now stores only the informative
 bits (proved equal to the old modules, and r06's netlist proved equal to the
-new synthesis). The outline follows from the frozen netlist (run r05): 12,084
+new synthesis). Commit 55b3565 adds one assertion to `psu` and no
+logic; synthesis reads the RTL without assertions. The outline follows from the frozen netlist (run r05): 12,084
 um2 of standard cells and 11,539 um2 of macros over 0.54, as a 2:1 rectangle
 long east to west, give a core of 295.92 x 147.96 um and, with a margin of
 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2. The floorplan takes
@@ -150,14 +151,17 @@ Open (each sign-off miss has its row in `signoff/pending`):
   units are the largest items.
 - One mutant survives that no port can observe: `u_regs.idle_lanes` stuck at
   1. While a beat is in the lanes its primitive is between acceptance and
-  issue, so the input, position or queue term is low as well. The bench now
-  reads STATUS on every read against its own record of work in flight, and
-  run `registers` reads it as a lone primitive's beat passes the lanes, for
-  beat delays of 0 to 47 cycles; a local RTL copy that drops a real idle term
-  fails there. The bench cannot reach inside the design (sign-off forbids
-  it), so the claim on the lanes' term itself was checked on every cycle of
-  the twelve runs by a probe outside the repository (74,164 cycles), not by a
-  committed assertion.
+  issue, so the input, position or queue term is low as well. The bench reads
+  STATUS on every read against its own record of work in flight, and run
+  `registers` reads it as a lone primitive's beat passes the lanes, for beat
+  delays of 0 to 47 cycles. Since commit 55b3565 an assertion in `psu` checks
+  on every cycle of every bench run that the lanes' term is never the only
+  low idle term (`signoff run --only design,bench`: 14 and 16 items passed; a
+  copy with the other four terms tied to 1 at their sources failed all
+  twelve runs on it).
+  The assertion is RTL that synthesis, the mutants and the gate-level runs
+  leave out; the design and the mutant draw are unchanged, so the mutant
+  still survives.
 - `LANES` = 2 is buildable but not tested by the top-level bench, which cannot
   override parameters.
 
@@ -190,7 +194,7 @@ command `signoff`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the database before placement, beside global placement |
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
 | `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`), the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
