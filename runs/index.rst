@@ -8,7 +8,7 @@ with parasitics from the global routes, hold at SS and FF. r06's are the
 flow's own final report, with parasitics extracted from a route that still had
 39,051 violations after one round (its DRC column is the router's count); the
 sign-off figures of r06 are in its record. r07's to r11's are the flow's report
-at global route, whose parasitics are estimated from placement, and the DRC column of r07, r09 and r10 is the router's count
+at global route, whose parasitics are estimated from placement, and the DRC column of r07, r09, r10 and r11's second line is the router's count
 after its first round. ct8 took r08's placement through the clock-tree stages only, and its figures are clock figures, in its record. r08's
 second line is its detailed route, timed on the extracted wires by the ECO stage before repair (hold at FF), with the router's
 count as DRC.
@@ -29,6 +29,7 @@ ct8    5d38151   clock tree           \-        \-        \-         \-        \
 r09    5d38151   detailed route (1)   0         0         +5.1       0         29,093  27,829       ``r09-global-route``
 r10    e5ebeaa   detailed route (1)   0         0         +8.7       0         25,537  27,858       ``r10-route``
 r11    cc5e0bd   global route         0         0         +12.6      0         \-      27,896       ``r11-hold-margin``
+r11    45d776c   detailed route (1)   \-        \-        \-         0         26,233  \-           ``r11-route``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 
 Area is the synthesized standard-cell area for r01 and the placed design area

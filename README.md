@@ -47,7 +47,8 @@ commit 17f48a0: the rtl check of run r06 found 135 registers that held a
 constant or a copy of another bit, and the RTL now stores only the informative
 bits (proved equal to the old modules, and r06's netlist proved equal to the
 new synthesis). Commit 55b3565 adds one assertion to `psu` and no
-logic; synthesis reads the RTL without assertions. The outline follows from the frozen netlist (run r05): 12,084
+logic; synthesis reads the RTL without assertions, and the netlist of commit
+6926608 is byte for byte that of commit 45d776c. The outline follows from the frozen netlist (run r05): 12,084
 um2 of standard cells and 11,539 um2 of macros over 0.54, as a 2:1 rectangle
 long east to west, give a core of 295.92 x 147.96 um and, with a margin of
 2.16 um, a die of 300.24 x 152.28 um, or 45,720.5 um2. The floorplan takes
@@ -64,7 +65,7 @@ them, and the locked limits hold the die area as a goal.
 | port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
 | clock slew | at most 60 ps at TT | sign-off with the builder's tree: 223 ps on 56 clock pins (r06). Own tree, estimate on placement: 20.3 ps at TT, 30.4 ps at SS on global-route wires | r06 sign-off; ct8 |
 | global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r07, r08, r09, r10 |
-| detailed route | no violation | no violation after seven rounds (router's count), 4 h 46 min at eleven threads, 41.0 GB; first round 28,486 (r06: 39,051), second 2,802, third 1,492; sign-off has not read it (r08). First round with the `pt_in` detour removed: 25,537, half the M6 markers over the macros (r10) | r08, `runs/r08-detailed-route.rst`; r10, `runs/r10-route.rst` |
+| detailed route | no violation | no violation after seven rounds (router's count), 4 h 46 min at eleven threads, 41.0 GB; first round 28,486 (r06: 39,051), second 2,802, third 1,492; sign-off has not read it (r08). First round with the `pt_in` detour removed: 25,537, half the M6 markers over the macros (r10); with 15 ps of hold margin at the clock tree: 26,233 (r11) | r08, `runs/r08-detailed-route.rst`; r10, `runs/r10-route.rst`; r11, `runs/r11-route.rst` |
 | LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
 | static IR drop | at most 3% a rail | sign-off: 11.98% on VDD, 11.46% on VSS, r06's grid; estimate before routing with the new grid (default activity): mean 6.1 and 8.0 mV, worst 64 and 65 mV (10.2% and 10.3% of 0.63 V) | r06 sign-off; r08, `make ir-estimate` |
 | slew and capacitance | Liberty's and the SDC's limits | 373 pins over the slew limit at SS, worst 0.72 ns on a pass-through input; one output over its capacitance limit | r06 |
@@ -72,11 +73,11 @@ them, and the locked limits hold the die area as a goal.
 | synthesized cells | about 50,000 planned, at most 100,000 | 91,686 (r06: 91,425) | r08, RTL of commit 17f48a0 |
 | starting utilization | 54% | 53.95% | r06 |
 | SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 4556556 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 4556556 |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 6926608 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 6926608 |
 | scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
 | result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 10 of 10 steps in 1,058 s, beside a helper's clock-tree runs (commit 3f18f08: 1,397 s beside a global route, a DRC run and a grid test) | commit 4556556 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 677 s on a new machine, beside run r12's placement stages at eight threads (commit 4556556: 1,058 s; the previous hand-in's CI run: 1,218 s, over the limit, with the early sign-off after placement) | commit 6926608 |
 
 ## Closed and open
 
