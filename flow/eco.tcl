@@ -233,7 +233,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # nets at a violation (mode 0), up to DRT_END_ITER rounds in all. Shapes cost 8 and markers 32, and the workers'
 # offsets cycle from round to round.
 # With nothing to route, the detailed router would still check the whole design again, which takes minutes.
-if {$unrouted > 0} {
+proc eco_route {} {
+  global reports
   detailed_route -output_drc $reports/12_eco_drc.rpt -single_step_dr -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 true
   set offsets {0 -2 -4 -1 -3 -5 -6}
@@ -242,6 +243,50 @@ if {$unrouted > 0} {
     puts "ECO route round $round: [drt::detailed_route_num_drvs] violations"
   }
   drt::step_end
+}
+
+# The router can stop with DRT-1231 on a pin that it finds no access point for, also on a net that the repair did
+# not touch, whose old wires block the pin (sign-off's closing notes). Those nets lose their wires too, and the
+# route starts again, up to three times; any other error, or a DRT-1231 line that names no pin found here, ends the
+# stage.
+proc find_iterm {name} {
+  global block
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin]} {
+    return NULL
+  }
+  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name] [string map {\\[ [ \\] ]} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm $pin]
+    }
+  }
+  return NULL
+}
+
+if {$unrouted > 0} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {eco_route} error_text]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lmap {line pin} [regexp -all -inline {No access point for (\S+) \(} $route_log] {set pin}]
+    if {$error_text ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
+      error "ECO route, attempt $attempt: $error_text"
+    }
+    foreach pin [lsort -unique $pins] {
+      set iterm [find_iterm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO route, attempt $attempt: $error_text, and no net found for $pin"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO route attempt $attempt stopped at $pin: net [[$iterm getNet] getName] loses its wires"
+    }
+  }
   puts "ECO route: [drt::detailed_route_num_drvs] violations left"
 } else {
   puts "No net to route"
