@@ -3,6 +3,8 @@
 # outside CI. Each step runs whatever the one before it gave, and the target fails if any of them did.
 SIGNOFF_OUT ?= build/signoff/psu
 SIGNOFF_JOBS ?= 8
+# The stages run in order; the reports, pictures and the grid check of a stage run beside the stages after it.
+SIGNOFF_FLOW_JOBS ?= 3
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check compares with later.
 SIGNOFF_ARGS ?=
 
@@ -11,7 +13,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	@mkdir -p $(REPORTS)
 	@status=0; \
-	$(MAKE) --no-print-directory final FLOW_DIR=build/flow || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) final FLOW_DIR=build/flow || status=1; \
 	signoff run signoff/psu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
 	tail -n 3 $(REPORTS)/signoff.txt; \
 	for check in check-db check-reset-x check-scan report-stall views; do \
