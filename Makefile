@@ -3,8 +3,10 @@ THREADS ?= 8
 # Detailed routing runs alone, so it takes more of the 15 cores.
 DRT_THREADS ?= 12
 DRT_END_ITER ?= 64
-# The router's own schedule (default), or repair: see flow/drt.tcl.
-DRT_SCHEDULE ?= default
+# repair: one full round, then rounds that rip up only nets at a violation (flow/drt.tcl); default: the router's
+# own schedule. In run r12 the repair schedule routed to no violation in four rounds and 2 h 05 min (26,233, 425,
+# 9, 0), where the router's own schedule took seven rounds and 4 h 46 min in run r08.
+DRT_SCHEDULE ?= repair
 LANES ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC ?= constraints/func.sdc
