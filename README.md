@@ -207,9 +207,9 @@ A stage is redone when the content of its inputs changes, and the thread
 counts are fixed so that runs repeat: `THREADS` (default 8) for every stage
 but detailed routing, which runs alone and takes `DRT_THREADS` (default 12).
 `DRT_END_ITER` is the detailed router's last round, counted from 0 (default
-64). `DRT_SCHEDULE=repair` replaces the router's own schedule by one full
-round and then rounds that rip up only nets at a violation (on trial, see
-`flow/drt.tcl`). Every tool call adds its wall time and peak memory to
+64). `DRT_SCHEDULE` is `repair` by default: one full round, then rounds that
+rip up only nets at a violation (`flow/drt.tcl`); `default` gives the router's
+own schedule. Every tool call adds its wall time and peak memory to
 `build/flow/logs/stages.txt`, and the run table prints them.
 
 ## Documents
