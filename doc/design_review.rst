@@ -140,35 +140,39 @@ the run or test that covers the fix, or says what is still open.
 point     failing case                                        fix                                                 covered by
 ========  ==================================================  ==================================================  ====================================
 P1        ``make signoff`` from a clean checkout took 1 h     fill cells go in after detailed routing, so the     run r07 (stage times in its record);
-          36 min to global route, 2 h 10 min for one          router works on about 90,000 instances instead of   open: the whole of ``make signoff``
-          router round at 38 GB and 65 min of sign-off:       250,000; detailed routing takes 12 threads          inside six and a half hours
-          more than a session                                 (``DRT_THREADS``); every tool call logs its wall
-                                                              time and peak memory (``logs/stages.txt``)
+          36 min to global route, 2 h 10 min for one          router works on about 90,000 instances instead of   run r12 from a clean checkout: 1 h
+          router round at 38 GB and 65 min of sign-off:       250,000; detailed routing takes 12 threads          24 min to the router, 2 h 05 min of
+          more than a session                                 (``DRT_THREADS``); every tool call logs its wall    detailed routing; open: the whole
+                                                              time and peak memory (``logs/stages.txt``); the     of ``make signoff`` inside six and
+                                                              router rips up only nets at a violation after its   a half hours (``r12-clean-flow``)
+                                                              first round (``DRT_SCHEDULE=repair``); reports run
+                                                              beside the next stage
 P2        one router round left 39,051 violations, 10,872     ``flow/drc_map.py`` maps the markers: most sit      run r07 (router count per round);
-          of them end-of-line keep-outs on M2                 away from stacks and macros, but 60% of the M3      open: a route with no violation
+          of them end-of-line keep-outs on M2                 away from stacks and macros, but 60% of the M3      run r12: no violation after four
                                                               shorts and most M6 spacing markers lie beside
-                                                              stacks, the M6 ones over the macros; the grid
-                                                              below cuts the rail stacks by a third
+                                                              stacks, the M6 ones over the macros; the grid       rounds (26,233, 425, 9, 0), router's
+                                                              below cuts the rail stacks by a third               count
 P3        the grid dropped a stack at every rail under        narrow M8 straps on their own rails, M9 straps of   ``make ir-estimate`` on r07's
           every M9 strap, its M8 straps were cut at every     2 um, rails tapped every 17.28 um, M8 over the      placement (specification, power
-          stack of the other net, and static drop read 12%    macros with bridges at their edges, and a stack     grid); open: sign-off ir on a
-                                                              under every M9 strap on rails that end at a macro;  routed design
-                                                              derived in the specification
+          stack of the other net, and static drop read 12%    macros with bridges at their edges, and a stack     grid); run r12s sign-off on a clean
+                                                              under every M9 strap on rails that end at a macro;  route: 5.48% and 5.09%, worst at
+                                                              derived in the specification                        the east edge; open: 3% a rail
 P4        the builder's tree hung ten east-edge leaves on     an own tree (specification, clock tree): an H-tree  run ct8 on r08's placement: port
           one 257 um net (134 ps of wire delay, 403 ps of     trunk with ladders and group buffers balanced on    registers within 36 ps of the mean
           slew); r06's sign-off put the east pass-through     port registers, local nets parted at macro edges    at every corner and 33 ps at global
           stage 121.7 ps after the mean, 307 of 3,520 port    and kept within 30 and 60 um, no horizontal clock   route (``make clock-report``); open:
           registers over 50 ps, and clock slew at 223 ps at   run beside a macro, and SRAM clock pins 50 to 60    sign-off clocks on a detailed route
           TT                                                  ps ahead at FF
-P5        setup was met with no margin at global route,       margins derived from r06's endpoint slack (30 ps    ECO stage on the flow's gcd example
-          and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the       to a clean route; open: the stage
-                                                              ECO); a scripted ECO stage (``make eco``) repairs   on psu after a clean route
-                                                              setup and hold on the extracted routed design
+P5        setup was met with no margin at global route,       margins derived from r06's endpoint slack (30 ps    run r12: +34.7 ps setup and -1.0 ps
+          and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the       hold on the extracted clean route,
+                                                              ECO); a scripted ECO stage (``make eco``) repairs   +21.6 and +6.0 ps after the ECO's
+                                                              setup and hold on the extracted routed design       repair; open: the ECO's route,
+                                                                                                                  stopped in its first round
 P6        setup -120.2 ps and slew up to 0.72 ns on           on r08's clean route ``pt_in`` still missed by      run r10 at global route: 1.027 m of
           ``pt_in`` inputs                                    40.4 ps: design repair after global placement had   wire against r09's 1.212 m, setup
-                                                              buffered every input out to where the placer left   +22.6 ps against +7.6 ps; open: the
-                                                              stage 1, and moving the flops to the east strip     extracted reading on r10's route
-                                                              left each input 350 um west and back; the buffers
+                                                              buffered every input out to where the placer left   +22.6 ps against +7.6 ps; run r12s
+                                                              stage 1, and moving the flops to the east strip     sign-off: setup met, 3 pins over
+                                                              left each input 350 um west and back; the buffers   slew, none on ``pt_in``
                                                               between port buffer and flop now come out (commit
                                                               e5ebeaa)
 P7        135 registers constant or copies of another bit     the RTL stores only the informative bits, and       ``signoff run --only rtl`` on the

@@ -30,7 +30,12 @@ r09    5d38151   detailed route (1)   0         0         +5.1       0         2
 r10    e5ebeaa   detailed route (1)   0         0         +8.7       0         25,537  27,858       ``r10-route``
 r11    cc5e0bd   global route         0         0         +12.6      0         \-      27,896       ``r11-hold-margin``
 r11    45d776c   detailed route (1)   \-        \-        \-         0         26,233  \-           ``r11-route``
+r12    6926608   detailed route       0         0         -1.0       0         0       27,896       ``r12-clean-flow``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
+
+r12's line is the ECO stage's reading of its clean route on extracted parasitics before repair, hold at FF, with
+the router's count as DRC and the area of its global route; the sign-off of that route, run r12s, is in the same
+record.
 
 Area is the synthesized standard-cell area for r01 and the placed design area
 with the macros for the others. r01 and r02 ran with the flow scripts as they

@@ -10,34 +10,35 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-![Routed design, signal wires coloured by layer](runs/r08-route-layout.png)
+**The design is not signed off.** Run r12 (`runs/r12-clean-flow.rst`) took
+the frozen RTL from a clean checkout of commit 6926608, on a machine that had
+lost every earlier database, through every stage to a detailed route with no
+violation: 1 h 24 min to the router at eight threads, and 2 h 05 min of
+detailed routing at twelve, in four rounds of the repair schedule (26,233,
+425, 9 and 0 violations), against run r08's seven rounds and 4 h 46 min.
+Its ECO stage repaired hold on the extracted wires, but its incremental route
+was stopped in its first round so that `signoff run` could read, within the
+session, the final database written from the route before the ECO (run
+r12s). There DRC, LVS and setup at SS pass for the first time; hold at FF
+misses by 0.97 ps on one endpoint (the endpoint that the ECO repairs), three
+pins are up to 10.7 ps over the slew limit, 14 `scan_out` ports have no
+buffer, and static drop reads 5.48% on VDD and 5.09% on VSS against 3% (r06:
+12%). Its routing, clocks, exceptions, constrained, sdc and record classes
+were still running, in the timing audits, when the session had to land, so
+their results on this route are not known. Every miss stands in `signoff/pending`
+with its figure. The figures come from run r06 (commit 35a4a50), run r08
+(commit b8ca737 with the margins of commit b7cea0f, routed from a clone of
+commit 1d2be20), run ct8 (the tree of commit 5d38151 on r08's placement), runs
+r09 to r11 (clones of commits 5d38151, e5ebeaa, cc5e0bd and 45d776c) and run
+r12 (a clean clone of commit 6926608), each named in the table.
 
-The picture shows run r08 after detailed routing with no violation (router's
-count, `runs/r08-detailed-route.rst`): M2 blue, M3 green, M4 orange, M5 red,
-M6 purple, M7 teal. M6 carries the pass-through bus east to west over the
-macros, which block M1 to M4. Run r06's picture after one router round is
-`runs/r06-layout.png`.
+![Routed design, signal wires coloured by layer](runs/r12-route-layout.png)
 
-**The design is not signed off.** Run r06 took the frozen RTL from a clean
-checkout through every stage to GDS and ran `signoff run` on it, with one round
-of detailed routing instead of 64; every miss stands in `signoff/pending` with
-its figure, and `runs/r06-first-signoff.rst` is its record. Since then the
-supply grid has been rebuilt (run r07 routed one round with the first version,
-`runs/r07-grid-and-route.rst`), the fill cells go in after routing, global
-route holds margins derived from r06, an ECO stage repairs the routed design,
-and `make views` writes the hand-off views. Run r08 routed the rebuilt grid
-with no router violation (`runs/r08-detailed-route.rst`), and the flow now
-builds its own clock tree (run ct8). Run r09 took the own tree to global route
-and showed that every `pt_in` input ran about 350 um west and back through
-stale placement buffers (`runs/r09-global-route.rst`); with these removed, run
-r10's global route needs 15% less wire (`runs/r10-route.rst`). Sign-off has
-not read a route of the current flow yet, so the sign-off figures below are
-still r06's. The figures come from run r06 (commit 35a4a50), run r07 (a clone
-of commit de08ff4), run r08 (commit b8ca737 with the global-route margins of
-commit b7cea0f, routed from a clone of commit 1d2be20), run ct8 (the tree of
-commit 5d38151 on r08's placement), run r09 (a clone of commit 5d38151) and
-run r10 (a clone of commit e5ebeaa from r09's placement), each named in the
-table.
+The picture shows run r12's route before the ECO, the database that
+sign-off read in run r12s: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 teal.
+M6 carries the pass-through bus east to west over the macros, which block M1
+to M4. Run r08's route is `runs/r08-route-layout.png` and run r06's, after one
+router round, `runs/r06-layout.png`.
 
 ## RTL freeze and outline
 
@@ -59,25 +60,26 @@ them, and the locked limits hold the die area as a goal.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | sign-off: -120.2 ps on 207 endpoints, TNS -3.12 ns, on a route with 39,051 violations (r06). Clean route, the flow's reading before the ECO: -40.4 ps on 168 endpoints, TNS -1.33 ns, the worst from `pt_in` to the east pass-through stage; after the ECO's repair, before its incremental route: -3.1 ps on one clock-gate enable (r08). Global route after repair, on the router's estimates, with the `pt_in` detour removed: +22.6 ps, against +7.6 ps with it (r10, r09) | r06, `make signoff DRT_END_ITER=0` at commit 35a4a50; r08, `runs/r08-detailed-route.rst`; r09, r10 |
-| hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off: -9.6 ps at FF on 14 endpoints, TNS -34.5 ps (r06). Clean route, the flow's reading before the ECO: +3.7 ps at FF, +17.8 ps at SS (r08) | r06; r08 |
+| setup slack at SS in `func` | not negative, extracted parasitics | sign-off on a clean route before the ECO: met in both modes at SS, TT and FF (r12s); the ECO stage's reading of the same route: +34.7 ps at SS, on the reset synchronizer's output to an SRAM write-data pin (r12). Earlier: -120.2 ps on 207 endpoints on a route with 39,051 violations (r06 sign-off); -40.4 ps from `pt_in` on a clean route with the detour (r08) | r12s, `signoff run` on r12's route; r12, `runs/r12-worst-paths.txt`; r06; r08 |
+| hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off before the ECO: -0.97 ps at FF on 1 of 32,324 endpoints in both modes, +1.6 ps at SS (r12s); the ECO's repair: +6.0 ps at FF on extracted wires with estimates on 59 changed nets, not routed (r12). r06: -9.6 ps on 14 | r12s; r12; r06 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
 | port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
 | clock slew | at most 60 ps at TT | sign-off with the builder's tree: 223 ps on 56 clock pins (r06). Own tree, estimate on placement: 20.3 ps at TT, 30.4 ps at SS on global-route wires | r06 sign-off; ct8 |
 | global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r07, r08, r09, r10 |
-| detailed route | no violation | no violation after seven rounds (router's count), 4 h 46 min at eleven threads, 41.0 GB; first round 28,486 (r06: 39,051), second 2,802, third 1,492; sign-off has not read it (r08). First round with the `pt_in` detour removed: 25,537, half the M6 markers over the macros (r10); with 15 ps of hold margin at the clock tree: 26,233 (r11) | r08, `runs/r08-detailed-route.rst`; r10, `runs/r10-route.rst`; r11, `runs/r11-route.rst` |
-| LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | 2,127 shorts, VDD to VSS among them | r06 |
-| static IR drop | at most 3% a rail | sign-off: 11.98% on VDD, 11.46% on VSS, r06's grid; estimate before routing with the new grid (default activity): mean 6.1 and 8.0 mV, worst 64 and 65 mV (10.2% and 10.3% of 0.63 V) | r06 sign-off; r08, `make ir-estimate` |
-| slew and capacitance | Liberty's and the SDC's limits | 373 pins over the slew limit at SS, worst 0.72 ns on a pass-through input; one output over its capacitance limit | r06 |
+| detailed route | no violation | no violation after four rounds of the repair schedule (26,233, 425, 9, 0) in 2 h 05 min at twelve threads, 35.5 GB (r12, router's count); sign-off's routing check had not reported when the session landed (r12s). r08: seven rounds of the router's own schedule, 4 h 46 min | r12, `runs/r12-clean-flow.rst`, `runs/r12-drt-rounds.txt`; r08 |
+| LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | pass: 7 of 8 items, the eighth asking to remove the pending row of r06's 2,127 shorts (r12s) | r12s |
+| DRC (the kit's deck in `signoff`) | no judged marker | pass on 100 of the die's 496 windows, the fourth item asking to remove r06's pending row; 33,053 markers in 19 rules that the kit's own cells break too are not judged (r12s) | r12s |
+| static IR drop | at most 3% a rail | sign-off: 5.48% on VDD (38.4 mV) and 5.09% on VSS (35.6 mV), both worst at the east edge (r12s); r06's grid: 11.98% and 11.46% | r12s; r06 |
+| slew and capacitance | Liberty's and the SDC's limits | 3 pins over the slew limit at SS, worst 0.3307 ns against 0.32 on a scan input; no capacitance miss (r12s). r06: 373 pins, worst 0.72 ns | r12s; r06 |
 | throughput with `rast_ready` low on a quarter of cycles, result (a) | at least 245 | 249.8 on the RTL and on r06's final netlist, seed 1, ready low in 2,122 of 8,674 cycles | `make throughput`, `runs/result-a-throughput.rst` |
 | synthesized cells | about 50,000 planned, at most 100,000 | 91,686 (r06: 91,425) | r08, RTL of commit 17f48a0 |
 | starting utilization | 54% | 53.95% | r06 |
 | SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI run of commit 6926608 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI run of commit 6926608 |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI runs of commits 6926608 and fa67097 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI runs of commits 6926608 and fa67097 |
 | scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
 | result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 677 s on a new machine, beside run r12's placement stages at eight threads (commit 4556556: 1,058 s; the previous hand-in's CI run: 1,218 s, over the limit, with the early sign-off after placement) | commit 6926608 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 886 s beside run r12s's sign-off (commit fa67097, the code of this README's commit); 677 s beside run r12's placement stages (commit 6926608); the previous hand-in's CI run took 1,218 s, over the limit, with the early sign-off after placement | commits fa67097, 6926608 |
 
 ## Closed and open
 
@@ -93,52 +95,37 @@ wires pass on it.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- Sign-off on a full route. Run r06 had one round and left 39,051
-  violations, so routing, DRC and LVS failed there, and the slack, slew, IR
-  and clock figures, which read the extracted wires, are still r06's. Run r08
-  (builder's tree, grid of commit b8ca737) has now routed with no violation in
-  seven rounds (`runs/r08-detailed-route.rst`), but its final database and
-  sign-off did not run in the session. Run r09 (commit 5d38151, own clock
-  tree, grid of commit 1eea530) ran one router round, and run r10 (r09 with
-  the `pt_in` detour removed) is the route in progress (`runs/r10-route.rst`).
-- `make signoff` from a clean checkout inside six and a half hours: r07's
-  stages took 1 h 21 min to global route at eight threads, and r08's detailed
-  route took 4 h 46 min at eleven (its second round 1 h 53 min). With r06's
-  65 minutes of sign-off that adds up to 7 h 12 min before the ECO stage, the
-  final database and the views, so the flow as it stands does not fit. The
-  router's own schedule reroutes every net in its first three rounds (4 h 06
-  min of r08's route), and the ECO's incremental route did the same on the
-  routed design. The ECO now routes only the changed nets and then repairs at
-  violations (commit d2d429f, on the gcd example so far), and
-  `DRT_SCHEDULE=repair` does the same for the main route after one full round.
-  On r10 its second round reached 60% in 43 min against 61 min for r08's
-  second round under the router's own schedule, but the route was stopped
-  there at the end of the session; it is not the default. Hold repair to 15 ps at the
-  clock tree took 20 minutes off the global-route stage (run r11). jemalloc
-  did not lower the router's peak memory, so the thread count stays at twelve.
-- Setup at SS: of r06's 207 misses, 32 start at `pt_in` and 174 cross nets
-  the route shorted; one clean SRAM address path missed by 16.6 ps. Hold at
-  FF: -9.6 ps on 14 clean endpoints. Global route now holds 30 ps of setup and
-  15 ps of hold, and the ECO stage repairs on extracted wires. On r08's clean
-  route the worst setup paths still started at `pt_in` (-40.4 ps before the
-  ECO); their cause, a detour through stale placement buffers, is removed
-  (commit e5ebeaa), and r10 is the first route without it. The ECO stage has
-  not yet run to the end on a routed psu.
-- IR drop: 12% on each rail at r06 with a grid whose M8 was cut at every
-  stack. The new grid halves the mean drop in OpenROAD's estimate before
-  routing, whose worst cells (64 and 65 mV) rest on the default activity;
-  sign-off has not read it on a routed design.
+- Sign-off of the final database. Run r12s read run r12's clean route
+  before the ECO (`runs/r12-clean-flow.rst`): DRC, LVS and setup pass there,
+  and the misses are the ones below. The ECO stage, which repairs the one hold
+  miss and the slew pins, has not finished its incremental route on psu, so no
+  database after the ECO has been signed off.
+- `make signoff` from a clean checkout inside six and a half hours: r12
+  took 1 h 24 min to the router at eight threads (12 min of it in reports,
+  which now run beside the next stage) and 2 h 05 min of detailed routing,
+  3 h 29 min to a clean route. That leaves about three hours for the ECO, the
+  final database, sign-off (65 min at r06; more than 70 min at ten jobs on
+  r12's route, unfinished) and the views. The ECO's incremental route is the
+  open part: its first round covers the whole design whatever the rip-up
+  mode, 40% in 33 min at eight threads for 59 nets, at 34 GB with both
+  modes' timing in the same session.
+- Hold at FF: -0.97 ps on one endpoint before the ECO (r12s), which the ECO
+  repairs to +6.0 ps on estimates (r12); r06 missed by 9.6 ps on 14.
+- Slew: three pins up to 10.7 ps over the limit at SS (r12s), one of whose
+  nets the ECO buffers. Port buffers: 14 `scan_out` ports meet a flop with no
+  buffer, because the scan stitching (`flow/chains.py`) connects each port
+  to its chain's last flop after the ports were buffered; not fixed yet.
+- IR drop: 5.48% on VDD and 5.09% on VSS against 3% on r12's route, with the
+  new grid (r06: 12% a rail). Both worst points lie at the east edge, at x
+  289 to 297 um; their cause has not been read yet.
 - Clock: with the builder's tree, r06's sign-off put the east pass-through
   stage's flops 121.7 ps after the port registers' mean at SS (limit 50 ps)
-  and read 223 ps of clock slew at TT (limit 60 ps). The flow now builds its
-  own tree (commit 5d38151, specification, section Clock tree): in run ct8 on
+  and read 223 ps of clock slew at TT (limit 60 ps). The flow builds its own
+  tree since commit 5d38151 (specification, section Clock tree): in run ct8 on
   r08's placement every port register lies within 36 ps of the mean at every
   corner on placement estimates and within 33 ps at SS on global-route wires,
-  with 20.3 ps of clock slew at TT. No route with this tree exists yet, so
-  sign-off's `clocks` check has not read it.
-- The M8 minimum-length and V3 spacing markers of r06 beside the grid's
-  stacks: r06's M8 straps were cut into short pieces there; the new grid keeps
-  them whole but has not been through the DRC deck.
+  with 20.3 ps of clock slew at TT. Run r12 routed this tree, but sign-off's
+  `clocks` check on it had not reported when the session landed.
 - No `runs/signoff.csv` yet, so the `record` check has nothing to compare with.
 - The ring's 256 tag slots have no region of their own and spread over the
   north band; the binding path from the release tag register to the open-tag
@@ -199,7 +186,7 @@ command `signoff`.
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
 | `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`), the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
-| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above, the hand-off views and the run table; it takes hours and runs outside CI (run r06, with one router round: about 4 h to GDS, 65 minutes of sign-off) |
+| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above, the hand-off views and the run table; it takes hours and runs outside CI (run r12: 3 h 29 min to a clean route from a clean checkout; run r06: 65 minutes of sign-off) |
 | `make clock-report CLOCK_DB=9_cts.odb` | latency, port registers by edge, SRAM lead and clock slew of a database in `build/flow`, one session a corner; `CLOCK_ROUTE=1` reads a tree on global-route wires. A report only: it fails when a session fails, not on a limit |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
