@@ -91,7 +91,8 @@ modes, the flow from synthesis to GDS with an ECO stage on the routed
 database, the hand-off views and their model check (`runs/r06-views-model-check.rst`),
 the integration notes, and result (a). Run r06 went through every stage to GDS
 and through `signoff run`; the sign-off checks that do not read the routed
-wires pass on it.
+wires pass on it. Run r12 routed with no violation from a clean checkout,
+and sign-off of that route passed DRC, LVS and setup (run r12s).
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
