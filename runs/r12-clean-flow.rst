@@ -142,7 +142,7 @@ and mutants. The others:
   points (r06: 11.98% and 11.46%). Both worst points lie at the east edge.
 
 The routing, clocks, exceptions, constrained, sdc and record classes had not
-reported at 18:49, 69 minutes in, with two timing audits still running on one
+reported at 18:56, 76 minutes in, with two timing audits still running on one
 thread each, when the session had to land; the run was stopped there, so
 their results on this route are not known.
 
