@@ -115,7 +115,7 @@ $(FLOW_DIR)/7_tree.odb: $(FLOW_DIR)/7_tree.sha
 	STAGE_INPUT=6_dpl.odb THREADS=$(THREADS) $(OPENROAD) flow/tree.tcl > $(LOGS)/7_tree.log 2>&1 \
 	  || { tail -20 $(LOGS)/7_tree.log; false; }
 
-$(FLOW_DIR)/8_chains.sha: $(FLOW_DIR)/7_tree.odb flow/chains.py $(COMMON) FORCE
+$(FLOW_DIR)/8_chains.sha: $(FLOW_DIR)/7_tree.odb flow/chains.py flow/port_buffers.tcl $(COMMON) FORCE
 	@$(STAMP) $@ -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/8_chains.odb: $(FLOW_DIR)/8_chains.sha

@@ -140,6 +140,13 @@ for index, chain in enumerate(chains):
             odb.dbNet_destroy(old)
     output.connect(source)
 
+# OUTPUT PORT BUFFERS
+# Each scan_out port gets a buffer of its own before it, as buffer_ports in gpl.tcl gave every other output, and the
+# clock tree stage's legalization places it (flow/port_buffers.tcl).
+if design.evalTclString(f"catch {{source {scripts}/port_buffers.tcl; buffer_output_ports}} message") != "0":
+    sys.exit(f"chains: flow/port_buffers.tcl: {design.evalTclString('set message')}")
+print(f"output port buffers added: {design.evalTclString('set message')}")
+
 # REPORT
 report_path = f"{flow_dir}/reports/8_chains.txt"
 os.makedirs(os.path.dirname(report_path), exist_ok=True)

@@ -130,6 +130,13 @@ foreach net [$block getNets] {
   }
 }
 
+# OUTPUT PORT BUFFERS
+# A port that reaches the routed design without its own buffer gets one here (flow/port_buffers.tcl). Run r12's
+# route, stitched before chains.py buffered the scan outputs, has 14 such ports.
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+set port_buffers [buffer_output_ports]
+puts "Output port buffers added: [llength $port_buffers] ([join $port_buffers {, }])"
+
 # TIMING REPAIR AT SS AND FF IN BOTH MODES
 # The global router notes every net that the repair and the legalization touch, from here to -end_incremental.
 # With both corners loaded, the port budgets count from another register than in sign-off's sessions of one corner

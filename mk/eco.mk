@@ -8,7 +8,7 @@
 
 eco: $(FLOW_DIR)/12_eco.odb
 
-$(FLOW_DIR)/12_eco.sha: $(FLOW_DIR)/11_drt.odb flow/eco.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(FLOW_DIR)/12_eco.sha: $(FLOW_DIR)/11_drt.odb flow/eco.tcl flow/port_buffers.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	@$(STAMP) $@ THREADS=$(THREADS) DRT_END_ITER=$(DRT_END_ITER) ALLOCATOR=jemalloc -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sha
