@@ -204,10 +204,12 @@ The static drop analysis feeds each rail at bumps 50 um apart on its M9
 straps, VDD and VSS interleaved, as a fine-pitch bump array over the block
 would. Each bump's 16 um pad joins the strap under it, which the sign-off
 configuration's ``[power]`` sources give as three points 6 um apart along the
-strap. The bumps sit over r06's outline at 18 VDD positions (x of 25.92,
+strap. The bumps sit over the frozen outline at 18 VDD positions (x of 25.92,
 77.76, 120.96, 172.80, 224.64 and 276.48 um, y of 25, 75 and 125 um) and
-15 VSS positions (x of 47.52, 99.36, 151.20, 203.04 and 246.24 um, y of 50,
-100 and 149.2 um, the last row's pads cut by the north edge).
+18 VSS positions (x of 47.52, 99.36, 151.20, 203.04, 246.24 and 298.08 um,
+y of 50, 100 and 149.2 um; the last row's pads are cut by the north edge and
+the last column's by the east edge). The VSS column at 298.08 um joined the
+array after run r12s (Stonecrop-PSU specification, section Power grid).
 
 The top level must provide:
 
@@ -215,8 +217,8 @@ The top level must provide:
   point as an ideal source on the strap, so the resistance of the bump and its
   via stack belongs to the top level's share of the drop;
 - the current: run r06's sign-off power of 108.0 mW at TT is 154 mA on each
-  rail at 0.7 V, about 8.6 mA at each VDD point and 10.3 mA at each VSS point
-  if the points share it evenly (an estimate; the analysis does not report the
+  rail at 0.7 V, about 8.6 mA at each of the 18 bumps of either net
+  if the bumps share it evenly (an estimate; the analysis does not report the
   current of each point);
 - its own share of the drop. The specification's limit of 3% per rail is the
   block's alone, counted from the feed points, and the top level's drop up to

@@ -546,8 +546,13 @@ Structure
   feeds, and the input of each leaf buffer of the ungated registers (713 top sinks on run r08's placement). Below its
   pin, each keeps the latency that its local tree has, from 24 ps (one leaf buffer) to 209 ps (a gate whose 256
   registers spread over 230 um).
-- Ladders and groups. Each region tap drives a ladder, a row of buffers that delays the clock in steps of about
-  17 ps at SS. A top sink hangs on a group buffer, which serves at most 12 top sinks of one zone and sits at
+- Ladders and groups. Each region tap drives a ladder, a chain of buffers that delays the clock in steps of about
+  17 ps at SS. Each step sits 1 um east of the one before it and two rows above it (below the tap where the core
+  ends), so that no two steps of a ladder share a rail. Laid along the tap's row as in run r12, the ladders put up
+  to 67 steps on one row; the four rows around y = 89 um drew 1.04 mW for their ladder steps, where a row's mean is
+  0.11 mW, and held the worst static drop of run r12s (38.4 mV on VDD). On r12's placement the stacked ladders
+  keep at most 10 steps on a row, and the tree's balance is unchanged (mean 470.7 ps, deviation 6.2 ps, against
+  471.5 and 6.3 ps). A top sink hangs on a group buffer, which serves at most 12 top sinks of one zone and sits at
   their centre. The group buffer is fed from one point of its region's chain, which is the tap, a ladder step,
   or a trunk buffer above the tap that lies within 40 um of the sink. The point is chosen so that the sink's
   registers arrive at the register mean. A sink with a deep local tree takes an early point, and a single leaf
@@ -1143,7 +1148,15 @@ the V8 width rule, so the smaller of two clashing arrays is removed (79 in the
 grid).
 
 Each rail is fed as the chip's bumps would feed it: bumps 50 um apart with VDD
-and VSS interleaved, each with a 16 um pad on the M9 strap under it. We take
+and VSS interleaved, each with a 16 um pad on the M9 strap under it: VDD
+bumps centred on (25, 25) um and VSS bumps on (50, 50) um, each moved to the
+nearest M9 strap of its net. Every bump whose centre lies inside the die
+counts, its pad cut by the edge where it reaches past it: the VSS row at
+y = 150 um and the VSS column at x = 300 um (on the strap at 298.08 um). The
+VSS row at y = 0 and the column at x = 0 lie on the die's edge and are left
+out. Until run r12s the column at x = 300 um was missing, so that the east
+strip took its VSS current from the column at 246.24 um, 52 um away, and read
+27 to 36 mV of drop there. We take
 50 um because it is a usual pitch for the fine-pitch bump arrays over the dense
 logic of a discrete GPU. A coarse array of 150 um or more would put one or two
 bumps of each net over the block, so that the top level's grid, not the

@@ -731,8 +731,17 @@ proc clock_point_buffer {region point} {
   set tap_name [$tap getName]
   if {![dict exists $ladders $tap_name $step]} {
     set input [clock_output_net [clock_point_buffer $region [expr {$point - 1}]]]
+    # Each step sits two rows above the one before it (below the tap where the core ends above), so that no two
+    # steps of a ladder share a rail. Laid along the tap's row, run r12's ladders drew 1.04 mW from the four rows
+    # around y = 89 um, where a row's mean is 0.11 mW, and gave the worst static drop of its sign-off (run r12s).
     lassign [$tap getLocation] x y
-    set buffer [clock_new_buffer "${tap_name}_step$step" [expr {$x + $step * 1000}] $y $input]
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rise [expr {2 * $step * $row_height}]
+    if {$y + $rise + $row_height > [[$block getCoreArea] yMax]} {
+      set rise [expr {-$rise}]
+    }
+    set buffer [clock_new_buffer "${tap_name}_step$step" [expr {$x + $step * 1000}] [expr {$y + $rise}] $input]
     dict set ladders $tap_name $step $buffer
   }
   return [dict get $ladders $tap_name $step]

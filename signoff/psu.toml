@@ -93,7 +93,10 @@ reason = "no register has a writable field above bit 12, so synthesis removes th
 # POWER
 # Each rail is fed as the chip's bumps would feed it: bumps 50 um apart, VDD centred on (25, 25) um and VSS on
 # (50, 50) um, each moved to the nearest M9 strap of its net. A bump's 16 um pad joins the strap under it along
-# its whole length, which three points 6 um apart stand for.
+# its whole length, which three points 6 um apart stand for. Every bump whose centre lies inside the die counts:
+# the VSS row at y = 150 um and the VSS column at x = 300 um (on the strap at 298.08 um), whose pads the edges
+# cut; the VSS row at y = 0 and column at x = 0 lie on the die's edge and are left out. The column at x = 300 um
+# was missing until run r12s, whose east strip read 27 to 36 mV of VSS drop 52 um from the nearest VSS column.
 
 [power]
 sources.VDD = [
@@ -118,4 +121,6 @@ sources.VSS = [
   ["M9", 203.04, 50.0], ["M9", 203.04, 56.0], ["M9", 203.04, 94.0], ["M9", 203.04, 100.0], ["M9", 203.04, 106.0],
   ["M9", 203.04, 143.2], ["M9", 203.04, 149.2], ["M9", 246.24, 44.0], ["M9", 246.24, 50.0], ["M9", 246.24, 56.0],
   ["M9", 246.24, 94.0], ["M9", 246.24, 100.0], ["M9", 246.24, 106.0], ["M9", 246.24, 143.2], ["M9", 246.24, 149.2],
+  ["M9", 298.08, 44.0], ["M9", 298.08, 50.0], ["M9", 298.08, 56.0], ["M9", 298.08, 94.0], ["M9", 298.08, 100.0],
+  ["M9", 298.08, 106.0], ["M9", 298.08, 143.2], ["M9", 298.08, 149.2],
 ]
