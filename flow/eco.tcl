@@ -107,12 +107,6 @@ proc report_scenes {file title} {
   puts [exec cat $file]
 }
 
-# Every net starts from its extracted parasitics. The estimate ahead of them only sets where a net that the repair
-# changes takes new ones from, the global router's estimates.
-estimate_parasitics -global_routing
-read_parasitics $flow_dir/11_drt.spef
-report_scenes $reports/12_eco_before.txt "Before the ECO: [file tail $::env(STAGE_INPUT)], extracted"
-
 # SNAPSHOT
 # Every cell's master, place and orientation, and every net's pins, so that changes can be found after repair.
 set before_insts {}
@@ -130,12 +124,11 @@ foreach net [$block getNets] {
   }
 }
 
-# OUTPUT PORT BUFFERS
-# A port that reaches the routed design without its own buffer gets one here (flow/port_buffers.tcl). Run r12's
-# route, stitched before chains.py buffered the scan outputs, has 14 such ports.
-source $::env(FLOW_SCRIPTS)/port_buffers.tcl
-set port_buffers [buffer_output_ports]
-puts "Output port buffers added: [llength $port_buffers] ([join $port_buffers {, }])"
+# Every net starts from its extracted parasitics. The estimate ahead of them only sets where a net that the repair
+# changes takes new ones from, the global router's estimates.
+estimate_parasitics -global_routing
+read_parasitics $flow_dir/11_drt.spef
+report_scenes $reports/12_eco_before.txt "Before the ECO: [file tail $::env(STAGE_INPUT)], extracted"
 
 # TIMING REPAIR AT SS AND FF IN BOTH MODES
 # The global router notes every net that the repair and the legalization touch, from here to -end_incremental.
@@ -149,6 +142,16 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 report_scenes $reports/12_eco_repaired.txt "After repair, before routing: extracted wires, estimates on changed nets"
+
+# OUTPUT PORT BUFFERS
+# A port that reaches the routed design without its own buffer gets one here (flow/port_buffers.tcl). Run r12's
+# route, stitched before chains.py buffered the scan outputs, has 15 such ports. The buffers go in by odb after the
+# repair, because the estimator stops at a net that changed under it that way (EST-0104, seen in run r12e's first
+# attempt) and the estimate needs the global router's routes, which start_incremental takes down (EST-0005). They
+# are timed on the extracted route below.
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+set port_buffers [buffer_output_ports]
+puts "Output port buffers added: [llength $port_buffers] ([join $port_buffers {, }])"
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed cell is locked around the legalizer.
