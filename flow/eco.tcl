@@ -130,6 +130,62 @@ estimate_parasitics -global_routing
 read_parasitics $flow_dir/11_drt.spef
 report_scenes $reports/12_eco_before.txt "Before the ECO: [file tail $::env(STAGE_INPUT)], extracted"
 
+# FILL, DATABASE AND CHECK
+# The stage's last steps, also where nothing needed repair. Filler cells only, as in drt.tcl, since a decap cell's
+# M1 shapes could meet a routed neighbour's pin access. The database is written before the check's extraction,
+# which drops the router's patches.
+proc eco_finish {} {
+  global fill_cells reports flow_dir
+  set route_fill [lsearch -all -inline -not -glob $fill_cells DECAP*]
+  filler_placement [concat $route_fill [lmap cell $route_fill {string map {75t_L 75t_SL} $cell}]]
+  check_placement -verbose
+  global_connect
+  check_antennas -report_file $reports/12_eco_antennas.rpt
+  write_db $flow_dir/12_eco.odb
+  extract $flow_dir/12_eco.spef
+  read_parasitics $flow_dir/12_eco.spef
+  report_scenes $reports/12_eco_after.txt "After the ECO: 12_eco.odb, extracted"
+}
+
+# NOTHING TO REPAIR
+# Where every scene meets setup and hold with no margin, no pin misses a slew or capacitance limit and every
+# output port has its own buffer, the routed database needs no change: the stage then skips the repair and the
+# incremental route, whose first round covers the whole design (about 80 minutes at eight threads). A count that
+# cannot be read counts as a miss. Fanout has no limit here (neither Liberty nor the SDC sets one), and OpenSTA's
+# count of fanout misses crashes without one.
+proc eco_misses {} {
+  global scenes
+  set misses {}
+  foreach scene $scenes {
+    foreach {side check} {max setup min hold} {
+      set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+      if {$worst < 0} {
+        lappend misses "$check at $scene [format %.1f [expr {$worst * 1e12}]] ps"
+      }
+    }
+  }
+  foreach kind {slew capacitance} {
+    if {[catch {sta::max_${kind}_violation_count} count]} {
+      lappend misses "$kind count unread ($count)"
+    } elseif {$count > 0} {
+      lappend misses "$count $kind misses"
+    }
+  }
+  set ports [llength [unbuffered_output_ports]]
+  if {$ports > 0} {
+    lappend misses "$ports output ports without a buffer of their own"
+  }
+  return $misses
+}
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+set misses [eco_misses]
+if {[llength $misses] == 0} {
+  puts "ECO: nothing to repair, the routed database goes on unchanged"
+  eco_finish
+  exit
+}
+puts "ECO: repair for [join $misses {, }]"
+
 # TIMING REPAIR AT SS AND FF IN BOTH MODES
 # The global router notes every net that the repair and the legalization touch, from here to -end_incremental.
 # With both corners loaded, the port budgets count from another register than in sign-off's sessions of one corner
@@ -149,7 +205,6 @@ report_scenes $reports/12_eco_repaired.txt "After repair, before routing: extrac
 # repair, because the estimator stops at a net that changed under it that way (EST-0104, seen in run r12e's first
 # attempt) and the estimate needs the global router's routes, which start_incremental takes down (EST-0005). They
 # are timed on the extracted route below.
-source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 set port_buffers [buffer_output_ports]
 puts "Output port buffers added: [llength $port_buffers] ([join $port_buffers {, }])"
 
@@ -302,21 +357,4 @@ if {$unrouted > 0} {
   puts "No net to route"
 }
 
-# FILL
-# As in drt.tcl, filler cells only, since a decap cell's M1 shapes could meet a routed neighbour's pin access.
-set route_fill [lsearch -all -inline -not -glob $fill_cells DECAP*]
-filler_placement [concat $route_fill [lmap cell $route_fill {string map {75t_L 75t_SL} $cell}]]
-check_placement -verbose
-global_connect
-
-# ANTENNAS
-check_antennas -report_file $reports/12_eco_antennas.rpt
-
-# DATABASE
-# It is written before the check's extraction, which drops the router's patches.
-write_db $flow_dir/12_eco.odb
-
-# CHECK
-extract $flow_dir/12_eco.spef
-read_parasitics $flow_dir/12_eco.spef
-report_scenes $reports/12_eco_after.txt "After the ECO: 12_eco.odb, extracted"
+eco_finish

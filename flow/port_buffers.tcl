@@ -6,21 +6,16 @@
 # and places it at the port inside the core, for the next legalization to settle. It returns the ports that it
 # buffered. chains.py calls it after stitching, and eco.tcl on the routed design, where it must find nothing once
 # the chains carry their buffers. The cell is the one that buffer_ports chose for the other outputs.
-proc buffer_output_ports {{master_name BUFx2_ASAP7_75t_L}} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "buffer_output_ports: no cell $master_name"
-  }
-  set core [$block getCoreArea]
-  set added {}
-  foreach bterm [$block getBTerms] {
+# unbuffered_output_ports returns those ports and changes nothing.
+proc unbuffered_output_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
       continue
     }
     set net [$bterm getNet]
     if {$net eq "NULL"} {
-      error "buffer_output_ports: output [$bterm getName] has no net"
+      error "unbuffered_output_ports: output [$bterm getName] has no net"
     }
     set iterms [$net getITerms]
     if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
@@ -29,6 +24,21 @@ proc buffer_output_ports {{master_name BUFx2_ASAP7_75t_L}} {
         continue
       }
     }
+    lappend found $bterm
+  }
+  return $found
+}
+
+proc buffer_output_ports {{master_name BUFx2_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "buffer_output_ports: no cell $master_name"
+  }
+  set core [$block getCoreArea]
+  set added {}
+  foreach bterm [unbuffered_output_ports] {
+    set net [$bterm getNet]
     set base [string map {[ _ ] _} [$bterm getName]]
     if {[$block findNet ${base}_port] ne "NULL" || [$block findInst ${base}_port_buffer] ne "NULL"} {
       error "buffer_output_ports: ${base}_port or ${base}_port_buffer exists already"
