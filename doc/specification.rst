@@ -1032,6 +1032,32 @@ The margins rest on a route that still had shorts and on r06's clock tree. The r
 on the tree, and the kept population changes with the route. Both are measured again, the same way, on the first
 clean route and after the clock tree is redesigned.
 
+Run r12, the first clean route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r12 routed the own clock tree with no violation. ``scripts/endpoint_slack.tcl`` timed its global-routed
+database on the router's estimates and its routed database on the ECO stage's extraction, in the flow's session as
+above, and ``scripts/margins.py`` compared them (``runs/r12-margins.txt``). No endpoint was left out for shorts.
+
+============================================  =========  =====  =====  =====  ======  ======
+Endpoints                                     Count      Mean   5 %    1 %    0.1 %   Worst
+============================================  =========  =====  =====  =====  ======  ======
+Setup at SS, kept                             33,057     +9.5   -1.9   -9.7   -25.9   -45.2
+Setup at SS, kept, under 100 ps at global     3,125      +23.3  +7.3   -0.1   -10.7   -15.5
+Setup at SS, from ``pt_in``                   272        +11.5  +7.7   +6.0   +5.8    +5.8
+Hold at FF, kept                              33,021     -1.0   -7.8   -13.9  -18.7   -29.6
+Hold at FF, kept, under 20 ps at global       10,075     -0.4   -2.0   -8.0   -12.5   -16.2
+Hold at FF, from ``pt_in``                    272        -1.7   -4.0   -4.3   -5.1    -5.1
+============================================  =========  =====  =====  =====  ======  ======
+
+Of the endpoints near zero, 4 of 3,125 lose more than 10 ps of setup and one more than 15 ps (15.5 ps); 55 of
+10,075 lose more than 10 ps of hold, 5 more than 15 ps and none more than 20 ps (16.2 ps at worst). On the clean
+route setup gains on average where r06's shorted route lost, so the 30 ps at global route are about twice what the
+route took; the extracted design met setup by 34.7 ps at SS. The 15 ps of hold left one endpoint 0.97 ps short
+at FF (a scan input that lost 16 ps). A hold margin of 20 ps at global route would have held every endpoint of
+r12, but 10,213 endpoints lay between 15 and 20 ps there, which is the order of the repair that it would add. The
+margins stay as they are, and the misses that they leave go to the ECO stage.
+
 Floorplan
 ---------
 
