@@ -10,9 +10,9 @@ if {$corner ni {SS TT FF}} {
   error "clock_report: CLOCK_CORNER is $corner, not one of SS TT FF"
 }
 set libs {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    lappend libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
   }
   lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }

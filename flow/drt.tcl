@@ -27,9 +27,9 @@ if {$::env(DRT_SCHEDULE) eq "repair"} {
 # FILL
 # Rows are filled after routing, so that the router works on about 90,000 instances instead of 250,000. The
 # decap cells are left out, because their M1 shapes could meet a routed neighbour's pin access; the filler cells
-# hold only their rails. An SLVT cell's implant needs SLVT fill beside it.
+# hold only their rails. An SLVT cell's implant needs SLVT fill beside it, and an RVT cell RVT fill.
 set route_fill [lsearch -all -inline -not -glob $fill_cells DECAP*]
-filler_placement [concat $route_fill [lmap cell $route_fill {string map {75t_L 75t_SL} $cell}]]
+filler_placement [concat $route_fill {*}[lmap vt {SL R} {lmap cell $route_fill {string map [list 75t_L 75t_$vt] $cell}}]]
 check_placement -verbose
 global_connect
 

@@ -137,7 +137,7 @@ report_scenes $reports/12_eco_before.txt "Before the ECO: [file tail $::env(STAG
 proc eco_finish {} {
   global fill_cells reports flow_dir
   set route_fill [lsearch -all -inline -not -glob $fill_cells DECAP*]
-  filler_placement [concat $route_fill [lmap cell $route_fill {string map {75t_L 75t_SL} $cell}]]
+  filler_placement [concat $route_fill {*}[lmap vt {SL R} {lmap cell $route_fill {string map [list 75t_L 75t_$vt] $cell}}]]
   check_placement -verbose
   global_connect
   check_antennas -report_file $reports/12_eco_antennas.rpt
@@ -186,13 +186,182 @@ if {[llength $misses] == 0} {
 }
 puts "ECO: repair for [join $misses {, }]"
 
+# THRESHOLD-VOLTAGE SWAPS
+# A cell and its twin of another threshold voltage share footprint and pins, so a swap on the routed design needs
+# no new wire, only a new GDS. Before any buffer goes in, each hold miss takes the LVT cells of its path's data part
+# (the launching register included) to RVT, which is slower, one at a time from the endpoint back, and each slew
+# miss takes its net's LVT driver to SLVT, which is stronger. A swap stays only where it improves its endpoint or
+# pin, setup stays at least the ECO's setup margin (or where it was, if lower) and no other pin comes to miss a
+# slew or capacitance limit; a slew swap must also keep hold at least zero (or where it was). No wire changes, so
+# the swaps are judged on the extracted parasitics with no hold margin. Where they leave no miss, the stage goes on
+# as if nothing had needed repair, with no incremental route. On run r12's route the launching register of the one
+# hold miss went to RVT (-0.97 ps to +1.27 ps worst hold) and one register driving the three slew pins to SLVT (no
+# pin left over), with setup at +34.7 ps. Databases made before RVT joined the flow's cells get its LEF here.
+set eco_setup_margin 12.0          ;# ps
+set eco_hold_margin 6.0            ;# ps
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+
+proc eco_state {} {
+  global scenes
+  set setup 1e9
+  set hold 1e9
+  foreach scene $scenes {
+    set setup [expr {min($setup, [sta::worst_slack_scene [sta::find_scene $scene] max] * 1e12)}]
+    set hold [expr {min($hold, [sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12)}]
+  }
+  return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# The twin of an LVT cell at another threshold voltage (R or SL), or nothing.
+proc eco_twin {db_inst vt} {
+  if {![regexp {^(.+_ASAP7_75t_)L$} [[$db_inst getMaster] getName] -> stem]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $stem$vt] eq "NULL"} {
+    return ""
+  }
+  return $stem$vt
+}
+
+# Hold slack in ps of one endpoint pin (OpenSTA's) at one scene.
+proc eco_hold_slack {scene pin} {
+  set ends [sta::find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1e9
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Swaps an instance (OpenSTA's) to a twin and keeps the swap when the command prefix improved returns 1 and the
+# rest of the state allows it; returns whether it was kept.
+proc eco_swap {inst twin improved keep_hold} {
+  global eco_setup_margin
+  set old [[[sta::sta_to_db_inst $inst] getMaster] getName]
+  lassign [eco_state] setup hold slew cap
+  replace_cell $inst $twin
+  lassign [eco_state] new_setup new_hold new_slew new_cap
+  if {[{*}$improved] && $new_setup >= min($setup, $eco_setup_margin) && $new_slew <= $slew && $new_cap <= $cap
+      && (!$keep_hold || $new_hold >= min($hold, 0.0))} {
+    return 1
+  }
+  replace_cell $inst $old
+  return 0
+}
+
+proc eco_hold_swaps {} {
+  global scenes
+  set swaps {}
+  foreach scene $scenes {
+    set given_up {}
+    set tried {}
+    while 1 {
+      set end ""
+      foreach candidate [sta::find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        if {![dict exists $given_up [get_full_name [$candidate pin]]]} {
+          set end $candidate
+          break
+        }
+      }
+      if {$end eq ""} {
+        break
+      }
+      set endpin [$end pin]
+      set endpoint [get_full_name $endpin]
+      set start [get_property $end startpoint]
+      set slack [expr {[$end slack] * 1e12}]
+      set kept 0
+      foreach pin [[$end path] pins] {
+        if {[sta::pin_direction $pin] eq "output" && [$pin instance] ne "NULL"} {
+          set inst [$pin instance]
+          set name [[sta::sta_to_db_inst $inst] getName]
+          set twin [eco_twin [sta::sta_to_db_inst $inst] R]
+          if {$twin ne "" && ![dict exists $tried $name]} {
+            dict set tried $name 1
+            if {[eco_swap $inst $twin [list apply {{scene pin slack} {
+                expr {[eco_hold_slack $scene $pin] > $slack}}} $scene $endpin $slack] 0]} {
+              lappend swaps "$name to $twin ($endpoint at $scene, [format %.2f $slack] ps)"
+              set kept 1
+              break
+            }
+          }
+        }
+        if {$pin eq $start} {
+          break
+        }
+      }
+      if {!$kept} {
+        puts "ECO swaps: no swap helps $endpoint at $scene ([format %.2f $slack] ps)"
+        dict set given_up $endpoint 1
+      }
+    }
+  }
+  return $swaps
+}
+
+# The pins over their slew limit, from OpenSTA's report of violators, which names each pin first on its line.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {$pin eq ""} {
+        error "ECO swaps: slew report names [lindex $line 0], which is no pin"
+      }
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_slew_swaps {} {
+  set swaps {}
+  foreach pin [eco_slew_pins] {
+    set inst ""
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      if {[sta::pin_direction $other] eq "output" && [$other instance] ne "NULL"} {
+        set inst [$other instance]
+      }
+    }
+    if {$inst eq ""} {
+      continue
+    }
+    set driver [sta::sta_to_db_inst $inst]
+    set twin [eco_twin $driver SL]
+    if {$twin eq ""} {
+      continue
+    }
+    if {[eco_swap $inst $twin [list apply {{count} {expr {[sta::max_slew_violation_count] < $count}}} \
+        [sta::max_slew_violation_count]] 1]} {
+      lappend swaps "[$driver getName] to $twin ([get_full_name $pin])"
+    }
+  }
+  return $swaps
+}
+
+set swaps [concat [eco_hold_swaps] [eco_slew_swaps]]
+puts "ECO swaps: [llength $swaps]"
+foreach swap $swaps {
+  puts "  $swap"
+}
+set misses [eco_misses]
+if {[llength $misses] == 0} {
+  puts "ECO: the swaps leave nothing to repair, so no cell is added and nothing is routed again"
+  eco_finish
+  exit
+}
+puts "ECO: after the swaps, repair for [join $misses {, }]"
+
 # TIMING REPAIR AT SS AND FF IN BOTH MODES
 # The global router notes every net that the repair and the legalization touch, from here to -end_incremental.
 # With both corners loaded, the port budgets count from another register than in sign-off's sessions of one corner
 # each. At r06 inputs read 10.3 ps worse there at SS, and outputs 5.3 ps worse at FF. The margins cover that and
 # the rerouting of the changed nets.
-set eco_setup_margin 12.0          ;# ps
-set eco_hold_margin 6.0            ;# ps
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100

@@ -11,6 +11,7 @@ lefdef.lef_files = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     f"{platform}/lef/fakeram_256x128.lef",
     f"{platform}/lef/fakeram7_64x256.lef",
 ]

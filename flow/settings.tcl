@@ -3,14 +3,17 @@ set flow_dir $::env(FLOW_DIR)
 
 # LIBRARIES
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib]
 foreach corner {SS FF} {
   set libs {}
-  foreach vt {LVT SLVT} {
+  # The kit has two releases of the RVT SIMPLE cells at FF (211120 and 250407); the first, which sign-off reads, is
+  # taken, since two libraries of one cell disagree on arcs.
+  foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+      lappend libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
     lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
   }
@@ -19,8 +22,9 @@ foreach corner {SS FF} {
 set slow_libs $corner_libs(SS)
 set fast_libs $corner_libs(FF)
 
-# Cells the flow never picks: the platform's own list, DFFHQx4 (no scan twin) and the latches.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# Cells the flow never picks: the platform's own list, DFFHQx4 (no scan twin) and the latches. RVT is there only for
+# the ECO stage, which swaps an LVT cell for its RVT twin to slow a hold path without new wires.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R}
 
 # FLOORPLAN
 set utilization 0.54               ;# starting utilization of the frozen outline

@@ -55,7 +55,7 @@ def um(value):
 
 # SLVT SHARE
 # Taps, end caps and fillers carry no logic and are left out, so that they cannot dilute the share.
-vt_counts = {"L": 0, "SL": 0}
+vt_counts = {"L": 0, "SL": 0, "R": 0}
 unknown = []
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -67,7 +67,7 @@ for inst in block.getInsts():
     else:
         unknown.append(master.getName())
 cells = sum(vt_counts.values()) + len(unknown)
-check(not unknown, f"every standard cell is LVT or SLVT ({len(unknown)} others: {sorted(set(unknown))[:3]})")
+check(not unknown, f"every standard cell is LVT, SLVT or RVT ({len(unknown)} others: {sorted(set(unknown))[:3]})")
 share = vt_counts["SL"] / cells if cells else 1.0
 check(cells > 0 and share <= SLVT_SHARE,
       f"SLVT {vt_counts['SL']} of {cells} standard cells, {100 * share:.2f}% (at most {100 * SLVT_SHARE:.0f}%)")
