@@ -142,11 +142,15 @@ point     failing case                                        fix               
 P1        ``make signoff`` from a clean checkout took 1 h     fill cells go in after detailed routing, so the     run r07 (stage times in its record);
           36 min to global route, 2 h 10 min for one          router works on about 90,000 instances instead of   run r12 from a clean checkout: 1 h
           router round at 38 GB and 65 min of sign-off:       250,000; detailed routing takes 12 threads          24 min to the router, 2 h 05 min of
-          more than a session                                 (``DRT_THREADS``); every tool call logs its wall    detailed routing; open: the whole
-                                                              time and peak memory (``logs/stages.txt``); the     of ``make signoff`` inside six and
-                                                              router rips up only nets at a violation after its   a half hours (``r12-clean-flow``)
-                                                              first round (``DRT_SCHEDULE=repair``); reports run
-                                                              beside the next stage
+          more than a session                                 (``DRT_THREADS``); every tool call logs its wall    detailed routing; run r12e: the
+                                                              time and peak memory (``logs/stages.txt``); the     ECO's incremental route took 1 h 32
+                                                              router rips up only nets at a violation after its   min for its first round and left
+                                                              first round (``DRT_SCHEDULE=repair``); reports run  2,316 violations, so the ECO now
+                                                              beside the next stage; the ECO swaps threshold      swaps threshold voltages first and
+                                                              voltages before it adds a buffer, and skips its     skips the route where nothing is
+                                                              route where nothing is left                         left (probe on r12's route); open:
+                                                                                                                  the whole of ``make signoff`` inside
+                                                                                                                  six and a half hours
 P2        one router round left 39,051 violations, 10,872     ``flow/drc_map.py`` maps the markers: most sit      run r07 (router count per round);
           of them end-of-line keep-outs on M2                 away from stacks and macros, but 60% of the M3      run r12: no violation after four
                                                               shorts and most M6 spacing markers lie beside
@@ -156,7 +160,11 @@ P3        the grid dropped a stack at every rail under        narrow M8 straps o
           every M9 strap, its M8 straps were cut at every     2 um, rails tapped every 17.28 um, M8 over the      placement (specification, power
           stack of the other net, and static drop read 12%    macros with bridges at their edges, and a stack     grid); run r12s sign-off on a clean
                                                               under every M9 strap on rails that end at a macro;  route: 5.48% and 5.09%, worst at
-                                                              derived in the specification                        the east edge; open: 3% a rail
+                                                              derived in the specification; the clock ladders'    the east edge; r12t with the east
+                                                              steps stacked two rows apart, and the feed model's  VSS column: VDD 5.48%, VSS 3.48%,
+                                                              VSS column at x = 300 um                            only on the ladder row; open: 3% a
+                                                                                                                  rail, and 22 to 24 mV on VDD in the
+                                                                                                                  channel west of the east ring macro
 P4        the builder's tree hung ten east-edge leaves on     an own tree (specification, clock tree): an H-tree  run ct8 on r08's placement: port
           one 257 um net (134 ps of wire delay, 403 ps of     trunk with ladders and group buffers balanced on    registers within 36 ps of the mean
           slew); r06's sign-off put the east pass-through     port registers, local nets parted at macro edges    at every corner and 33 ps at global
@@ -166,8 +174,11 @@ P4        the builder's tree hung ten east-edge leaves on     an own tree (speci
 P5        setup was met with no margin at global route,       margins derived from r06's endpoint slack (30 ps    run r12: +34.7 ps setup and -1.0 ps
           and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the       hold on the extracted clean route,
                                                               ECO); a scripted ECO stage (``make eco``) repairs   +21.6 and +6.0 ps after the ECO's
-                                                              setup and hold on the extracted routed design       repair; open: the ECO's route,
-                                                                                                                  stopped in its first round
+                                                              setup and hold on the extracted routed design;      repair; r12's margins measured
+                                                              the margins measured again on r12's clean route     (``r12-margins.txt``); swaps clear
+                                                                                                                  the hold miss on r12's route (probe,
+                                                                                                                  ``r12e-eco``); open: a signed-off
+                                                                                                                  database after the ECO
 P6        setup -120.2 ps and slew up to 0.72 ns on           on r08's clean route ``pt_in`` still missed by      run r10 at global route: 1.027 m of
           ``pt_in`` inputs                                    40.4 ps: design repair after global placement had   wire against r09's 1.212 m, setup
                                                               buffered every input out to where the placer left   +22.6 ps against +7.6 ps; run r12s

@@ -57,25 +57,25 @@ east and west edges. Pins on M4 and M5 are 0.024 um wide and those on M6
 edge from the south-west corner, x on the north and south edges and y on the
 east and west edges (run r06).
 
-=====  =====  ==============================================  ===========  ==================================
-edge   layer  ports                                           from, to um  note
-=====  =====  ==============================================  ===========  ==================================
+=====  =====  ==============================================  ============  ==================================
+edge   layer  ports                                           from, to um   note
+=====  =====  ==============================================  ============  ==================================
 north  M5     ``prim_data``, ``prim_valid``, ``prim_ready``   2.3, 122.0
-north  M5     ``attr_data``, ``attr_valid``, ``attr_ready``   123.4, 283.9 each vertex's scalars over its ring
-                                                                           pair
-north  M5     ``clk_core``, ``rst_core_n``                    149.9, 150.3 amid the attribute pins
-south  M5     ``rast_data``, ``rast_last``, ``rast_valid``,   16.3, 102.7  under the queue pair
+north  M5     ``attr_data``, ``attr_valid``, ``attr_ready``   123.4, 283.9  each vertex's scalars over its ring
+                                                                            pair
+north  M5     ``clk_core``, ``rst_core_n``                    149.9, 150.3  amid the attribute pins
+south  M5     ``rast_data``, ``rast_last``, ``rast_valid``,   16.3, 102.7   under the queue pair
               ``rast_ready``
-south  M5     ``launch_*``, ``release_*``                     104.3, 121.7 under the ring-control column
-south  M5     ``ring_rd_rdata``                               123.4, 283.9 each bank's bits under its pair
-south  M5     ``ring_rd_addr``, ``ring_rd_valid``,            177.0, 181.2 amid the read data, under v0
+south  M5     ``launch_*``, ``release_*``                     104.3, 121.7  under the ring-control column
+south  M5     ``ring_rd_rdata``                               123.4, 283.9  each bank's bits under its pair
+south  M5     ``ring_rd_addr``, ``ring_rd_valid``,            177.0, 181.2  amid the read data, under v0
               ``ring_rd_ready``, ``ring_rd_rvalid``
-east   M6     ``pt_in``                                       2.3, 86.0    bit i at the height of ``pt_out[i]``
+east   M6     ``pt_in``                                       2.3, 86.0     bit i at the height of ``pt_out[i]``
 west   M6     ``pt_out``                                      2.3, 86.0
 west   M4     ``clk_reg``, ``reg_*``, ``rst_reg_n``           88.3, 119.0
 west   M4     ``scan_en``, ``scan_in``, ``scan_out``,         120.6, 149.7
               ``test_mode``
-=====  =====  ==============================================  ===========  ==================================
+=====  =====  ==============================================  ============  ==================================
 
 The views' pin report (``reports/pins.txt``) gives each bus's span and checks
 that every pin touches the outline. Each ``pt_in[i]`` sits at the same height

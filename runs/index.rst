@@ -31,7 +31,13 @@ r10    e5ebeaa   detailed route (1)   0         0         +8.7       0         2
 r11    cc5e0bd   global route         0         0         +12.6      0         \-      27,896       ``r11-hold-margin``
 r11    45d776c   detailed route (1)   \-        \-        \-         0         26,233  \-           ``r11-route``
 r12    6926608   detailed route       0         0         -1.0       0         0       27,896       ``r12-clean-flow``
+r12e   96435ef   ECO route (1)        0         0         +6.0       \-        2,316   \-           ``r12e-eco``
+r12t   3baac24   sign-off, 9 classes  0         0         -0.97      \-        \-      \-           ``r12t-signoff``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
+
+r12e's line is the ECO stage's repair on r12's route, setup and hold on extracted wires with estimates on the
+changed nets, and the router's count after the ECO's first round, where it was stopped. r12t's is sign-off of
+r12's route before the ECO, at SS (setup) and FF (hold), on the same database as r12s.
 
 r12's line is the ECO stage's reading of its clean route on extracted parasitics before repair, hold at FF, with
 the router's count as DRC and the area of its global route; the sign-off of that route, run r12s, is in the same

@@ -10,15 +10,15 @@ database replace them. The last edits to ``mk/views.mk`` (grouped targets,
 step names, a stamp-ordering fix and ``VIEWS_DB``) came after these results,
 and a clean run of the edited file from an empty folder has not been made.
 
-=====================  ===============================  ===========  =======
-step                   output                           time         memory
-=====================  ===============================  ===========  =======
-LEF and netlists       LEF 0.34 MB, netlists 15, 29 MB  34 to 40 s   0.9 GB
-GDS                    178 MB, SRAMs as empty cells     35 s         1.0 GB
-SPEF, SS and FF        216 MB each                      89 to 117 s  0.7 GB
-Liberty, SS and FF     1.7 MB each                      156 to 193 s 2.1 GB
-flat timing sessions                                    102 to 228 s 2.3 GB
-=====================  ===============================  ===========  =======
+=====================  ===============================  ============  =======
+step                   output                           time          memory
+=====================  ===============================  ============  =======
+LEF and netlists       LEF 0.34 MB, netlists 15, 29 MB  34 to 40 s    0.9 GB
+GDS                    178 MB, SRAMs as empty cells     35 s          1.0 GB
+SPEF, SS and FF        216 MB each                      89 to 117 s   0.7 GB
+Liberty, SS and FF     1.7 MB each                      156 to 193 s  2.1 GB
+flat timing sessions                                    102 to 228 s  2.3 GB
+=====================  ===============================  ============  =======
 
 The kit has one RC corner, so the SS and FF SPEF are the same extraction; it
 matches sign-off's r06 SPEF line for line after the header. The stand-alone

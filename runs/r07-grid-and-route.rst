@@ -57,16 +57,16 @@ Global route
 Demand from the base route before repair, from the router's congestion table;
 the grid's fewer stacks leave more capacity on M4 to M7:
 
-=====  ===========  ===========  ===========  ===========
-layer  r06 demand   r07 demand   r06 capacity r07 capacity
-=====  ===========  ===========  ===========  ===========
-M2     387,815      247,195      854,228      418,780
-M3     547,599      453,272      1,188,923    800,800
-M4     266,121      375,280      1,019,095    1,026,115
-M5     201,920      297,657      1,016,989    1,036,325
-M6     321,265      350,893      1,088,649    1,095,876
-M7     38,384       60,081       808,544      820,905
-=====  ===========  ===========  ===========  ===========
+=====  ===========  ===========  ============  ===========
+layer  r06 demand   r07 demand   r06 capacity  r07 capacity
+=====  ===========  ===========  ============  ===========
+M2     387,815      247,195      854,228       418,780
+M3     547,599      453,272      1,188,923     800,800
+M4     266,121      375,280      1,019,095     1,026,115
+M5     201,920      297,657      1,016,989     1,036,325
+M6     321,265      350,893      1,088,649     1,095,876
+M7     38,384       60,081       808,544       820,905
+=====  ===========  ===========  ============  ===========
 
 M2 and M3 hold back 60% and 50% (commit db7e6d6), so their capacity fell and
 their load moved up to M4 and M5. The route had no overflow after 10 extra
@@ -128,7 +128,7 @@ detailed placement     1.6 min     1.1 GB
 tree, chains           1.3 min     1.6 GB
 clock tree, repair     13.1 min    2.5 GB
 global route, repair   50.5 min    4.1 GB
-pin access and first  1 h 41 min  36.1 GB
+pin access and first   1 h 41 min  36.1 GB
 router round
 =====================  ==========  ==========
 
