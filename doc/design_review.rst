@@ -155,7 +155,8 @@ P2        one router round left 39,051 violations, 10,872     ``flow/drc_map.py`
           of them end-of-line keep-outs on M2                 away from stacks and macros, but 60% of the M3      run r12: no violation after four
                                                               shorts and most M6 spacing markers lie beside
                                                               stacks, the M6 ones over the macros; the grid       rounds (26,233, 425, 9, 0), router's
-                                                              below cuts the rail stacks by a third               count
+                                                              below cuts the rail stacks by a third               count; run r12t sign-off: 0 rule
+                                                                                                                  violations, 0 shorts, 0 opens
 P3        the grid dropped a stack at every rail under        narrow M8 straps on their own rails, M9 straps of   ``make ir-estimate`` on r07's
           every M9 strap, its M8 straps were cut at every     2 um, rails tapped every 17.28 um, M8 over the      placement (specification, power
           stack of the other net, and static drop read 12%    macros with bridges at their edges, and a stack     grid); run r12s sign-off on a clean
@@ -168,9 +169,11 @@ P3        the grid dropped a stack at every rail under        narrow M8 straps o
 P4        the builder's tree hung ten east-edge leaves on     an own tree (specification, clock tree): an H-tree  run ct8 on r08's placement: port
           one 257 um net (134 ps of wire delay, 403 ps of     trunk with ladders and group buffers balanced on    registers within 36 ps of the mean
           slew); r06's sign-off put the east pass-through     port registers, local nets parted at macro edges    at every corner and 33 ps at global
-          stage 121.7 ps after the mean, 307 of 3,520 port    and kept within 30 and 60 um, no horizontal clock   route (``make clock-report``); open:
-          registers over 50 ps, and clock slew at 223 ps at   run beside a macro, and SRAM clock pins 50 to 60    sign-off clocks on a detailed route
-          TT                                                  ps ahead at FF
+          stage 121.7 ps after the mean, 307 of 3,520 port    and kept within 30 and 60 um, no horizontal clock   route (``make clock-report``); run
+          registers over 50 ps, and clock slew at 223 ps at   run beside a macro, and SRAM clock pins 50 to 60    r12t sign-off on r12's route: port
+          TT                                                  ps ahead at FF                                      registers within 32.4, 23.6 and 34.9
+                                                                                                                  ps at SS, TT and FF, clock slew 25.2
+                                                                                                                  ps at TT; every clocks item passes
 P5        setup was met with no margin at global route,       margins derived from r06's endpoint slack (30 ps    run r12: +34.7 ps setup and -1.0 ps
           and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the       hold on the extracted clean route,
                                                               ECO); a scripted ECO stage (``make eco``) repairs   +21.6 and +6.0 ps after the ECO's

@@ -11,26 +11,32 @@ macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
 **The design is not signed off.** Run r12 (`runs/r12-clean-flow.rst`) took
-the frozen RTL from a clean checkout of commit 6926608, on a machine that had
-lost every earlier database, through every stage to a detailed route with no
-violation: 1 h 24 min to the router at eight threads, and 2 h 05 min of
-detailed routing at twelve, in four rounds of the repair schedule (26,233,
-425, 9 and 0 violations), against run r08's seven rounds and 4 h 46 min.
-Its ECO stage repaired hold on the extracted wires, but its incremental route
-was stopped in its first round so that `signoff run` could read, within the
-session, the final database written from the route before the ECO (run
-r12s). There DRC, LVS and setup at SS pass for the first time; hold at FF
-misses by 0.97 ps on one endpoint (the endpoint that the ECO repairs), three
-pins are up to 10.7 ps over the slew limit, 14 `scan_out` ports have no
-buffer, and static drop reads 5.48% on VDD and 5.09% on VSS against 3% (r06:
-12%). Its routing, clocks, exceptions, constrained, sdc and record classes
-were still running, in the timing audits, when the session had to land, so
-their results on this route are not known. Every miss stands in `signoff/pending`
-with its figure. The figures come from run r06 (commit 35a4a50), run r08
-(commit b8ca737 with the margins of commit b7cea0f, routed from a clone of
-commit 1d2be20), run ct8 (the tree of commit 5d38151 on r08's placement), runs
-r09 to r11 (clones of commits 5d38151, e5ebeaa, cc5e0bd and 45d776c) and run
-r12 (a clean clone of commit 6926608), each named in the table.
+the frozen RTL from a clean checkout of commit 6926608 through every stage to
+a detailed route with no violation: 1 h 24 min to the router at eight
+threads, and 2 h 05 min of detailed routing at twelve in four rounds of the
+repair schedule (26,233, 425, 9 and 0 violations). Sign-off of that route
+before the ECO (runs r12s and r12t) passes DRC, LVS, setup and power, and
+misses hold at FF by 0.97 ps on one scan path, slew on three pins by up to
+10.7 ps, a buffer on 14 `scan_out` ports, and static drop: 5.48% on VDD and
+3.48% on VSS against 3%. Routing (no violation, short or open), the own
+clock tree (port registers within 35 ps of their mean at every corner,
+25 ps of clock slew), SDC, constraints and exceptions pass as well (r12t).
+The ECO stage's buffer repair and incremental route (run r12e,
+`runs/r12e-eco.rst`) took 1 h 32 min for one router round and left 2,316
+violations, so it was stopped; the ECO now swaps threshold voltages before it
+adds a buffer, which on r12's route cleared the hold miss and the three slew
+pins with no new wire (probe of commit 3ddff79), and `flow/chains.py` now
+buffers the scan outputs. The static drop's cause was read: the clock ladders
+put up to 67 buffers on one row (1.04 mW on four rows against 0.11 mW a row);
+commit db965d6 stacks them, and the feed model gained the VSS column at the
+east edge. None of these fixes has been through a route yet. Every miss
+stands in `signoff/pending` with its figure. The figures come from run r06
+(commit 35a4a50), run r08 (commit b8ca737 with the margins of commit b7cea0f,
+routed from a clone of commit 1d2be20), run ct8 (the tree of commit 5d38151 on
+r08's placement), runs r09 to r11 (clones of commits 5d38151, e5ebeaa, cc5e0bd
+and 45d776c), run r12 (a clean clone of commit 6926608) and its sign-off runs
+r12s and r12t (a clone at commit 6926608, moved to commit 3baac24 for r12t,
+on the same database), each named in the table.
 
 ![Routed design, signal wires coloured by layer](runs/r12-route-layout.png)
 
@@ -61,25 +67,25 @@ them, and the locked limits hold the die area as a goal.
 | target | specification | measured | run |
 |---|---|---|---|
 | setup slack at SS in `func` | not negative, extracted parasitics | sign-off on a clean route before the ECO: met in both modes at SS, TT and FF (r12s); the ECO stage's reading of the same route: +34.7 ps at SS, on the reset synchronizer's output to an SRAM write-data pin (r12). Earlier: -120.2 ps on 207 endpoints on a route with 39,051 violations (r06 sign-off); -40.4 ps from `pt_in` on a clean route with the detour (r08) | r12s, `signoff run` on r12's route; r12, `runs/r12-worst-paths.txt`; r06; r08 |
-| hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off before the ECO: -0.97 ps at FF on 1 of 32,324 endpoints in both modes, +1.6 ps at SS (r12s); the ECO's repair: +6.0 ps at FF on extracted wires with estimates on 59 changed nets, not routed (r12). r06: -9.6 ps on 14 | r12s; r12; r06 |
+| hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off before the ECO: -0.97 ps at FF on 1 of 32,324 endpoints in both modes, +1.6 ps at SS (r12s, r12t); the ECO's swap of the launching register to RVT: +1.27 ps worst on extracted wires, no wire changed (probe of commit 3ddff79, not signed off). r06: -9.6 ps on 14 | r12s; r12t; r12e, `runs/r12e-eco.rst`; r06 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
-| port registers against their mean arrival | within 50 ps | sign-off with the builder's tree: up to 121.7 ps at SS, 307 of 3,520 over, on the east pass-through stage (r06). Own tree, estimates: -22.0 to +24.3 ps at SS, -17.5 to +25.3 ps at TT, -15.2 to +36.0 ps at FF on placement; -32.6 to +31.0 ps at SS on global-route wires | r06 sign-off; ct8 |
-| clock slew | at most 60 ps at TT | sign-off with the builder's tree: 223 ps on 56 clock pins (r06). Own tree, estimate on placement: 20.3 ps at TT, 30.4 ps at SS on global-route wires | r06 sign-off; ct8 |
+| port registers against their mean arrival | within 50 ps | sign-off of the own tree on r12's route: 32.4 ps at SS, 23.6 ps at TT, 34.9 ps at FF, 0 of 3,521 over (`clk_reg`: 4.8 ps). r06, builder's tree: 121.7 ps at SS, 307 of 3,520 over | r12t, `runs/r12t-signoff.rst`; r06 |
+| clock slew | at most 60 ps at TT | sign-off of the own tree on r12's route: 25.2 ps, 0 of 15,195 pins over. r06, builder's tree: 223 ps on 56 clock pins | r12t; r06 |
 | global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r07, r08, r09, r10 |
-| detailed route | no violation | no violation after four rounds of the repair schedule (26,233, 425, 9, 0) in 2 h 05 min at twelve threads, 35.5 GB (r12, router's count); sign-off's routing check had not reported when the session landed (r12s). r08: seven rounds of the router's own schedule, 4 h 46 min | r12, `runs/r12-clean-flow.rst`, `runs/r12-drt-rounds.txt`; r08 |
+| detailed route | no violation | no violation after four rounds of the repair schedule (26,233, 425, 9, 0) in 2 h 05 min at twelve threads, 35.5 GB (r12, router's count); sign-off's routing check: 0 violations, 0 shorts, 0 of 119,056 nets open (r12t). r08: seven rounds of the router's own schedule, 4 h 46 min | r12, `runs/r12-clean-flow.rst`, `runs/r12-drt-rounds.txt`; r12t |
 | LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | pass: 7 of 8 items, the eighth asking to remove the pending row of r06's 2,127 shorts (r12s) | r12s |
 | DRC (the kit's deck in `signoff`) | no judged marker | pass on 100 of the die's 496 windows, the fourth item asking to remove r06's pending row; 33,053 markers in 19 rules that the kit's own cells break too are not judged (r12s) | r12s |
-| static IR drop | at most 3% a rail | sign-off: 5.48% on VDD (38.4 mV) and 5.09% on VSS (35.6 mV), both worst at the east edge (r12s); r06's grid: 11.98% and 11.46% | r12s; r06 |
-| slew and capacitance | Liberty's and the SDC's limits | 3 pins over the slew limit at SS, worst 0.3307 ns against 0.32 on a scan input; no capacitance miss (r12s). r06: 373 pins, worst 0.72 ns | r12s; r06 |
+| static IR drop | at most 3% a rail | sign-off with the east VSS column: 5.48% on VDD (38.4 mV) and 3.48% on VSS (24.3 mV), both worst on the clock ladders' row at y = 89 um (r12t); without that column 5.09% on VSS (r12s); r06's grid: 11.98% and 11.46% | r12t, `runs/r12t-signoff.rst`; r12s; r06 |
+| slew and capacitance | Liberty's and the SDC's limits | 3 pins over the slew limit at SS, worst 0.3307 ns against 0.32 on a scan input; no capacitance miss; 14 `scan_out` ports without a buffer (r12s, r12t). The ECO's swap of their driver to SLVT cleared the three pins (probe of commit 3ddff79). r06: 373 pins, worst 0.72 ns | r12s; r12t; r12e |
 | throughput with `rast_ready` low on a quarter of cycles, result (a) | at least 245 | 249.8 on the RTL and on r06's final netlist, seed 1, ready low in 2,122 of 8,674 cycles | `make throughput`, `runs/result-a-throughput.rst` |
 | synthesized cells | about 50,000 planned, at most 100,000 | 91,686 (r06: 91,425) | r08, RTL of commit 17f48a0 |
 | starting utilization | 54% | 53.95% | r06 |
 | SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI runs of commits 6926608 and fa67097 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI runs of commits 6926608 and fa67097 |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI runs of commits 6926608, fa67097 and 3ddff79 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI runs of commits 6926608, fa67097 and 3ddff79 |
 | scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
 | result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 886 s beside run r12s's sign-off (commit fa67097, the code of this README's commit); 677 s beside run r12's placement stages (commit 6926608); the previous hand-in's CI run took 1,218 s, over the limit, with the early sign-off after placement | commits fa67097, 6926608 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 911 s beside run r12t's sign-off and run r13's placement (commit 3ddff79, the code of this README's commit); 815 s beside the ECO's route (commit 3baac24); 886 s (commit fa67097) | commits 3ddff79, 3baac24, fa67097 |
 
 ## Closed and open
 
@@ -92,41 +98,39 @@ database, the hand-off views and their model check (`runs/r06-views-model-check.
 the integration notes, and result (a). Run r06 went through every stage to GDS
 and through `signoff run`; the sign-off checks that do not read the routed
 wires pass on it. Run r12 routed with no violation from a clean checkout,
-and sign-off of that route passed DRC, LVS and setup (run r12s).
+and sign-off of that route passed DRC, LVS, setup and power (runs r12s and
+r12t); the timing margins were measured again on it (`runs/r12-margins.txt`).
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- Sign-off of the final database. Run r12s read run r12's clean route
-  before the ECO (`runs/r12-clean-flow.rst`): DRC, LVS and setup pass there,
-  and the misses are the ones below. The ECO stage, which repairs the one hold
-  miss and the slew pins, has not finished its incremental route on psu, so no
-  database after the ECO has been signed off.
+- Sign-off of a final database after the ECO. Runs r12s and r12t read run
+  r12's clean route before the ECO: DRC, LVS, setup and power pass there, and
+  the misses are the ones below. The fixes since (scan-out buffers in
+  `flow/chains.py`, stacked clock ladders, threshold-voltage swaps in the ECO)
+  have not been through a route; run r13 (a clean clone of commit 3ddff79) was
+  started at the end of the session and reached the stages named in its
+  record.
 - `make signoff` from a clean checkout inside six and a half hours: r12
-  took 1 h 24 min to the router at eight threads (12 min of it in reports,
-  which now run beside the next stage) and 2 h 05 min of detailed routing,
-  3 h 29 min to a clean route. That leaves about three hours for the ECO, the
-  final database, sign-off (65 min at r06; more than 70 min at ten jobs on
-  r12's route, unfinished) and the views. The ECO's incremental route is the
-  open part: its first round covers the whole design whatever the rip-up
-  mode, 40% in 33 min at eight threads for 59 nets, at 34 GB with both
-  modes' timing in the same session.
-- Hold at FF: -0.97 ps on one endpoint before the ECO (r12s), which the ECO
-  repairs to +6.0 ps on estimates (r12); r06 missed by 9.6 ps on 14.
-- Slew: three pins up to 10.7 ps over the limit at SS (r12s), one of whose
-  nets the ECO buffers. Port buffers: 14 `scan_out` ports meet a flop with no
-  buffer, because the scan stitching (`flow/chains.py`) connects each port
-  to its chain's last flop after the ports were buffered; not fixed yet.
-- IR drop: 5.48% on VDD and 5.09% on VSS against 3% on r12's route, with the
-  new grid (r06: 12% a rail). Both worst points lie at the east edge, at x
-  289 to 297 um; their cause has not been read yet.
-- Clock: with the builder's tree, r06's sign-off put the east pass-through
-  stage's flops 121.7 ps after the port registers' mean at SS (limit 50 ps)
-  and read 223 ps of clock slew at TT (limit 60 ps). The flow builds its own
-  tree since commit 5d38151 (specification, section Clock tree): in run ct8 on
-  r08's placement every port register lies within 36 ps of the mean at every
-  corner on placement estimates and within 33 ps at SS on global-route wires,
-  with 20.3 ps of clock slew at TT. Run r12 routed this tree, but sign-off's
-  `clocks` check on it had not reported when the session landed.
+  took 1 h 24 min to the router at eight threads and 2 h 05 min of detailed
+  routing. The ECO's incremental route took 1 h 32 min for its first round
+  alone and left 2,316 violations (run r12e), which is why the ECO now swaps
+  threshold voltages first and routes only where a miss is left. Sign-off
+  itself is the other large part: in runs r12s and r12t its timing audit
+  traced the 2,007 ports one by one, before and after the exceptions, for
+  about 70 minutes at SS in each mode, and run r12t's nine classes took 81.5
+min at ten jobs. Stage by stage the whole run comes to about seven hours.
+- Hold at FF: -0.97 ps on one scan shift path before the ECO (r12s, r12t);
+  the ECO's swap of the launching register to RVT gives +1.27 ps on r12's
+  extracted route (probe), not signed off. r06 missed by 9.6 ps on 14.
+- Slew: three pins up to 10.7 ps over the limit at SS (r12s, r12t), cleared by
+  the ECO's swap of their driver to SLVT in the probe. Port buffers: 14
+  `scan_out` ports meet a flop with no buffer on r12's route; `flow/chains.py`
+  now buffers every output port that lacks one (16 on r12's tree database).
+- IR drop: 5.48% on VDD and 3.48% on VSS against 3% on r12's route with the
+  corrected feed model (r12t). Both worst points lie on the clock ladders'
+  rows around y = 89 um, which commit db965d6 relieves; the next VDD spot is
+  22 to 24 mV in the macro channel at x = 248 to 268 um, whose cause is not
+  read yet. No route with the stacked ladders has been signed off.
 - No `runs/signoff.csv` yet, so the `record` check has nothing to compare with.
 - The ring's 256 tag slots have no region of their own and spread over the
   north band; the binding path from the release tag register to the open-tag
@@ -171,6 +175,8 @@ a bad input made by a script outside the repository.
 | congestion map | `make build/flow/10_grt_congestion.png` | the global router's usage of each gcell, worst layer | a placed database without global routes |
 | drop estimate | `make ir-estimate` | OpenROAD's static drop analysis of the database after the clock tree, fed at the sign-off configuration's points; an estimate with default activity | a configuration without feed points |
 | result (a) | `make throughput`, `make throughput NETLIST=...` | the sustained workload with `rast_ready` low on a random quarter of cycles, on the RTL or a netlist, at least 245 primitives per 1,000 cycles | the RTL started from random values, where a `unique case` assertion fires |
+| row power | `python3 scripts/row_power.py INSTANCES.tsv PLACED.def` | each placement row's power from sign-off's instance table, with its clock-buffer share and ladder steps; a report, it judges nothing | a DEF without placed components |
+| timing margins | `scripts/endpoint_slack.tcl`, `python3 scripts/margins.py GLOBAL.tsv EXTRACTED.tsv` | every endpoint's setup and hold slack on global-route estimates and on extracted wires, and the change between them; a report for the specification's margins | a line that does not parse; tables that share under nine in ten endpoints |
 | views and models | `make views`, `make views-check` | every hand-off view from the final database; the Liberty models and the hand-off SDC timed against the flat design | a pin moved off the edge; an SDC the writer has no rule for; a model missing an arc; wrong reference arrivals; a wrong top cell in the GDS |
 
 ## Using the repository
