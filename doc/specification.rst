@@ -552,7 +552,10 @@ Structure
   to 67 steps on one row; the four rows around y = 89 um drew 1.04 mW for their ladder steps, where a row's mean is
   0.11 mW, and held the worst static drop of run r12s (38.4 mV on VDD). On r12's placement the stacked ladders
   keep at most 10 steps on a row, and the tree's balance is unchanged (mean 470.7 ps, deviation 6.2 ps, against
-  471.5 and 6.3 ps). A top sink hangs on a group buffer, which serves at most 12 top sinks of one zone and sits at
+  471.5 and 6.3 ps). Last, no stretch of rail between two of the grid's taps (17.28 um) keeps more than two
+  clock buffers where a row two, four or up to twelve rows away has room: on run r13's placement this moved 370
+  buffers, left three or more on 88 stretches instead of 270 and at most six instead of 11, and kept the balance
+  (mean 471.6 ps, deviation 6.4 ps). A top sink hangs on a group buffer, which serves at most 12 top sinks of one zone and sits at
   their centre. The group buffer is fed from one point of its region's chain, which is the tap, a ladder step,
   or a trunk buffer above the tap that lies within 40 um of the sink. The point is chosen so that the sink's
   registers arrive at the register mean. A sink with a deep local tree takes an early point, and a single leaf

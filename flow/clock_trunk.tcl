@@ -950,3 +950,59 @@ proc clock_balance_round {regions {move 1}} {
     $mean $::clock_step $deviation $worst $worst_sink $moved]
   return [list $deviation $moved $before]
 }
+
+# RAIL LOAD
+# Clock buffers switch on every edge, and where several share one stretch of rail between two of the grid's rail
+# taps (17.28 um apart; specification, section Power grid), their current adds up on those rails. With the
+# ladders stacked, run r13's clock-tree stage still put 11 BUFx12f on its busiest stretch, on the row at
+# y = 89.10 um, and three or more on 272 stretches. clock_spread moves each clock buffer beyond the limit on a stretch to the
+# nearest row two, four or more rows up or down (rows two apart share no rail) whose stretch has room, at the same
+# x, inside the core and off the macro keep-outs; the legalizer settles them. Buffers are taken in name order, so
+# that runs repeat. It returns the number moved.
+proc clock_spread {limit} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set stretch [expr {round(17.28 * [$block getDbUnitsPerMicron])}]
+  set count {}
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $::clock_buffer_master} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set key [list [expr {($y - [$core yMin]) / $row_height}] [expr {($x - [$core xMin]) / $stretch}]]
+    dict incr count $key
+    lappend buffers [list [$inst getName] $inst $key]
+  }
+  set moved 0
+  foreach entry [lsort -index 0 $buffers] {
+    lassign $entry name inst key
+    if {[dict get $count $key] <= $limit} {
+      continue
+    }
+    lassign $key row column
+    lassign [$inst getLocation] x y
+    foreach step {2 -2 4 -4 6 -6 8 -8 10 -10 12 -12} {
+      set target [expr {$row + $step}]
+      set target_y [expr {[$core yMin] + $target * $row_height}]
+      if {$target_y < [$core yMin] || $target_y + $row_height > [$core yMax]} {
+        continue
+      }
+      set target_key [list $target $column]
+      if {[dict exists $count $target_key] && [dict get $count $target_key] >= $limit} {
+        continue
+      }
+      lassign [clock_legal_point $x $target_y] legal_x legal_y
+      if {$legal_x != $x || $legal_y != $target_y} {
+        continue
+      }
+      $inst setLocation $x $target_y
+      dict incr count $key -1
+      dict incr count $target_key
+      incr moved
+      break
+    }
+  }
+  return $moved
+}

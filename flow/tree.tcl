@@ -162,6 +162,12 @@ if {$moved} {
   clock_build_groups $regions
   detailed_placement
 }
+
+# RAIL LOAD
+# At most two clock buffers on a stretch of rail between two taps (flow/clock_trunk.tcl, clock_spread); the
+# balance is measured again after the moves.
+puts "clock buffers moved off crowded rails: [clock_spread 2]"
+detailed_placement
 clock_balance_round $regions 0
 
 # NON-DEFAULT RULE
