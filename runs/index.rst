@@ -33,6 +33,8 @@ r11    45d776c   detailed route (1)   \-        \-        \-         0         2
 r12    6926608   detailed route       0         0         -1.0       0         0       27,896       ``r12-clean-flow``
 r12e   96435ef   ECO route (1)        0         0         +6.0       \-        2,316   \-           ``r12e-eco``
 r12t   3baac24   sign-off, 9 classes  0         0         -0.97      \-        \-      \-           ``r12t-signoff``
+r13    3ddff79   global route         0         0         +11.0      0         \-      27,916       ``r14-tree-grt``
+r14    fb8021d   global route         0         0         +11.7      0         \-      27,927       ``r14-tree-grt``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 
 r12e's line is the ECO stage's repair on r12's route, setup and hold on extracted wires with estimates on the

@@ -106,10 +106,12 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - Sign-off of a final database after the ECO. Runs r12s and r12t read run
   r12's clean route before the ECO: DRC, LVS, setup and power pass there, and
   the misses are the ones below. The fixes since (scan-out buffers in
-  `flow/chains.py`, stacked clock ladders, threshold-voltage swaps in the ECO)
-  have not been through a route; run r13 (a clean clone of commit 3ddff79) was
-  started at the end of the session and reached the stages named in its
-  record.
+  `flow/chains.py`, stacked and spread clock buffers, threshold-voltage swaps
+  in the ECO) have not been through a route. Run r14 (a clean clone of commit
+  fb8021d, its synthesis to detailed placement taken from run r13, a clean
+  clone of commit 3ddff79 with the same inputs to those stages) was taken to
+  global route in this session, with no overflow and +2.07 ps of setup in its
+  stage report (`runs/r14-tree-grt.rst`).
 - `make signoff` from a clean checkout inside six and a half hours: r12
   took 1 h 24 min to the router at eight threads and 2 h 05 min of detailed
   routing. The ECO's incremental route took 1 h 32 min for its first round
@@ -128,9 +130,11 @@ min at ten jobs. Stage by stage the whole run comes to about seven hours.
   now buffers every output port that lacks one (16 on r12's tree database).
 - IR drop: 5.48% on VDD and 3.48% on VSS against 3% on r12's route with the
   corrected feed model (r12t). Both worst points lie on the clock ladders'
-  rows around y = 89 um, which commit db965d6 relieves; the next VDD spot is
-  22 to 24 mV in the macro channel at x = 248 to 268 um, whose cause is not
-  read yet. No route with the stacked ladders has been signed off.
+  rows around y = 89 um, which commits db965d6 (ladder steps two rows apart)
+  and fb8021d (at most two clock buffers on a stretch of rail between two
+  taps) relieve; the next VDD spot is 22 to 24 mV in the macro channel at
+  x = 248 to 268 um, whose cause is not read yet. Sign-off's ir check needs a
+  routed database, so the fixes have not been judged by it.
 - No `runs/signoff.csv` yet, so the `record` check has nothing to compare with.
 - The ring's 256 tag slots have no region of their own and spread over the
   north band; the binding path from the release tag register to the open-tag
