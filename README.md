@@ -28,15 +28,20 @@ adds a buffer, which on r12's route cleared the hold miss and the three slew
 pins with no new wire (probe of commit 3ddff79), and `flow/chains.py` now
 buffers the scan outputs. The static drop's cause was read: the clock ladders
 put up to 67 buffers on one row (1.04 mW on four rows against 0.11 mW a row);
-commit db965d6 stacks them, and the feed model gained the VSS column at the
-east edge. None of these fixes has been through a route yet. Every miss
+commit db965d6 stacks them, commit fb8021d keeps at most two clock buffers on
+a stretch of rail between two taps, and the feed model gained the VSS column
+at the east edge. Run r14 (commit fb8021d) carried these fixes to global
+route with no overflow; none of them has been through a detailed route or
+sign-off yet. Every miss
 stands in `signoff/pending` with its figure. The figures come from run r06
 (commit 35a4a50), run r08 (commit b8ca737 with the margins of commit b7cea0f,
 routed from a clone of commit 1d2be20), run ct8 (the tree of commit 5d38151 on
 r08's placement), runs r09 to r11 (clones of commits 5d38151, e5ebeaa, cc5e0bd
 and 45d776c), run r12 (a clean clone of commit 6926608) and its sign-off runs
 r12s and r12t (a clone at commit 6926608, moved to commit 3baac24 for r12t,
-on the same database), each named in the table.
+on the same database), the ECO trial r12e (commit 96435ef on r12's route) and
+runs r13 and r14 to global route (clean clones of commits 3ddff79 and
+fb8021d), each named in the table.
 
 ![Routed design, signal wires coloured by layer](runs/r12-route-layout.png)
 
@@ -81,11 +86,11 @@ them, and the locked limits hold the die area as a goal.
 | synthesized cells | about 50,000 planned, at most 100,000 | 91,686 (r06: 91,425) | r08, RTL of commit 17f48a0 |
 | starting utilization | 54% | 53.95% | r06 |
 | SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI runs of commits 6926608, fa67097 and 3ddff79 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI runs of commits 6926608, fa67097 and 3ddff79 |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI runs of commits 6926608, fa67097, 3ddff79 and 44247a4 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI runs of commits 6926608, fa67097, 3ddff79 and 44247a4 |
 | scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
 | result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 911 s beside run r12t's sign-off and run r13's placement (commit 3ddff79, the code of this README's commit); 815 s beside the ECO's route (commit 3baac24); 886 s (commit fa67097) | commits 3ddff79, 3baac24, fa67097 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 956 s on its own (commit 44247a4, the code of this README's commit); 911 s beside run r12t's sign-off and run r13's placement (commit 3ddff79); 815 s beside the ECO's route (commit 3baac24) | commits 44247a4, 3ddff79, 3baac24 |
 
 ## Closed and open
 
@@ -195,9 +200,9 @@ command `signoff`.
 |---|---|
 | `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the database before placement, beside global placement |
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
-| `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`), the final database, DEF, netlist and GDS |
+| `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`: threshold-voltage swaps first, then buffers and an incremental route only where a miss is left), the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
-| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above, the hand-off views and the run table; it takes hours and runs outside CI (run r12: 3 h 29 min to a clean route from a clean checkout; run r06: 65 minutes of sign-off) |
+| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above, the hand-off views and the run table; it takes hours and runs outside CI (run r12: 3 h 29 min to a clean route from a clean checkout; run r12t: 81.5 minutes for nine sign-off classes) |
 | `make clock-report CLOCK_DB=9_cts.odb` | latency, port registers by edge, SRAM lead and clock slew of a database in `build/flow`, one session a corner; `CLOCK_ROUTE=1` reads a tree on global-route wires. A report only: it fails when a session fails, not on a limit |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
