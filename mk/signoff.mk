@@ -2,7 +2,8 @@
 # Every stage to GDS, then the sign-off command, the own checks and the run table. It takes hours and runs
 # outside CI. Each step runs whatever the one before it gave, and the target fails if any of them did.
 SIGNOFF_OUT ?= build/signoff/psu
-SIGNOFF_JOBS ?= 8
+# Ten jobs: run r12t read nine classes at ten jobs in 81.5 min and 9.9 GB.
+SIGNOFF_JOBS ?= 10
 # The stages run in order; the reports, pictures and the grid check of a stage run beside the stages after it.
 SIGNOFF_FLOW_JOBS ?= 3
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check compares with later.
