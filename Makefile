@@ -73,7 +73,7 @@ $(FLOW_DIR)/2_2_pins.sha: $(FLOW_DIR)/2_1_floorplan.odb flow/pins.py flow/macros
 $(FLOW_DIR)/2_2_pins.odb: $(FLOW_DIR)/2_2_pins.sha
 	$(PYTHON_OPENROAD) flow/pins.py > $(LOGS)/2_2_pins.log 2>&1 || { tail -20 $(LOGS)/2_2_pins.log; false; }
 
-$(FLOW_DIR)/3_pdn.sha: $(FLOW_DIR)/2_2_pins.odb flow/pdn.tcl $(COMMON) FORCE
+$(FLOW_DIR)/3_pdn.sha: $(FLOW_DIR)/2_2_pins.odb flow/pdn.tcl flow/rail_taps.tcl $(COMMON) FORCE
 	@$(STAMP) $@ -- $(filter-out FORCE,$^)
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sha

@@ -1170,11 +1170,24 @@ M8 off the macros, so the macro grid has M8 straps of its own at the same
 heights, and the grid script bridges the gaps between M8 pieces at the macros'
 edges where the other net leaves room (938 bridges, none blocked). A rail that
 ends at a macro would hang from one stack up to 17 um from its end, so such
-rails get a stack under every M9 strap of their net (1,993 more, 9,132 rail
-stacks in all). Where an M9 strap crosses a macro's halo, pdngen can put a rail
+rails get a stack under every M9 strap of their net (flow/rail_taps.tcl; 2,664
+more, 9,803 rail stacks in all). A column counts as tapped only where a via
+leaves the rail upwards. In the grid of run r14 and before, the script also
+took the mesh's M8 to M9 via, which sits at the height of every rail under an
+M8 strap of its own net, for a stack, so one rail in four of
+those ending at a macro kept a single stack (1,993 added instead of 2,664).
+In run r12t's sign-off these rails read up to 22.6 mV of static drop at the
+east end of the 18 um channel between the ring macros at x = 247 and 267 um,
+against 6 to 8 mV on the rails beside them. OpenROAD's estimate on run r14's
+database after the clock tree, with the missing stacks added, lowers the
+worst drop in that channel from 11.4 to 7.9 mV on VDD and from 11.9 to
+7.7 mV on VSS, and in the other three channels by 1 to 4 mV (default
+activity; runs/r14-rail-taps.txt). Where an M9 strap crosses a macro's halo,
+pdngen can put a rail
 stack's V8 pair inside the M8 to M9 array of the same crossing, which breaks
-the V8 width rule, so the smaller of two clashing arrays is removed (79 in the
-grid).
+the V8 width rule, so the smaller of two clashing arrays is removed (717 in the
+grid, 638 of them the copied stacks' pairs under the mesh's arrays on the
+rails that carry an M8 strap).
 
 Each rail is fed as the chip's bumps would feed it: bumps 50 um apart with VDD
 and VSS interleaved, each with a 16 um pad on the M9 strap under it: VDD

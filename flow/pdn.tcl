@@ -125,85 +125,9 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
 }
 
 # RAIL END TAPS
-# A rail that ends at a macro would hang from a single stack up to 17 um from its end, where the clock buffers of
-# run r06 saw the worst drop. Such rails get a stack under every M9 strap of their net, each a copy of a stack
-# that pdngen built on a rail at the same height.
-set core_span [expr {round($core_width * $dbu)}]
-set strap_width [expr {round($upper_strap_width * $dbu)}]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set columns {}
-  set rails {}
-  set stacks [dict create]
-  set pads [dict create]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        lassign [$box getViaXY] x y
-        dict lappend stacks $y [list $x $box $swire]
-      } elseif {[[$box getTechLayer] getName] eq $upper_strap && [$box getDX] == $strap_width} {
-        lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
-      } elseif {[[$box getTechLayer] getName] eq $upper_rail && [$box getWireShapeType] eq "FOLLOWPIN"} {
-        lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
-        dict lappend pads [expr {([$box yMin] + [$box yMax]) / 2}] \
-          [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $swire]
-      }
-    }
-  }
-  set columns [lsort -integer -unique $columns]
-  set added 0
-  foreach rail $rails {
-    lassign $rail left right y
-    if {$right - $left >= $core_span || ![dict exists $stacks $y]} {
-      continue
-    }
-    # The stack to copy: the vias of one column on this rail's height.
-    set reference {}
-    set tapped {}
-    foreach entry [dict get $stacks $y] {
-      lassign $entry x box
-      set via [$box getBlockVia]
-      if {$via ne "NULL" && ![string match "via1_2_*" [$via getName]]} {
-        lappend tapped $x
-        if {$reference eq ""} {
-          set reference $x
-        }
-      }
-    }
-    if {$reference eq ""} {
-      continue
-    }
-    foreach column $columns {
-      if {$column - $strap_width / 2 < $left || $column + $strap_width / 2 > $right} {
-        continue
-      }
-      if {[lsearch -exact $tapped $column] >= 0} {
-        continue
-      }
-      foreach entry [dict get $stacks $y] {
-        lassign $entry x box swire
-        set via [$box getBlockVia]
-        if {$x == $reference && $via ne "NULL" && ![string match "via1_2_*" [$via getName]]} {
-          odb::dbSBox_create $swire $via $column $y STRIPE
-        }
-      }
-      if {![dict exists $pads $y]} {
-        continue
-      }
-      foreach pad [dict get $pads $y] {
-        lassign $pad layer x0 y0 x1 y1 swire
-        if {$x0 < $reference && $x1 > $reference && $y0 < $y && $y1 > $y} {
-          set shift [expr {$column - $reference}]
-          odb::dbSBox_create $swire $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 DRCFILL
-        }
-      }
-      incr added
-    }
-  }
-  puts "rail end taps on $net_name: $added stacks added"
-}
-
+# flow/rail_taps.tcl: a stack under every M9 strap of its net for each rail that ends at a macro.
+source $::env(FLOW_SCRIPTS)/rail_taps.tcl
+add_rail_end_taps $block
 
 # V8 OVERLAPS
 # Where an M9 strap crosses a macro's halo, pdngen can put a rail stack's V8 pair inside the M8 to M9 array of
