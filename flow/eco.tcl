@@ -357,6 +357,19 @@ if {[llength $misses] == 0} {
 }
 puts "ECO: after the swaps, repair for [join $misses {, }]"
 
+# NO ROUTE
+# With ECO_ROUTE=0 the stage stops after the swaps: what they leave needs a new wire and an incremental route,
+# whose first round took 1 h 32 min on run r12e's route, so the misses go on to sign-off as they stand and are
+# listed in the stage's report. make eco ECO_ROUTE=0 is for a run that must reach sign-off inside its session.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
+  set out [open $reports/12_eco_left.txt w]
+  puts $out "ECO_ROUTE=0: left unrepaired after the swaps, for sign-off to judge: [join $misses {, }]"
+  close $out
+  puts "ECO: ECO_ROUTE=0, so nothing is added or routed again; left: [join $misses {, }]"
+  eco_finish
+  exit
+}
+
 # TIMING REPAIR AT SS AND FF IN BOTH MODES
 # The global router notes every net that the repair and the legalization touch, from here to -end_incremental.
 # With both corners loaded, the port budgets count from another register than in sign-off's sessions of one corner
