@@ -7,9 +7,14 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/10_congestion.rpt -verbose
 
 # TIMING REPAIR AT SS AND FF
-# Each repair is followed by legalization and the rerouting of the nets that it moved.
+# Each repair is followed by legalization and the rerouting of the nets that it moved. The design repair keeps 10%
+# of slew and capacitance in hand for extraction: in run r14 a BUFx5 driving 65 sinks over 14 x 34 um left this
+# repair at 320.4 ps against the 320 ps limit on the global router's estimates, and extraction of the detailed
+# route read 344.7 ps (+7.6%) on the same pin, 30 pins over the limit, which no swap on the routed design cleared.
+set route_slew_margin 10            ;# percent
+set route_cap_margin 10             ;# percent
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/10_congestion_design.rpt
