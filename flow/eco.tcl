@@ -128,7 +128,11 @@ foreach net [$block getNets] {
 # changes takes new ones from, the global router's estimates.
 estimate_parasitics -global_routing
 read_parasitics $flow_dir/11_drt.spef
-report_scenes $reports/12_eco_before.txt "Before the ECO: [file tail $::env(STAGE_INPUT)], extracted"
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
+  report_scenes $reports/12_eco_swapped.txt "After the ECO's swaps: [file tail $::env(STAGE_INPUT)], extracted"
+} else {
+  report_scenes $reports/12_eco_before.txt "Before the ECO: [file tail $::env(STAGE_INPUT)], extracted"
+}
 
 # FILL, DATABASE AND CHECK
 # The stage's last steps, also where nothing needed repair. Filler cells only, as in drt.tcl, since a decap cell's
@@ -313,10 +317,12 @@ proc eco_slew_pins {} {
       if {$pin eq ""} {
         error "ECO swaps: slew report names [lindex $line 0], which is no pin"
       }
-      lappend pins $pin
+      dict set pins [get_full_name $pin] $pin
     }
   }
-  return [lsort -unique $pins]
+  # By name, so that the order of the swaps does not follow the objects' addresses from run to run (run r14's
+  # three ECO sessions named three different pins for the same swap).
+  return [lmap name [lsort [dict keys $pins]] {dict get $pins $name}]
 }
 
 proc eco_slew_swaps {} {
@@ -344,30 +350,46 @@ proc eco_slew_swaps {} {
   return $swaps
 }
 
-set swaps [concat [eco_hold_swaps] [eco_slew_swaps]]
-puts "ECO swaps: [llength $swaps]"
-foreach swap $swaps {
-  puts "  $swap"
-}
-set misses [eco_misses]
-if {[llength $misses] == 0} {
-  puts "ECO: the swaps leave nothing to repair, so no cell is added and nothing is routed again"
-  eco_finish
-  exit
-}
-puts "ECO: after the swaps, repair for [join $misses {, }]"
+# SESSION AFTER THE SWAPS
+# Where the swaps leave a miss for the repair, they are saved and the repair runs in a session of its own
+# (ECO_STEP=repair, on 12_eco_swapped.odb). In run r14's first ECO the repair in the swaps' own session stopped
+# at EST-0104 (inconsistent parasitics state), and setting the estimate and reading the extracted nets again after
+# the swaps did not help. The swaps change no wire, so the routed design's SPEF stays valid.
+set resumed [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"}]
+if {$resumed} {
+  puts "ECO: repair after the swaps of the session before, for [join $misses {, }]"
+} else {
+  set swaps [concat [eco_hold_swaps] [eco_slew_swaps]]
+  puts "ECO swaps: [llength $swaps]"
+  foreach swap $swaps {
+    puts "  $swap"
+  }
+  set misses [eco_misses]
+  if {[llength $misses] == 0} {
+    puts "ECO: the swaps leave nothing to repair, so no cell is added and nothing is routed again"
+    eco_finish
+    exit
+  }
+  puts "ECO: after the swaps, repair for [join $misses {, }]"
 
-# NO ROUTE
-# With ECO_ROUTE=0 the stage stops after the swaps: what they leave needs a new wire and an incremental route,
-# whose first round took 1 h 32 min on run r12e's route, so the misses go on to sign-off as they stand and are
-# listed in the stage's report. make eco ECO_ROUTE=0 is for a run that must reach sign-off inside its session.
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
-  set out [open $reports/12_eco_left.txt w]
-  puts $out "ECO_ROUTE=0: left unrepaired after the swaps, for sign-off to judge: [join $misses {, }]"
-  close $out
-  puts "ECO: ECO_ROUTE=0, so nothing is added or routed again; left: [join $misses {, }]"
-  eco_finish
-  exit
+  # NO ROUTE
+  # With ECO_ROUTE=0 the stage stops after the swaps: what they leave needs a new wire and an incremental route,
+  # whose first round took 1 h 32 min on run r12e's route, so the misses go on to sign-off as they stand and are
+  # listed in the stage's report. make eco ECO_ROUTE=0 is for a run that must reach sign-off inside its session.
+  if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
+    set out [open $reports/12_eco_left.txt w]
+    puts $out "ECO_ROUTE=0: left unrepaired after the swaps, for sign-off to judge: [join $misses {, }]"
+    close $out
+    puts "ECO: ECO_ROUTE=0, so nothing is added or routed again; left: [join $misses {, }]"
+    eco_finish
+    exit
+  }
+
+  if {[llength $swaps] > 0} {
+    write_db $flow_dir/12_eco_swapped.odb
+    puts "ECO: the swaps are saved in 12_eco_swapped.odb; the repair goes on in a session of its own"
+    exit
+  }
 }
 
 # TIMING REPAIR AT SS AND FF IN BOTH MODES

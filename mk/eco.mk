@@ -17,5 +17,12 @@ $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	STAGE_INPUT=11_drt.odb THREADS=$(THREADS) ECO_STEP=extract $(OPENROAD) flow/eco.tcl \
 	  > $(LOGS)/12_eco_extract.log 2>&1 || { tail -20 $(LOGS)/12_eco_extract.log; false; }
+	rm -f $(FLOW_DIR)/12_eco_swapped.odb
 	STAGE_INPUT=11_drt.odb THREADS=$(THREADS) SDC_SHIFT=$(SDC_SHIFT) DRT_END_ITER=$(DRT_END_ITER) ECO_ROUTE=$(ECO_ROUTE) \
 	  $(ROUTER) flow/eco.tcl > $(LOGS)/12_eco.log 2>&1 || { tail -20 $(LOGS)/12_eco.log; false; }
+# Where the swaps leave a miss for the repair, the first session saves them and the repair runs in a second one.
+	if [ -f $(FLOW_DIR)/12_eco_swapped.odb ]; then \
+	  STAGE_INPUT=12_eco_swapped.odb ECO_STEP=repair THREADS=$(THREADS) SDC_SHIFT=$(SDC_SHIFT) DRT_END_ITER=$(DRT_END_ITER) \
+	    ECO_ROUTE=$(ECO_ROUTE) $(ROUTER) flow/eco.tcl > $(LOGS)/12_eco_repair.log 2>&1 \
+	    || { tail -20 $(LOGS)/12_eco_repair.log; false; }; \
+	fi

@@ -4,7 +4,8 @@
 SIGNOFF_OUT ?= build/signoff/psu
 # Ten jobs: run r12t read nine classes at ten jobs in 81.5 min and 9.9 GB.
 SIGNOFF_JOBS ?= 10
-# The stages run in order; the reports, pictures and the grid check of a stage run beside the stages after it.
+# The stages run in order; the reports, pictures and the grid check of a stage run beside the stages after it,
+# and the final database's report and picture beside sign-off (in run r14 the report alone took 13.5 min).
 SIGNOFF_FLOW_JOBS ?= 3
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check compares with later.
 SIGNOFF_ARGS ?=
@@ -14,9 +15,12 @@ SIGNOFF_ARGS ?=
 signoff:
 	@mkdir -p $(REPORTS)
 	@status=0; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) final FLOW_DIR=build/flow || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) build/flow/final.gds FLOW_DIR=build/flow || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) final FLOW_DIR=build/flow > $(REPORTS)/final_reports.log 2>&1 & \
+	reports=$$!; \
 	signoff run signoff/psu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
 	tail -n 3 $(REPORTS)/signoff.txt; \
+	wait $$reports && echo "final reports: pass" || { echo "final reports: FAIL"; tail -n 20 $(REPORTS)/final_reports.log; status=1; }; \
 	for check in check-db check-reset-x check-scan report-stall views; do \
 	  $(MAKE) --no-print-directory $$check FLOW_DIR=build/flow RESET_NETLIST=build/flow/final.v \
 	    SCAN_NETLIST=build/flow/final.v > $(REPORTS)/$$check.txt 2>&1 \

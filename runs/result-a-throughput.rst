@@ -25,24 +25,35 @@ value. The bench's lines from both runs::
 Results
 -------
 
-=========================================  ====  ===========================  ===================  =================
-source                                     seed  cycles measured (whole run)  ``rast_ready`` low   primitives per
-                                                                                                   1,000 cycles
-=========================================  ====  ===========================  ===================  =================
-RTL                                        1     8,674 (9,349)                2,122 (24.5%)        249.8
-final netlist of run r06 (``final.v``)     1     8,674 (9,349)                2,122 (24.5%)        249.8
-=========================================  ====  ===========================  ===================  =================
+==============================================  ====  ===========================  ===================  =================
+source                                          seed  cycles measured (whole run)  ``rast_ready`` low   primitives per
+                                                                                                        1,000 cycles
+==============================================  ====  ===========================  ===================  =================
+RTL                                             1     8,674 (9,349)                2,122 (24.5%)        249.8
+final netlist of run r14 (``final.v``)          1     8,674 (9,349)                2,122 (24.5%)        249.8
+final netlist of run r06 (``final.v``)          1     8,674 (9,349)                2,122 (24.5%)        249.8
+==============================================  ====  ===========================  ===================  =================
 
-Both rows come from ``make throughput`` at commit f577ae1 with the bench of
-commit bc5ac20; the netlist row took 11 min 17 s at two
-threads, almost all of it to build, and 4 s to simulate. The same RTL run
-with seeds 2, 3 and 4 gave 249.9 each, with ``rast_ready`` low in 24.7%, 25.1%
-and 25.2% of the measured cycles.
+The RTL row and run r14's row come from ``make throughput`` in checkouts of
+commits 9712980 and 1dfcd35, whose RTL, bench and cell models are those of
+commit 55b3565, the last change to any of them. The RTL row took 1 min 13 s; the netlist row (run r14's
+``final.v``, md5 fb68700e6c5d, written after its ECO stage; see
+``runs/r14-route-signoff.rst``) took 10 min 26 s at two threads, almost all of
+it to build, and 4 s to simulate. The netlist has the ECO's two cells of
+other threshold voltages (one RVT, one SLVT), whose functions the kit's
+Liberty files give as for the others.
+
+r06's row came from ``make throughput`` at commit f577ae1 with the bench of
+commit bc5ac20, before the RTL change of commit 17f48a0, which stores only the
+informative bits of the adders and the setup's low terms; its RTL row then
+read the same 249.8. The same RTL run at commit f577ae1 with seeds 2, 3 and 4
+gave 249.9 each, with ``rast_ready`` low in 24.7%, 25.1% and 25.2% of the
+measured cycles; they were not run again.
 
 The 2,167 primitives would take 8,668 cycles at one every four. The six cycles
 more are the six read-over-write conflict stalls that the bench's ring reads
 caused, and the dropped readies stalled nothing: the block's counters at the
-end of the run, on both sources, agree with the bench's count::
+end of the run, on all three sources, agree with the bench's count::
 
     counters at the end: accepted 2200 culled 0/19/0 issued 2181 retired 2200 stalls 0/6/0 deferred 1638 conflict 67 errors 0
 
@@ -53,9 +64,8 @@ two beats in its four cycles.
 Not covered
 -----------
 
-- The netlist is run r06's, whose detailed route had one round of 64 and is
-  not signed off. The figure is to be made again from the closure's final
-  netlist.
+- Run r14's netlist is that of its final database, whose sign-off is in its
+  record; the design is not signed off (see the README).
 - The netlist run has no delays, so it shows the cycle behaviour of the
   netlist and says nothing about timing, which sign-off judges separately.
 - The workload has one draw at four scalars a vertex, so every primitive has
