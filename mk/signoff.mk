@@ -7,6 +7,11 @@ SIGNOFF_JOBS ?= 10
 # The stages run in order; the reports, pictures and the grid check of a stage run beside the stages after it,
 # and the final database's report and picture beside sign-off (in run r14 the report alone took 13.5 min).
 SIGNOFF_FLOW_JOBS ?= 3
+# The ECO stage stops after its threshold-voltage swaps (ECO_ROUTE=0): its incremental route took 1 h 32 min for a
+# round on run r12e's route, and on run r14's route, for six changed cells, 25 min of pin access and 20 min for a
+# tenth of its first round at two threads, with 27 GB. A miss that needs a new wire goes to sign-off as it stands.
+# SIGNOFF_ECO_ROUTE=1 routes it, and make signoff then takes more than six and a half hours.
+SIGNOFF_ECO_ROUTE ?= 0
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check compares with later.
 SIGNOFF_ARGS ?=
 
@@ -15,8 +20,10 @@ SIGNOFF_ARGS ?=
 signoff:
 	@mkdir -p $(REPORTS)
 	@status=0; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) build/flow/final.gds FLOW_DIR=build/flow || status=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) final FLOW_DIR=build/flow > $(REPORTS)/final_reports.log 2>&1 & \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) build/flow/final.gds FLOW_DIR=build/flow \
+	  ECO_ROUTE=$(SIGNOFF_ECO_ROUTE) || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) final FLOW_DIR=build/flow ECO_ROUTE=$(SIGNOFF_ECO_ROUTE) \
+	  > $(REPORTS)/final_reports.log 2>&1 & \
 	reports=$$!; \
 	signoff run signoff/psu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(REPORTS)/signoff.txt 2>&1 || status=1; \
 	tail -n 3 $(REPORTS)/signoff.txt; \
