@@ -139,33 +139,36 @@ the run or test that covers the fix, or says what is still open.
 ========  ==================================================  ==================================================  ====================================
 point     failing case                                        fix                                                 covered by
 ========  ==================================================  ==================================================  ====================================
-P1        ``make signoff`` from a clean checkout took 1 h     fill cells go in after detailed routing, so the     run r07 (stage times in its record);
-          36 min to global route, 2 h 10 min for one          router works on about 90,000 instances instead of   run r12 from a clean checkout: 1 h
-          router round at 38 GB and 65 min of sign-off:       250,000; detailed routing takes 12 threads          24 min to the router, 2 h 05 min of
-          more than a session                                 (``DRT_THREADS``); every tool call logs its wall    detailed routing; run r12e: the
-                                                              time and peak memory (``logs/stages.txt``); the     ECO's incremental route took 1 h 32
-                                                              router rips up only nets at a violation after its   min for its first round and left
-                                                              first round (``DRT_SCHEDULE=repair``); reports run  2,316 violations, so the ECO now
-                                                              beside the next stage; the ECO swaps threshold      swaps threshold voltages first and
-                                                              voltages before it adds a buffer, and skips its     skips the route where nothing is
-                                                              route where nothing is left                         left (probe on r12's route); open:
-                                                                                                                  the whole of ``make signoff`` inside
-                                                                                                                  six and a half hours
+P1        ``make signoff`` from a clean checkout took 1 h 36  fill cells go in after detailed routing, so the     run r12 from a clean checkout: 1 h
+          min to global route, 2 h 10 min for one router      router works on about 90,000 instances instead of   24 min to the router, 2 h 05 min of
+          round at 38 GB and 65 min of sign-off: more than a  250,000; detailed routing takes 12 threads          detailed routing; run r14's stages
+          session                                             (``DRT_THREADS``); every tool call logs its wall    add up to about 5 h 40 min to the
+                                                              time and peak memory (``logs/stages.txt``); the     end of sign-off's checks (72.6 min
+                                                              router rips up only nets at a violation after its   to global route in r13, 2 h 16 min
+                                                              first round (``DRT_SCHEDULE=repair``); reports run  of routing, 17 min of ECO, 92.5 min
+                                                              beside the next stage, and the final report beside  of sign-off); open: one ``make
+                                                              sign-off; the ECO swaps threshold voltages before   signoff`` from a clean checkout
+                                                              it adds a buffer, and ``make signoff`` stops it     inside six and a half hours
+                                                              there (``SIGNOFF_ECO_ROUTE=0``), since its
+                                                              incremental route takes over an hour even for six
+                                                              cells
 P2        one router round left 39,051 violations, 10,872     ``flow/drc_map.py`` maps the markers: most sit      run r07 (router count per round);
           of them end-of-line keep-outs on M2                 away from stacks and macros, but 60% of the M3      run r12: no violation after four
                                                               shorts and most M6 spacing markers lie beside
                                                               stacks, the M6 ones over the macros; the grid       rounds (26,233, 425, 9, 0), router's
                                                               below cuts the rail stacks by a third               count; run r12t sign-off: 0 rule
                                                                                                                   violations, 0 shorts, 0 opens
-P3        the grid dropped a stack at every rail under        narrow M8 straps on their own rails, M9 straps of   ``make ir-estimate`` on r07's
-          every M9 strap, its M8 straps were cut at every     2 um, rails tapped every 17.28 um, M8 over the      placement (specification, power
-          stack of the other net, and static drop read 12%    macros with bridges at their edges, and a stack     grid); run r12s sign-off on a clean
-                                                              under every M9 strap on rails that end at a macro;  route: 5.48% and 5.09%, worst at
-                                                              derived in the specification; the clock ladders'    the east edge; r12t with the east
-                                                              steps stacked two rows apart, and the feed model's  VSS column: VDD 5.48%, VSS 3.48%,
-                                                              VSS column at x = 300 um                            only on the ladder row; open: 3% a
-                                                                                                                  rail, and 22 to 24 mV on VDD in the
-                                                                                                                  channel west of the east ring macro
+P3        the grid dropped a stack at every rail under every  narrow M8 straps on their own rails, M9 straps of   ``make ir-estimate`` (specification,
+          M9 strap, its M8 straps were cut at every stack of  2 um, rails tapped every 17.28 um, M8 over the      power grid); run r14 sign-off: VDD
+          the other net, and static drop read 12%             macros with bridges at their edges, and a stack     3.442% at the east end of a
+                                                              under every M9 strap on rails that end at a macro   ring-macro channel, VSS 2.945%, the
+                                                              (counted from the stacks that leave the rail since  ladder row no longer worst (r12t:
+                                                              commit 1c39155); derived in the specification; the  5.48% and 3.48% there); the missing
+                                                              clock ladders' steps stacked two rows apart and at  channel stacks of commit 1c39155
+                                                              most two clock buffers on a stretch of rail; the    lower the estimate there from 11.4
+                                                              feed model's VSS column at x = 300 um               to 7.9 mV and pass sign-off's drc on
+                                                                                                                  the grid (``r14-rail-taps``); open:
+                                                                                                                  3% on VDD on a route with them
 P4        the builder's tree hung ten east-edge leaves on     an own tree (specification, clock tree): an H-tree  run ct8 on r08's placement: port
           one 257 um net (134 ps of wire delay, 403 ps of     trunk with ladders and group buffers balanced on    registers within 36 ps of the mean
           slew); r06's sign-off put the east pass-through     port registers, local nets parted at macro edges    at every corner and 33 ps at global
@@ -174,14 +177,15 @@ P4        the builder's tree hung ten east-edge leaves on     an own tree (speci
           TT                                                  ps ahead at FF                                      registers within 32.4, 23.6 and 34.9
                                                                                                                   ps at SS, TT and FF, clock slew 25.2
                                                                                                                   ps at TT; every clocks item passes
-P5        setup was met with no margin at global route,       margins derived from r06's endpoint slack (30 ps    run r12: +34.7 ps setup and -1.0 ps
-          and hold missed by 9.6 ps at FF after routing       and 15 ps at global route, 12 and 6 ps in the       hold on the extracted clean route,
-                                                              ECO); a scripted ECO stage (``make eco``) repairs   +21.6 and +6.0 ps after the ECO's
-                                                              setup and hold on the extracted routed design;      repair; r12's margins measured
-                                                              the margins measured again on r12's clean route     (``r12-margins.txt``); swaps clear
-                                                                                                                  the hold miss on r12's route (probe,
-                                                                                                                  ``r12e-eco``); open: a signed-off
-                                                                                                                  database after the ECO
+P5        setup was met with no margin at global route, and   margins derived from r06's endpoint slack (30 ps    run r14 sign-off after the ECO:
+          hold missed by 9.6 ps at FF after routing           and 15 ps at global route, 12 and 6 ps in the       setup +16.7 ps at SS, hold +0.8 ps
+                                                              ECO); a scripted ECO stage (``make eco``) swaps     at FF in both modes; the ECO's swap
+                                                              threshold voltages and repairs setup and hold on    of one hold buffer to RVT cleared
+                                                              the extracted routed design; the margins measured   -1.0 ps; open: one net's slew, which
+                                                              again on r12's clean route                          the swaps could not clear and whose
+                                                                                                                  repair buffer the ECO of commit
+                                                                                                                  1069261 puts in (probe), not yet
+                                                                                                                  routed
 P6        setup -120.2 ps and slew up to 0.72 ns on           on r08's clean route ``pt_in`` still missed by      run r10 at global route: 1.027 m of
           ``pt_in`` inputs                                    40.4 ps: design repair after global placement had   wire against r09's 1.212 m, setup
                                                               buffered every input out to where the placer left   +22.6 ps against +7.6 ps; run r12s
@@ -193,9 +197,10 @@ P7        135 registers constant or copies of another bit     the RTL stores onl
           stood under ``[[retimed]]``                         ``[[retimed]]`` is empty                            new synthesis: all points proved
 P8        the ring's 256 tag counts spread over the north     not moved; the specification states their place     open: a placed region for the tags
           band, far from the launch and release pins          and the worst paths of run r07
-P9        run r06's sign-off ran without ``--record``, so     each run that decided something has its record in   records r07, r08 (global and
-          ``runs/signoff.csv`` has no row for ``psu`` and     ``runs/`` (the tool's lines, cause, fix, figures    detailed route) and ct8; open:
-          the record check has nothing to compare with        before and after, stage times) and a line in the    ``make signoff
-                                                              run index, and every README figure names its run    SIGNOFF_ARGS=--record`` from a clean
-                                                              and commit                                          checkout
+P9        run r06's sign-off ran without ``--record``, so     each run that decided something has its record in   records r07 to r14 and ct8; run
+          ``runs/signoff.csv`` has no row for ``psu`` and     ``runs/`` (the tool's lines, cause, fix, figures    r14's sign-off wrote
+          the record check has nothing to compare with        before and after, stage times) and a line in the    ``runs/signoff.csv`` (``--record``);
+                                                              run index, and every README figure names its run    open: ``make signoff
+                                                              and commit                                          SIGNOFF_ARGS=--record`` in one run
+                                                                                                                  from a clean checkout
 ========  ==================================================  ==================================================  ====================================

@@ -35,11 +35,15 @@ r12e   96435ef   ECO route (1)        0         0         +6.0       \-        2
 r12t   3baac24   sign-off, 9 classes  0         0         -0.97      \-        \-      \-           ``r12t-signoff``
 r13    3ddff79   global route         0         0         +11.0      0         \-      27,916       ``r14-tree-grt``
 r14    fb8021d   global route         0         0         +11.7      0         \-      27,927       ``r14-tree-grt``
+r14    fb8021d   GDS, sign-off        0         0         +0.8       0         0       27,755       ``r14-route-signoff``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 
 r12e's line is the ECO stage's repair on r12's route, setup and hold on extracted wires with estimates on the
 changed nets, and the router's count after the ECO's first round, where it was stopped. r12t's is sign-off of
 r12's route before the ECO, at SS (setup) and FF (hold), on the same database as r12s.
+
+r14's second line is its sign-off after the ECO (run from branch ``r14``, commit e811d9f, whose flow is fb8021d's):
+setup at SS and hold at FF, sign-off's DRC count, and the placed cell and macro area of its final database.
 
 r12's line is the ECO stage's reading of its clean route on extracted parasitics before repair, hold at FF, with
 the router's count as DRC and the area of its global route; the sign-off of that route, run r12s, is in the same
