@@ -58,15 +58,24 @@ print(f"{'new':<5}  {commit:<8}  {stage:<19}  {min(wns, 0.0):>8.1f}  {tns / 1000
       f"{overflow:>8}  {violations:>5}  {area:>11,.0f}  {verdict}")
 
 # STAGE TIMES
-# Each tool call of the flow adds a line to logs/stages.txt; a stage that ran twice shows its last call.
+# Each tool call of the flow adds a line to logs/stages.txt; a stage that ran twice shows its last call. A call
+# that failed has GNU time's "Command exited with non-zero status N" line before its own, and is marked.
 stages = {}
+failed = None
 for line in read(f"{arguments.flow}/logs/stages.txt").splitlines():
+    exited = re.fullmatch(r"Command exited with non-zero status (\d+)", line.strip())
+    if exited:
+        failed = exited[1]
+        continue
     match = re.fullmatch(r"(\S+) ([\d.]+) s (\d+) kB", line.strip())
     if not match:
         sys.exit(f"run_table: unparsed line in stages.txt: {line}")
-    stages[match[1]] = (float(match[2]), int(match[3]))
+    stages[match[1]] = (float(match[2]), int(match[3]), f"failed, exit {failed}" if failed else "")
+    failed = None
+if failed:
+    sys.exit(f"run_table: stages.txt ends with an exit status and no stage line")
 print()
 print(f"{'stage':<22}  {'wall (min)':>10}  {'peak (GB)':>9}")
-for name, (seconds, kilobytes) in stages.items():
-    print(f"{name:<22}  {seconds / 60:>10.1f}  {kilobytes / 1024**2:>9.1f}")
-print(f"{'all':<22}  {sum(seconds for seconds, _ in stages.values()) / 60:>10.1f}")
+for name, (seconds, kilobytes, note) in stages.items():
+    print(f"{name:<22}  {seconds / 60:>10.1f}  {kilobytes / 1024**2:>9.1f}  {note}".rstrip())
+print(f"{'all':<22}  {sum(seconds for seconds, _, _ in stages.values()) / 60:>10.1f}")
