@@ -37,9 +37,15 @@ sign-off                          see below
 ================================  ==========  ===========  ==========================================
 
 The stages up to global route took 4,355 s in run r13 (72.6 min at eight
-threads, reports beside them). Added up, a clean run of this flow comes to
-72.6 + 135.8 + 16.9 + 1.8 min to the GDS, 3 h 47 min, before sign-off. Since
-commit 1069261 the final report and picture run beside sign-off.
+threads, reports beside them). After sign-off, ``make signoff``'s own checks,
+result (b) and the hand-off views took about 20 min (sign-off's verdict at
+about 05:38, the make's end at 05:57; ``make views`` passed, and the run table
+then stopped on the failed ECO call's exit line in ``logs/stages.txt``, which
+commit 7d71e7b now marks instead). Added up, a clean run of this flow
+comes to 72.6 + 135.8 + 16.9 + 1.8 min to the GDS, 3 h 47 min, then 92.5 min
+of sign-off and 20 min of checks and views: about 5 h 40 min, since commit
+1069261 runs the final report and picture (14 min) beside sign-off. r14 ran
+them before sign-off; its ``make signoff`` from the ECO on took 8,834 s.
 
 Detailed route
 --------------

@@ -10,46 +10,37 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-**The design is not signed off.** Run r12 (`runs/r12-clean-flow.rst`) took
-the frozen RTL from a clean checkout of commit 6926608 through every stage to
-a detailed route with no violation: 1 h 24 min to the router at eight
-threads, and 2 h 05 min of detailed routing at twelve in four rounds of the
-repair schedule (26,233, 425, 9 and 0 violations). Sign-off of that route
-before the ECO (runs r12s and r12t) passes DRC, LVS, setup and power, and
-misses hold at FF by 0.97 ps on one scan path, slew on three pins by up to
-10.7 ps, a buffer on 14 `scan_out` ports, and static drop: 5.48% on VDD and
-3.48% on VSS against 3%. Routing (no violation, short or open), the own
-clock tree (port registers within 35 ps of their mean at every corner,
-25 ps of clock slew), SDC, constraints and exceptions pass as well (r12t).
-The ECO stage's buffer repair and incremental route (run r12e,
-`runs/r12e-eco.rst`) took 1 h 32 min for one router round and left 2,316
-violations, so it was stopped; the ECO now swaps threshold voltages before it
-adds a buffer, which on r12's route cleared the hold miss and the three slew
-pins with no new wire (probe of commit 3ddff79), and `flow/chains.py` now
-buffers the scan outputs. The static drop's cause was read: the clock ladders
-put up to 67 buffers on one row (1.04 mW on four rows against 0.11 mW a row);
-commit db965d6 stacks them, commit fb8021d keeps at most two clock buffers on
-a stretch of rail between two taps, and the feed model gained the VSS column
-at the east edge. Run r14 (commit fb8021d) carried these fixes to global
-route with no overflow; none of them has been through a detailed route or
-sign-off yet. Every miss
-stands in `signoff/pending` with its figure. The figures come from run r06
-(commit 35a4a50), run r08 (commit b8ca737 with the margins of commit b7cea0f,
-routed from a clone of commit 1d2be20), run ct8 (the tree of commit 5d38151 on
-r08's placement), runs r09 to r11 (clones of commits 5d38151, e5ebeaa, cc5e0bd
-and 45d776c), run r12 (a clean clone of commit 6926608) and its sign-off runs
-r12s and r12t (a clone at commit 6926608, moved to commit 3baac24 for r12t,
-on the same database), the ECO trial r12e (commit 96435ef on r12's route) and
-runs r13 and r14 to global route (clean clones of commits 3ddff79 and
-fb8021d), each named in the table.
+**The design is not signed off.** Run r14 (`runs/r14-route-signoff.rst`)
+took the flow of commit fb8021d through detailed routing (four rounds: 26,302,
+309, 12 and 0 violations in 2 h 16 min at twelve threads), the ECO stage's
+threshold-voltage swaps, the final database and `signoff run --record`, whose
+verdict was SIGNOFF FAIL: 25 classes passed, `slack` and `record` failed only
+because their pending rows had nothing left under them (the rows are now
+removed), and two misses stay open. Setup is met at every corner in both modes
+(+16.7 ps at SS), hold too (+0.8 ps at FF) after the ECO swapped one hold
+buffer to RVT; routing, DRC, LVS, clocks, power, mutants and coverage pass.
+Open: slew on one 65-sink net, 9 to 26 pins up to 21 ps over 0.32 ns, which
+the global-route stage's repair had left at its limit; and static drop on VDD,
+3.442% against 3%, at the east end of the channel between two ring macros,
+where one rail in four hung from a single stack. Both causes are fixed in the
+flow since (commits 1dfcd35 and 1069261 for the slew, 1c39155 for the grid),
+and neither fix has been through a route. Each miss stands in
+`signoff/pending` with its figure. Run r14's stages to detailed placement came
+from run r13, a clean clone of commit 3ddff79 with the same inputs, so r14 is
+not a single `make signoff` from a clean checkout; its stage times add up to
+about 5 h 40 min (see the open list). The figures below name their runs:
+r14 (a clone of commit fb8021d, on branch `r14` with commits d8ec846 and
+1ce33e1 picked from main for its ECO and sign-off), r12 and its sign-off runs
+r12s and r12t (commit 6926608 and later), r12e, r13, ct8, r08 and r06, each
+named in the table.
 
-![Routed design, signal wires coloured by layer](runs/r12-route-layout.png)
+![Routed design, signal wires coloured by layer](runs/r14-route-layout.png)
 
-The picture shows run r12's route before the ECO, the database that
-sign-off read in run r12s: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 teal.
-M6 carries the pass-through bus east to west over the macros, which block M1
-to M4. Run r08's route is `runs/r08-route-layout.png` and run r06's, after one
-router round, `runs/r06-layout.png`.
+The picture shows run r14's final database, the one that sign-off read: M2
+blue, M3 green, M4 orange, M5 red, M6 purple, M7 teal. M6 carries the
+pass-through bus east to west over the macros, which block M1 to M4. Run r12's
+route is `runs/r12-route-layout.png`, run r08's `runs/r08-route-layout.png`
+and run r06's, after one router round, `runs/r06-layout.png`.
 
 ## RTL freeze and outline
 
@@ -71,25 +62,25 @@ them, and the locked limits hold the die area as a goal.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | sign-off on a clean route before the ECO: met in both modes at SS, TT and FF (r12s); the ECO stage's reading of the same route: +34.7 ps at SS, on the reset synchronizer's output to an SRAM write-data pin (r12). Earlier: -120.2 ps on 207 endpoints on a route with 39,051 violations (r06 sign-off); -40.4 ps from `pt_in` on a clean route with the detour (r08) | r12s, `signoff run` on r12's route; r12, `runs/r12-worst-paths.txt`; r06; r08 |
-| hold slack at SS and FF, both modes | not negative, extracted parasitics | sign-off before the ECO: -0.97 ps at FF on 1 of 32,324 endpoints in both modes, +1.6 ps at SS (r12s, r12t); the ECO's swap of the launching register to RVT: +1.27 ps worst on extracted wires, no wire changed (probe of commit 3ddff79, not signed off). r06: -9.6 ps on 14 | r12s; r12t; r12e, `runs/r12e-eco.rst`; r06 |
+| setup slack at SS in `func` | not negative, extracted parasitics | +16.7 ps at SS (release tag register to the open-tag register of the ring, `runs/r14-worst-paths.txt`), +162.2 ps at TT, +225.8 ps at FF; `shift` +309.8 ps at SS (r14 sign-off). Earlier: met in both modes on r12's route before the ECO (r12s); -120.2 ps on 207 endpoints on a route with 39,051 violations (r06) | r14, `runs/r14-route-signoff.rst`; r12s; r06 |
+| hold slack at SS and FF, both modes | not negative, extracted parasitics | +0.8 ps at FF, +3.5 ps at TT, +8.3 ps at SS in both modes, after the ECO swapped one hold buffer to RVT (r14 sign-off; before the swap -1.0 ps at SS on one scan input, the ECO's extraction). r12s and r12t, before any ECO: -0.97 ps at FF on 1 endpoint; r06: -9.6 ps on 14 | r14; r12s; r12t; r06 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
-| port registers against their mean arrival | within 50 ps | sign-off of the own tree on r12's route: 32.4 ps at SS, 23.6 ps at TT, 34.9 ps at FF, 0 of 3,521 over (`clk_reg`: 4.8 ps). r06, builder's tree: 121.7 ps at SS, 307 of 3,520 over | r12t, `runs/r12t-signoff.rst`; r06 |
-| clock slew | at most 60 ps at TT | sign-off of the own tree on r12's route: 25.2 ps, 0 of 15,195 pins over. r06, builder's tree: 223 ps on 56 clock pins | r12t; r06 |
-| global-route overflow | none | none after 10 extra rounds, 1.24 m of wire (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r07, r08, r09, r10 |
-| detailed route | no violation | no violation after four rounds of the repair schedule (26,233, 425, 9, 0) in 2 h 05 min at twelve threads, 35.5 GB (r12, router's count); sign-off's routing check: 0 violations, 0 shorts, 0 of 119,056 nets open (r12t). r08: seven rounds of the router's own schedule, 4 h 46 min | r12, `runs/r12-clean-flow.rst`, `runs/r12-drt-rounds.txt`; r12t |
-| LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | pass: 7 of 8 items, the eighth asking to remove the pending row of r06's 2,127 shorts (r12s) | r12s |
-| DRC (the kit's deck in `signoff`) | no judged marker | pass on 100 of the die's 496 windows, the fourth item asking to remove r06's pending row; 33,053 markers in 19 rules that the kit's own cells break too are not judged (r12s) | r12s |
-| static IR drop | at most 3% a rail | sign-off with the east VSS column: 5.48% on VDD (38.4 mV) and 3.48% on VSS (24.3 mV), both worst on the clock ladders' row at y = 89 um (r12t); without that column 5.09% on VSS (r12s); r06's grid: 11.98% and 11.46% | r12t, `runs/r12t-signoff.rst`; r12s; r06 |
-| slew and capacitance | Liberty's and the SDC's limits | 3 pins over the slew limit at SS, worst 0.3307 ns against 0.32 on a scan input; no capacitance miss; 14 `scan_out` ports without a buffer (r12s, r12t). The ECO's swap of their driver to SLVT cleared the three pins (probe of commit 3ddff79). r06: 373 pins, worst 0.72 ns | r12s; r12t; r12e |
-| throughput with `rast_ready` low on a quarter of cycles, result (a) | at least 245 | 249.8 on the RTL and on r06's final netlist, seed 1, ready low in 2,122 of 8,674 cycles | `make throughput`, `runs/result-a-throughput.rst` |
-| synthesized cells | about 50,000 planned, at most 100,000 | 91,686 (r06: 91,425) | r08, RTL of commit 17f48a0 |
-| starting utilization | 54% | 53.95% | r06 |
-| SLVT share | at most 28% of cells | 0.57% (640 of 111,994, fill left out) | r06, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | clean-clone CI runs of commits 6926608, fa67097, 3ddff79 and 44247a4 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | clean-clone CI runs of commits 6926608, fa67097, 3ddff79 and 44247a4 |
-| scan flush, four-state reset, final database | pass | all three pass on the routed netlist and database | r06 |
-| result (b), stall copies and broadcast | reported | fanout 1 to 30, depth 1 to 6 buffers, worst slack out +370.6 ps on the stall nets; broadcast registers at most fanout 10, depth 7, slack out +247.8 ps (dirty route) | r06, `runs/r06-stall-broadcast.txt` |
+| port registers against their mean arrival | within 50 ps | 31.1 ps at SS, 25.0 ps at TT, 36.5 ps at FF, 0 of 3,521 over (`clk_reg`: 4.7 ps) (r14 sign-off); r12t: 32.4, 23.6 and 34.9 ps. r06, builder's tree: 121.7 ps at SS, 307 of 3,520 over | r14; r12t, `runs/r12t-signoff.rst`; r06 |
+| clock slew | at most 60 ps at TT | 23.8 ps, 0 of 15,195 pins over (r14 sign-off); r12t: 25.2 ps. r06, builder's tree: 223 ps on 56 clock pins | r14; r12t; r06 |
+| global-route overflow | none | none with no extra round, 1,034,274 um (r14); none after 10 extra rounds, 1.24 m (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r14, `runs/r14-tree-grt.rst`; r07 to r10 |
+| detailed route | no violation | no violation after four rounds of the repair schedule (26,302, 309, 12, 0) in 2 h 16 min at twelve threads, 35.8 GB (r14, router's count); sign-off's routing check: 0 violations, 0 shorts, 0 of 119,524 nets open, 850,880 um, nothing above M7 (r14). r12: 26,233, 425, 9, 0 in 2 h 05 min; r08: seven rounds of the router's own schedule, 4 h 46 min | r14, `runs/r14-route-signoff.rst`; r12, `runs/r12-clean-flow.rst` |
+| LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | pass, 7 of 7 items: 0 shorts, 0 of 119,526 nets open, with the ECO's RVT and SLVT cells (r14) | r14; r12s |
+| DRC (the kit's deck in `signoff`) | no judged marker | pass on 100 of the die's 496 windows, 0 judged markers; 32,957 markers in 20 rules that the kit's own cells break too are not judged (r14). The grid with the rail end taps of commit 1c39155: pass on 100 windows with r14's placed cells, no signal wires (`runs/r14-rail-taps.txt`) | r14; r12s |
+| static IR drop | at most 3% a rail | VDD 3.442% (24.1 mV at x 265.8, y 83.4 um, the east end of the channel between the ring macros at x = 247 and 267 um), VSS 2.945% (20.6 mV) (r14 sign-off). r12t, before the ladder fixes: 5.48% and 3.48%, both on the clock ladders' row; r06: 11.98% and 11.46%. The channel's cause is fixed in commit 1c39155 (estimate there 11.4 to 7.9 mV), not yet routed | r14; r12t; `runs/r14-rail-taps.txt`; r06 |
+| slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 12 pins at SS, 9 at TT, 26 at FF in both modes, worst 0.341 ns, all sinks of one BUFx5 net of 65 sinks; no capacitance miss; every output port buffered (r14 sign-off). r12s and r12t: 3 pins up to 0.3307 ns and 14 unbuffered `scan_out` ports; r06: 373 pins up to 0.72 ns | r14; r12s; r12t |
+| throughput with `rast_ready` low on a quarter of cycles, result (a) | at least 245 | 249.8 on the RTL and on run r14's final netlist (and r06's), seed 1, ready low in 2,122 of 8,674 cycles | `make throughput`, `runs/result-a-throughput.rst` |
+| synthesized cells | about 50,000 planned, at most 100,000 | 91,678 (r14 sign-off; r06: 91,425) | r14 |
+| starting utilization | 54% | 54.07% | r14, final database (check-db) |
+| SLVT share | at most 28% of cells | 0.45% (526 of 116,985, fill left out) | r14, final database (check-db) |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | r14 sign-off; clean-clone CI runs of commits 44247a4 and 1069261 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r14 sign-off; clean-clone CI runs of commits 44247a4 and 1069261 |
+| scan flush, four-state reset, final database | pass | check-scan and check-db pass on r14's final netlist and database; check-reset-x failed there on its own cell models (the ECO's RVT buffer met the kit's module of the same name) and passes on the same netlist with the fix of commit 03863f2 | r14 |
+| result (b), stall copies and broadcast | reported | stall copies: fanout 1 to 30, depth 1 to 2 buffers, worst slack out +350.0 ps (the input region's copy); broadcast registers at most fanout 10, depth 5, worst slack out +232.6 ps (`d1_a0`), on r14's extracted final database. r06 (dirty route): fanout 1 to 30, depth 1 to 6, +370.6 ps; broadcast +247.8 ps | r14, `runs/r14-stall-broadcast.txt`; r06 |
 | CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 956 s on its own (commit 44247a4, the code of this README's commit); 911 s beside run r12t's sign-off and run r13's placement (commit 3ddff79); 815 s beside the ECO's route (commit 3baac24) | commits 44247a4, 3ddff79, 3baac24 |
 
 ## Closed and open
@@ -100,51 +91,48 @@ models of the ring, the RTL at four lanes, the self-checking bench (twelve
 runs, all passing), coverage and mutants in CI, the constraints for both
 modes, the flow from synthesis to GDS with an ECO stage on the routed
 database, the hand-off views and their model check (`runs/r06-views-model-check.rst`),
-the integration notes, and result (a). Run r06 went through every stage to GDS
-and through `signoff run`; the sign-off checks that do not read the routed
-wires pass on it. Run r12 routed with no violation from a clean checkout,
-and sign-off of that route passed DRC, LVS, setup and power (runs r12s and
-r12t); the timing margins were measured again on it (`runs/r12-margins.txt`).
+the integration notes, and result (a). Run r14 routed with no violation and
+its final database after the ECO passed every sign-off class but two misses:
+setup and hold at every corner in both modes, routing, DRC, LVS, clocks,
+power, SDC, exceptions, mutants and coverage among them. `runs/signoff.csv`
+holds its figures, so the `record` check of the next run has them to compare
+with.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- Sign-off of a final database after the ECO. Runs r12s and r12t read run
-  r12's clean route before the ECO: DRC, LVS, setup and power pass there, and
-  the misses are the ones below. The fixes since (scan-out buffers in
-  `flow/chains.py`, stacked and spread clock buffers, threshold-voltage swaps
-  in the ECO) have not been through a route. Run r14 (a clean clone of commit
-  fb8021d, its synthesis to detailed placement taken from run r13, a clean
-  clone of commit 3ddff79 with the same inputs to those stages) was taken to
-  global route in this session, with no overflow and +2.07 ps of setup in its
-  stage report (`runs/r14-tree-grt.rst`).
-- `make signoff` from a clean checkout inside six and a half hours: r12
-  took 1 h 24 min to the router at eight threads and 2 h 05 min of detailed
-  routing. The ECO's incremental route took 1 h 32 min for its first round
-  alone and left 2,316 violations (run r12e), which is why the ECO now swaps
-  threshold voltages first and routes only where a miss is left. Sign-off
-  itself is the other large part: in runs r12s and r12t its timing audit
-  traced the 2,007 ports one by one, before and after the exceptions, for
-  about 70 minutes at SS in each mode, and run r12t's nine classes took 81.5
-min at ten jobs. Stage by stage the whole run comes to about seven hours.
-- Hold at FF: -0.97 ps on one scan shift path before the ECO (r12s, r12t);
-  the ECO's swap of the launching register to RVT gives +1.27 ps on r12's
-  extracted route (probe), not signed off. r06 missed by 9.6 ps on 14.
-- Slew: three pins up to 10.7 ps over the limit at SS (r12s, r12t), cleared by
-  the ECO's swap of their driver to SLVT in the probe. Port buffers: 14
-  `scan_out` ports meet a flop with no buffer on r12's route; `flow/chains.py`
-  now buffers every output port that lacks one (16 on r12's tree database).
-- IR drop: 5.48% on VDD and 3.48% on VSS against 3% on r12's route with the
-  corrected feed model (r12t). Both worst points lie on the clock ladders'
-  rows around y = 89 um, which commits db965d6 (ladder steps two rows apart)
-  and fb8021d (at most two clock buffers on a stretch of rail between two
-  taps) relieve; the next VDD spot is 22 to 24 mV in the macro channel at
-  x = 248 to 268 um, whose cause is not read yet. Sign-off's ir check needs a
-  routed database, so the fixes have not been judged by it.
-- No `runs/signoff.csv` yet, so the `record` check has nothing to compare with.
+- Slew on one net (r14): a BUFx5 of the placement stage's design repair
+  drives 65 sinks over 13.7 x 34.0 um; the global-route stage's repair left
+  its pins at 320.4 ps against 320 on the router's estimates, and extraction
+  read up to 344.7 ps. The ECO's swap of the driver to SLVT was not enough,
+  and its repair stopped at EST-0104 after the swaps. Since then the
+  global-route repair keeps 10% of slew and capacitance for extraction
+  (commit 1dfcd35), and the ECO repairs in a session of its own after the
+  swaps (commit 1069261), which on r14's route put one buffer on this net and
+  four hold buffers (probe). Neither has been through a route.
+- Static drop on VDD, 3.442% against 3% (r14), at the east end of the channel
+  between the ring macros at x = 247 and 267 um. Cause: the grid script took
+  the mesh's M8 to M9 via for a rail stack, so one rail in four that ends at a
+  macro hung from one stack. Commit 1c39155 adds the 671 missing stacks
+  (OpenROAD's estimate in that channel: 11.4 to 7.9 mV; sign-off's drc on the
+  grid passes), not yet routed. VSS reads 2.945%, within the limit.
+- `make signoff` from a clean checkout inside six and a half hours, and the
+  release run. Run r14's stage times add up to about 5 h 40 min: 72.6 min to
+  global route (run r13), 2 h 16 min of detailed routing, 17 min of ECO, 2 min
+  to the GDS, 92.5 min of sign-off (its two timing audits run about 70 min
+  each on one thread), then the own checks and views. It was not one run from
+  a clean checkout. Since commit 1069261 the final report runs beside
+  sign-off, and since commit 03863f2 `make signoff` stops the ECO after its
+  swaps (`SIGNOFF_ECO_ROUTE=0`), because its incremental route cost 25 min of
+  pin access and 20 min for a tenth of its first round for six cells on r14's
+  route (two threads, 27 GB); a miss that needs a new wire then goes to
+  sign-off as it stands.
 - The ring's 256 tag slots have no region of their own and spread over the
-  north band; the binding path from the release tag register to the open-tag
-  register read -56.6 ps at r07's global route in a one-corner session, with
-  100 ps of clock skew against it (specification, floorplan).
+  north band; the path from the release tag register to the open-tag
+  register is the design's worst setup path in run r14's sign-off, +16.7 ps at
+  SS (r07's global route, one corner: -56.6 ps; specification, floorplan).
+- Release 1.0 (issue 10): results (a) and (b) are made from run r14's final
+  database, but `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+  the landed main and `signoff run --release` have not run.
 - Output hold in the Liberty models is up to 231 ps optimistic, because
   OpenROAD's `write_timing_model` keeps one arc per output; the integration
   notes say to time output hold on the netlist.
@@ -200,9 +188,9 @@ command `signoff`.
 |---|---|
 | `make test` | the test command that CI runs: model tests, unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the database before placement, beside global placement |
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
-| `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`: threshold-voltage swaps first, then buffers and an incremental route only where a miss is left), the final database, DEF, netlist and GDS |
+| `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`: threshold-voltage swaps first, then, in a session of its own, buffers and an incremental route only where a miss is left; `ECO_ROUTE=0` stops after the swaps), the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
-| `make signoff` | every stage to GDS, `signoff run signoff/psu.toml`, the own checks above, the hand-off views and the run table; it takes hours and runs outside CI (run r12: 3 h 29 min to a clean route from a clean checkout; run r12t: 81.5 minutes for nine sign-off classes) |
+| `make signoff` | every stage to GDS with the ECO stopped after its swaps (`SIGNOFF_ECO_ROUTE=0`; 1 routes what the swaps leave, for more than an hour), `signoff run signoff/psu.toml` with the final report and picture beside it, the own checks above, result (b), the hand-off views and the run table; it takes hours and runs outside CI (run r14's stages add up to about 5 h 40 min, of which 92.5 min are sign-off) |
 | `make clock-report CLOCK_DB=9_cts.odb` | latency, port registers by edge, SRAM lead and clock slew of a database in `build/flow`, one session a corner; `CLOCK_ROUTE=1` reads a tree on global-route wires. A report only: it fails when a session fails, not on a limit |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
