@@ -77,11 +77,11 @@ them, and the locked limits hold the die area as a goal.
 | synthesized cells | about 50,000 planned, at most 100,000 | 91,678 (r14 sign-off; r06: 91,425) | r14 |
 | starting utilization | 54% | 54.07% | r14, final database (check-db) |
 | SLVT share | at most 28% of cells | 0.45% (526 of 116,985, fill left out) | r14, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | r14 sign-off; clean-clone CI runs of commits 44247a4 and 1069261 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r14 sign-off; clean-clone CI runs of commits 44247a4 and 1069261 |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% | r14 sign-off; clean-clone CI runs of commits 1069261 and 99e35b7 |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r14 sign-off; clean-clone CI runs of commits 1069261 and 99e35b7 |
 | scan flush, four-state reset, final database | pass | check-scan and check-db pass on r14's final netlist and database; check-reset-x failed there on its own cell models (the ECO's RVT buffer met the kit's module of the same name) and passes on the same netlist with the fix of commit 03863f2 | r14 |
 | result (b), stall copies and broadcast | reported | stall copies: fanout 1 to 30, depth 1 to 2 buffers, worst slack out +350.0 ps (the input region's copy); broadcast registers at most fanout 10, depth 5, worst slack out +232.6 ps (`d1_a0`), on r14's extracted final database. r06 (dirty route): fanout 1 to 30, depth 1 to 6, +370.6 ps; broadcast +247.8 ps | r14, `runs/r14-stall-broadcast.txt`; r06 |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 956 s on its own (commit 44247a4, the code of this README's commit); 911 s beside run r12t's sign-off and run r13's placement (commit 3ddff79); 815 s beside the ECO's route (commit 3baac24) | commits 44247a4, 3ddff79, 3baac24 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 1,019 s beside a model check of the views (commit 99e35b7, whose code is this README's commit's); 841 s beside run r14's sign-off (commit 1069261); 956 s on its own (commit 44247a4) | commits 99e35b7, 1069261, 44247a4 |
 
 ## Closed and open
 
