@@ -90,7 +90,7 @@ to P9 of the review of run r06), the bit-exact model and vectors, the Murphi
 models of the ring, the RTL at four lanes, the self-checking bench (twelve
 runs, all passing), coverage and mutants in CI, the constraints for both
 modes, the flow from synthesis to GDS with an ECO stage on the routed
-database, the hand-off views and their model check (`runs/r06-views-model-check.rst`),
+database, the hand-off views and their model check (`runs/r06-views-model-check.rst`; on run r14's final database `runs/r14-views-model-check.txt`),
 the integration notes, and result (a). Run r14 routed with no violation and
 its final database after the ECO passed every sign-off class but two misses:
 setup and hold at every corner in both modes, routing, DRC, LVS, clocks,
@@ -133,9 +133,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - Release 1.0 (issue 10): results (a) and (b) are made from run r14's final
   database, but `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
   the landed main and `signoff run --release` have not run.
-- Output hold in the Liberty models is up to 231 ps optimistic, because
-  OpenROAD's `write_timing_model` keeps one arc per output; the integration
-  notes say to time output hold on the netlist.
+- Output hold in the Liberty models is up to 197 ps optimistic on run r14's
+  views (r06: 231 ps), because OpenROAD's `write_timing_model` keeps one arc
+  per output (`runs/r14-views-model-check.txt`, whose check passes otherwise);
+  the integration notes say to time output hold on the netlist.
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
   of 100,000 holds. The ring's 256 tags (about 24,800 cells) and the three FMA
   units are the largest items.
