@@ -24,8 +24,10 @@ the global-route stage's repair had left at its limit; and static drop on VDD,
 3.442% against 3%, at the east end of the channel between two ring macros,
 where one rail in four hung from a single stack. Both causes are fixed in the
 flow since (commits 1dfcd35 and 1069261 for the slew, 1c39155 for the grid),
-and neither fix has been through a route. Each miss stands in
-`signoff/pending` with its figure. Run r14's stages to detailed placement came
+and neither fix has been through a route. Their rows are removed from
+`signoff/pending` ahead of run r15, a clean-checkout `make signoff` of the
+commit that removes them, so that its verdict says whether the fixes close
+them; an item that r15 misses goes back with r15's figure. Run r14's stages to detailed placement came
 from run r13, a clean clone of commit 3ddff79 with the same inputs, so r14 is
 not a single `make signoff` from a clean checkout; its stage times add up to
 about 5 h 40 min (see the open list). The figures below name their runs:
@@ -98,7 +100,7 @@ power, SDC, exceptions, mutants and coverage among them. `runs/signoff.csv`
 holds its figures, so the `record` check of the next run has them to compare
 with.
 
-Open (each sign-off miss has its row in `signoff/pending`):
+Open (r14's two misses had their rows in `signoff/pending` until run r15):
 
 - Slew on one net (r14): a BUFx5 of the placement stage's design repair
   drives 65 sinks over 13.7 x 34.0 um; the global-route stage's repair left
@@ -214,4 +216,5 @@ own schedule. Every tool call adds its wall time and peak memory to
 - `doc/integration.rst`: the hand-off views, pins, clocks, budgets, supplies and
   what the top level must provide
 - `runs/`: the run table and a record of each run that decided something
-- `signoff/pending`: every open sign-off item with its figure
+- `signoff/pending`: every open sign-off item with its figure (none while run
+  r15 decides)
