@@ -10,35 +10,22 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-**The design is not signed off.** Run r14 (`runs/r14-route-signoff.rst`)
-took the flow of commit fb8021d through detailed routing (four rounds: 26,302,
-309, 12 and 0 violations in 2 h 16 min at twelve threads), the ECO stage's
-threshold-voltage swaps, the final database and `signoff run --record`, whose
-verdict was SIGNOFF FAIL: 25 classes passed, `slack` and `record` failed only
-because their pending rows had nothing left under them (the rows are now
-removed), and two misses stay open. Setup is met at every corner in both modes
-(+16.7 ps at SS), hold too (+0.8 ps at FF) after the ECO swapped one hold
-buffer to RVT; routing, DRC, LVS, clocks, power, mutants and coverage pass.
-Open: slew on one 65-sink net, 9 to 26 pins up to 21 ps over 0.32 ns, which
-the global-route stage's repair had left at its limit; and static drop on VDD,
-3.442% against 3%, at the east end of the channel between two ring macros,
-where one rail in four hung from a single stack. Both causes are fixed in the
-flow since (commits 1dfcd35 and 1069261 for the slew, 1c39155 for the grid),
-and neither fix has been through a route. Their rows are removed from
-`signoff/pending` ahead of run r15, a clean-checkout `make signoff` of the
-commit that removes them, so that its verdict says whether the fixes close
-them; an item that r15 misses goes back with r15's figure. Run r14's stages to detailed placement came
-from run r13, a clean clone of commit 3ddff79 with the same inputs, so r14 is
-not a single `make signoff` from a clean checkout; its stage times add up to
-about 5 h 40 min (see the open list). The figures below name their runs:
-r14 (a clone of commit fb8021d, on branch `r14` with commits d8ec846 and
-1ce33e1 picked from main for its ECO and sign-off), r12 and its sign-off runs
-r12s and r12t (commit 6926608 and later), r12e, r13, ct8, r08 and r06, each
-named in the table.
+**The design is not signed off.** Run r15 (`runs/r15-signoff.rst`), a
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit ddf8ad2,
+took 5 h 55 min and gave SIGNOFF FAIL with 27 classes passed and one miss:
+static drop on VDD, 3.2086% against 3% (22.5 mV at a clock buffer on the
+clock ladders' row at the east edge), which stands in `signoff/pending` with
+its cause and earlier attempts. Setup (+10.0 ps at SS), hold (+0.2 ps),
+electrical (run r14's slew miss is gone), routing, DRC, LVS, clocks, power,
+mutants and coverage pass, and the own checks and `make views` passed in the
+same run. `runs/signoff.csv` is r15's record. The release run and the model
+check of r15's views have not run, so release 1.0 is not declared. The table
+below still carries run r14's figures where r15's are not given here; the
+other runs are named in it.
 
-![Routed design, signal wires coloured by layer](runs/r14-route-layout.png)
+![Routed design, signal wires coloured by layer](runs/r15-route-layout.png)
 
-The picture shows run r14's final database, the one that sign-off read: M2
+The picture shows run r15's final database, the one that sign-off read: M2
 blue, M3 green, M4 orange, M5 red, M6 purple, M7 teal. M6 carries the
 pass-through bus east to west over the macros, which block M1 to M4. Run r12's
 route is `runs/r12-route-layout.png`, run r08's `runs/r08-route-layout.png`
@@ -216,5 +203,4 @@ own schedule. Every tool call adds its wall time and peak memory to
 - `doc/integration.rst`: the hand-off views, pins, clocks, budgets, supplies and
   what the top level must provide
 - `runs/`: the run table and a record of each run that decided something
-- `signoff/pending`: every open sign-off item with its figure (none while run
-  r15 decides)
+- `signoff/pending`: every open sign-off item with its figure
