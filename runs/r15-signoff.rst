@@ -16,7 +16,7 @@ From the flow's ``logs/stages.txt`` (wall time, peak memory)::
     1_synth.v        220 s      global placement   472 s     clock tree    995 s
     10_grt.odb     2,339 s      11_drt.odb       7,967 s     35.8 GB
     12_eco.odb        90 s + 778 s                final.odb     48 s     final.gds  31 s
-    sign-off       10:25 to about 11:58 (reports/signoff.txt)
+    sign-off       10:25 to 12:10 (reports/signoff.txt written last at 12:10)
 
 The detailed route took six rounds of the repair schedule, 26,078 violations
 after round 0 and 0 after round 5.
