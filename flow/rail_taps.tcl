@@ -10,6 +10,15 @@
 # macros at x = 247 and 267 um, with up to 22.6 mV of static drop at the far end against 6 to 8 mV on the rails
 # beside them. A copied via is left out where the same via already sits at that place (such as the mesh's).
 #
+# A rail that runs the core's whole width has the same trouble at its ends. The rails grid taps every second M9
+# strap of a net, from the first strap of each net on: VSS at x = 4.32 to 298.08 um, VDD at 8.64 to 285.12 um,
+# so each VDD rail hung 13 um from its last stack to the core's east edge at 298.08 um, against at most 4.3 um
+# for VSS. Run r15's sign-off read its worst static drop there, VDD 3.2086% (22.5 mV) at a clock buffer at
+# x = 297.27 um, 12.2 um past the last VDD stack, while VSS, tapped at the edge, stayed within 3%. A rail carrying
+# the load of a length L from one end drops w L^2 / 2, against w S^2 / 8 between two stacks S apart: 84 against
+# 37 (in units of w, um^2) for L = 13 and S = 17.28 um. A whole-width rail therefore gets a stack under each M9
+# strap of its net that lies between its outermost stack and its end (the VDD strap at 293.76 um).
+#
 # Used by flow/pdn.tcl; the caller passes the block and the settings of flow/settings.tcl are in scope.
 proc add_rail_end_taps {block} {
   global core_width upper_strap_width strap_layers rail_layers
@@ -48,11 +57,13 @@ proc add_rail_end_taps {block} {
     set added 0
     set stacks_added 0
     set rails_tapped 0
+    set whole_tapped 0
     foreach rail $rails {
       lassign $rail left right y
-      if {$right - $left >= $core_span || ![dict exists $stacks $y]} {
+      if {![dict exists $stacks $y]} {
         continue
       }
+      set whole [expr {$right - $left >= $core_span}]
       # Tapped columns on this rail, and the stack to copy: the vias of the first column at this height that
       # has a stack, on this rail or on another one.
       set reference {}
@@ -69,15 +80,18 @@ proc add_rail_end_taps {block} {
           }
         }
       }
-      if {$reference eq ""} {
+      if {$reference eq "" || ($whole && $tapped eq "")} {
         continue
       }
+      # A whole-width rail keeps pdngen's stacks in between and gets stacks only beyond its outermost ones.
+      set inner_left [expr {$whole ? [tcl::mathfunc::min {*}$tapped] : $right}]
+      set inner_right [expr {$whole ? [tcl::mathfunc::max {*}$tapped] : $left}]
       set before $added
       foreach column $columns {
         if {$column - $strap_width / 2 < $left || $column + $strap_width / 2 > $right} {
           continue
         }
-        if {[lsearch -exact $tapped $column] >= 0} {
+        if {[lsearch -exact $tapped $column] >= 0 || ($column > $inner_left && $column < $inner_right)} {
           continue
         }
         incr stacks_added
@@ -106,8 +120,10 @@ proc add_rail_end_taps {block} {
       }
       if {$added > $before} {
         incr rails_tapped
+        incr whole_tapped $whole
       }
     }
-    puts "rail end taps on $net_name: $stacks_added stacks ($added vias) added on $rails_tapped rails"
+    puts "rail end taps on $net_name: $stacks_added stacks ($added vias) added on $rails_tapped rails,\
+      $whole_tapped of them whole-width"
   }
 }
