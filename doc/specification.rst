@@ -1189,6 +1189,19 @@ the V8 width rule, so the smaller of two clashing arrays is removed (717 in the
 grid, 638 of them the copied stacks' pairs under the mesh's arrays on the
 rails that carry an M8 strap).
 
+The core's edges need the same care. The rails grid taps every second M9 strap
+of a net from the first strap of each net on, VSS at x = 4.32 to 298.08 um and
+VDD at 8.64 to 285.12 um, so each VDD rail hung 13 um from its last stack to the
+core's east edge at 298.08 um, and each VSS rail at most 4.3 um. Carrying the
+current of a length L from one end, a rail drops j r L^2 / 2, which is 12 mV
+for L = 13 um against the 5.4 mV between two stacks above. Run r15's sign-off
+read its worst drop there: VDD 3.2086% (22.5 mV) at a clock buffer at
+x = 297.27 um, 12.2 um past the last VDD stack, while VSS, tapped at the edge,
+stayed within 3%. Since commit a8c5694 a rail that runs the core's whole width
+also gets a stack under each M9 strap of its net between its outermost stack
+and its end (flow/rail_taps.tcl), which is the VDD strap at 293.76 um; the
+rail's end then hangs 4.3 um from a stack, 1.4 mV by the same formula.
+
 Each rail is fed as the chip's bumps would feed it: bumps 50 um apart with VDD
 and VSS interleaved, each with a 16 um pad on the M9 strap under it: VDD
 bumps centred on (25, 25) um and VSS bumps on (50, 50) um, each moved to the
