@@ -3,7 +3,7 @@
 DB_FINAL ?= $(FLOW_DIR)/final.odb
 DB_FLOORPLAN ?= $(FLOW_DIR)/2_1_floorplan.odb
 
-.PHONY: check-db report-stall
+.PHONY: check-db report-stall report-tags
 
 check-db:
 	@for file in $(DB_FINAL) $(DB_FLOORPLAN); do \
@@ -21,15 +21,34 @@ check-db:
 # STALL_INPUT names a database in FLOW_DIR. A SPEF given in STALL_SPEF is read instead of extracting the wires.
 STALL_INPUT ?= final.odb
 STALL_SPEF ?=
+# A database from the clock tree on is timed with propagated clocks and the port budgets that follow the tree's
+# mean arrival, as the flow's own stages time it; one before the tree with ideal clocks. Result (b) of runs r06
+# and r14 was made before this, with ideal clocks on the final database.
+PRE_TREE_STAGES := 1_% 2_% 3_% 4_% 5_% 6_% 7_% 8_%
+stage_tree = $(if $(filter $(PRE_TREE_STAGES),$(1)),,CLOCK_TREE_BUILT=1)
 
 report-stall:
 	@mkdir -p $(REPORTS)
-	STAGE_INPUT=$(STALL_INPUT) STALL_SPEF=$(STALL_SPEF) THREADS=2 \
+	STAGE_INPUT=$(STALL_INPUT) STALL_SPEF=$(STALL_SPEF) $(call stage_tree,$(STALL_INPUT)) THREADS=2 \
 	  $(OPENROAD) scripts/db_stall_report.tcl > $(REPORTS)/stall_broadcast.txt.log 2>&1 \
 	  || { tail -20 $(REPORTS)/stall_broadcast.txt.log; false; }
 	grep -v "^\[INFO" $(REPORTS)/stall_broadcast.txt.log > $(REPORTS)/stall_broadcast.txt
 	rm $(REPORTS)/stall_broadcast.txt.log
 	cat $(REPORTS)/stall_broadcast.txt
+
+# TAG SLOTS' PATHS
+# The worst setup paths at SS from the launch and release ports, and into the ring's tag registers, with each
+# net's routed (or, on a placed database, estimated) length, for the specification's floorplan section.
+TAGS_INPUT ?= final.odb
+
+report-tags:
+	@mkdir -p $(REPORTS)
+	STAGE_INPUT=$(TAGS_INPUT) $(call stage_tree,$(TAGS_INPUT)) THREADS=2 \
+	  $(OPENROAD) scripts/db_tag_paths.tcl > $(REPORTS)/tag_paths.txt.log 2>&1 \
+	  || { tail -20 $(REPORTS)/tag_paths.txt.log; false; }
+	grep -v "^\[INFO" $(REPORTS)/tag_paths.txt.log > $(REPORTS)/tag_paths.txt
+	rm $(REPORTS)/tag_paths.txt.log
+	cat $(REPORTS)/tag_paths.txt
 
 # STATIC DROP ESTIMATE
 # OpenROAD's drop analysis of the placed database, fed at the sign-off configuration's points. An estimate
