@@ -6,8 +6,9 @@ SIGNOFF_OUT ?= build/signoff/psu
 SIGNOFF_JOBS ?= 10
 # The stages run in order; the reports, pictures and the grid check of a stage run beside the stages after it,
 # and the final database's report and picture beside sign-off (in run r14 the report alone took 13.5 min).
-# The own checks of the final database (check-db, check-reset-x, check-scan, report-stall) run beside sign-off
-# too, since in run r15 they and the views took 26 min after it; the views follow the verdict.
+# The own checks and reports of the final database (check-db, check-reset-x, check-scan, report-stall,
+# report-tags) run beside sign-off too, since in run r15 they and the views took 26 min after it; the views
+# follow the verdict.
 SIGNOFF_FLOW_JOBS ?= 3
 # The ECO stage stops after its threshold-voltage swaps (ECO_ROUTE=0): its incremental route took 1 h 32 min for a
 # round on run r12e's route, and on run r14's route, for six changed cells, 25 min of pin access and 20 min for a
@@ -27,7 +28,7 @@ signoff:
 	$(MAKE) --no-print-directory -j $(SIGNOFF_FLOW_JOBS) final FLOW_DIR=build/flow ECO_ROUTE=$(SIGNOFF_ECO_ROUTE) \
 	  > $(REPORTS)/final_reports.log 2>&1 & \
 	reports=$$!; \
-	for check in check-db check-reset-x check-scan report-stall; do \
+	for check in check-db check-reset-x check-scan report-stall report-tags; do \
 	  { $(MAKE) --no-print-directory $$check FLOW_DIR=build/flow RESET_NETLIST=build/flow/final.v \
 	    SCAN_NETLIST=build/flow/final.v > $(REPORTS)/$$check.txt 2>&1; echo $$? > $(REPORTS)/$$check.rc; } & \
 	done; \
@@ -35,7 +36,7 @@ signoff:
 	tail -n 3 $(REPORTS)/signoff.txt; \
 	wait $$reports && echo "final reports: pass" || { echo "final reports: FAIL"; tail -n 20 $(REPORTS)/final_reports.log; status=1; }; \
 	wait; \
-	for check in check-db check-reset-x check-scan report-stall; do \
+	for check in check-db check-reset-x check-scan report-stall report-tags; do \
 	  test "$$(cat $(REPORTS)/$$check.rc 2>/dev/null)" = 0 \
 	    && echo "$$check: pass" || { echo "$$check: FAIL"; status=1; }; \
 	done; \

@@ -35,11 +35,18 @@ if {$routed} {
 proc net_length {net} {
   global routed dbu
   if {$routed} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
       error "tag paths: net [$net getName] has no wire on a routed database"
     }
-    return [expr {[$wire getLength] / double($dbu)}]
+    # The global router's report of the detailed route's length, the only length the Tcl interface gives.
+    sta::redirect_string_begin
+    report_wire_length -net [$net getName] -detailed_route
+    set out [sta::redirect_string_end]
+    if {![regexp {Net (\S+) detailed route wire length: ([0-9.]+)um} $out -> name length]
+        || $name ne [$net getName]} {
+      error "tag paths: no detailed route length of [$net getName] in: $out"
+    }
+    return $length
   }
   set box [$net getTermBBox]
   return [expr {([$box dx] + [$box dy]) / double($dbu)}]
