@@ -31,8 +31,15 @@ if {[info exists ::env(STALL_SPEF)] && $::env(STALL_SPEF) ne ""} {
   if {$unrouted} {
     error "stall report: $::env(STAGE_INPUT) is routed in part, $unrouted connected nets have no wire"
   }
+  # The timer takes extracted parasitics only from a SPEF file (as flow/report.tcl says): without the write and
+  # read below, every wire would be timed with no resistance or capacitance. Result (b) of runs r06, r14 and r16
+  # as make signoff first wrote it was made so.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $::env(TMPDIR) stall_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics "extracted from the routed wires by OpenRCX with the kit's rcx_patterns.rules"
 } elseif {$placed} {
   estimate_parasitics -placement

@@ -16,8 +16,15 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The timer takes extracted parasitics only from a SPEF file (as flow/report.tcl says): without the write and
+  # read below, every wire would be timed with no resistance or capacitance. Result (b) of runs r06, r14 and r16
+  # as make signoff first wrote it was made so.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $::env(TMPDIR) tags_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics "extracted from the routed wires by OpenRCX with the kit's rcx_patterns.rules"
   set length_kind "routed length"
 } else {
