@@ -139,53 +139,53 @@ the run or test that covers the fix, or says what is still open.
 ========  ==================================================  ==================================================  ====================================
 point     failing case                                        fix                                                 covered by
 ========  ==================================================  ==================================================  ====================================
-P1        ``make signoff`` from a clean checkout took 1 h 36  fill cells go in after detailed routing, so the     run r12 from a clean checkout: 1 h
-          min to global route, 2 h 10 min for one router      router works on about 90,000 instances instead of   24 min to the router, 2 h 05 min of
-          round at 38 GB and 65 min of sign-off: more than a  250,000; detailed routing takes 12 threads          detailed routing; run r14's stages
-          session                                             (``DRT_THREADS``); every tool call logs its wall    add up to about 5 h 40 min to the
-                                                              time and peak memory (``logs/stages.txt``); the     end of sign-off's checks (72.6 min
-                                                              router rips up only nets at a violation after its   to global route in r13, 2 h 16 min
-                                                              first round (``DRT_SCHEDULE=repair``); reports run  of routing, 17 min of ECO, 92.5 min
-                                                              beside the next stage, and the final report beside  of sign-off); open: one ``make
-                                                              sign-off; the ECO swaps threshold voltages before   signoff`` from a clean checkout
-                                                              it adds a buffer, and ``make signoff`` stops it     inside six and a half hours
+P1        ``make signoff`` from a clean checkout took 1 h 36  fill cells go in after detailed routing, so the     run r16 from a clean checkout on a
+          min to global route, 2 h 10 min for one router      router works on about 90,000 instances instead of   new machine of the same kind: ``make
+          round at 38 GB and 65 min of sign-off: more than a  250,000; detailed routing takes 12 threads          signoff`` in 2 h 30 min (detailed
+          session                                             (``DRT_THREADS``); every tool call logs its wall    routing 61 min in six rounds,
+                                                              time and peak memory (``logs/stages.txt``); the     sign-off 45 min at ten jobs beside
+                                                              router rips up only nets at a violation after its   the own checks); run r15 on the
+                                                              first round (``DRT_SCHEDULE=repair``); reports run  machine before took 5 h 55 min
+                                                              beside the next stage, and the final report beside
+                                                              sign-off; the ECO swaps threshold voltages before
+                                                              it adds a buffer, and ``make signoff`` stops it
                                                               there (``SIGNOFF_ECO_ROUTE=0``), since its
                                                               incremental route takes over an hour even for six
                                                               cells
-P2        one router round left 39,051 violations, 10,872     ``flow/drc_map.py`` maps the markers: most sit      run r07 (router count per round);
-          of them end-of-line keep-outs on M2                 away from stacks and macros, but 60% of the M3      run r12: no violation after four
-                                                              shorts and most M6 spacing markers lie beside
-                                                              stacks, the M6 ones over the macros; the grid       rounds (26,233, 425, 9, 0), router's
-                                                              below cuts the rail stacks by a third               count; run r12t sign-off: 0 rule
-                                                                                                                  violations, 0 shorts, 0 opens
+P2        one router round left 39,051 violations, 10,872 of  ``flow/drc_map.py`` maps the markers: most sit      run r07 (router count per round);
+          them end-of-line keep-outs on M2                    away from stacks and macros, but 60% of the M3      run r16: no violation after six
+                                                              shorts and most M6 spacing markers lie beside       rounds of the repair schedule
+                                                              stacks, the M6 ones over the macros; the grid       (26,081, 303, 13, 2, 2, 0), router's
+                                                              below cuts the rail stacks by a third               count; its sign-off: 0 rule
+                                                                                                                  violations, 0 shorts, 0 of 119,549
+                                                                                                                  nets open
 P3        the grid dropped a stack at every rail under every  narrow M8 straps on their own rails, M9 straps of   ``make ir-estimate`` (specification,
-          M9 strap, its M8 straps were cut at every stack of  2 um, rails tapped every 17.28 um, M8 over the      power grid); run r14 sign-off: VDD
-          the other net, and static drop read 12%             macros with bridges at their edges, and a stack     3.442% at the east end of a
-                                                              under every M9 strap on rails that end at a macro   ring-macro channel, VSS 2.945%, the
-                                                              (counted from the stacks that leave the rail since  ladder row no longer worst (r12t:
-                                                              commit 1c39155); derived in the specification; the  5.48% and 3.48% there); the missing
-                                                              clock ladders' steps stacked two rows apart and at  channel stacks of commit 1c39155
-                                                              most two clock buffers on a stretch of rail; the    lower the estimate there from 11.4
-                                                              feed model's VSS column at x = 300 um               to 7.9 mV and pass sign-off's drc on
-                                                                                                                  the grid (``r14-rail-taps``); open:
-                                                                                                                  3% on VDD on a route with them
+          M9 strap, its M8 straps were cut at every stack of  2 um, rails tapped every 17.28 um, M8 over the      power grid); sign-off's ir check:
+          the other net, and static drop read 12%             macros with bridges at their edges, and a stack     run r16 VDD 2.6093%, VSS 2.0834%
+                                                              under every M9 strap on rails that end at a macro   (limit 3%), 9.0 mV at r15's
+                                                              (counted from the stacks that leave the rail since  east-edge spot; r15: VDD 3.2086%
+                                                              commit 1c39155); a whole-width rail gets a stack    there; r14: 3.442% in a ring-macro
+                                                              under each M9 strap of its net beyond its           channel; r12t: 5.48%; r06: 11.98%
+                                                              outermost stack (commit a8c5694), since each VDD
+                                                              rail hung 13 um from its last stack to the east
+                                                              edge; derived in the specification; the clock
+                                                              ladders' steps stacked two rows apart and at most
+                                                              two clock buffers on a stretch of rail; the feed
+                                                              model's VSS column at x = 300 um
 P4        the builder's tree hung ten east-edge leaves on     an own tree (specification, clock tree): an H-tree  run ct8 on r08's placement: port
           one 257 um net (134 ps of wire delay, 403 ps of     trunk with ladders and group buffers balanced on    registers within 36 ps of the mean
           slew); r06's sign-off put the east pass-through     port registers, local nets parted at macro edges    at every corner and 33 ps at global
           stage 121.7 ps after the mean, 307 of 3,520 port    and kept within 30 and 60 um, no horizontal clock   route (``make clock-report``); run
-          registers over 50 ps, and clock slew at 223 ps at   run beside a macro, and SRAM clock pins 50 to 60    r12t sign-off on r12's route: port
-          TT                                                  ps ahead at FF                                      registers within 32.4, 23.6 and 34.9
-                                                                                                                  ps at SS, TT and FF, clock slew 25.2
-                                                                                                                  ps at TT; every clocks item passes
-P5        setup was met with no margin at global route, and   margins derived from r06's endpoint slack (30 ps    run r14 sign-off after the ECO:
-          hold missed by 9.6 ps at FF after routing           and 15 ps at global route, 12 and 6 ps in the       setup +16.7 ps at SS, hold +0.8 ps
-                                                              ECO); a scripted ECO stage (``make eco``) swaps     at FF in both modes; the ECO's swap
-                                                              threshold voltages and repairs setup and hold on    of one hold buffer to RVT cleared
-                                                              the extracted routed design; the margins measured   -1.0 ps; open: one net's slew, which
-                                                              again on r12's clean route                          the swaps could not clear and whose
-                                                                                                                  repair buffer the ECO of commit
-                                                                                                                  1069261 puts in (probe), not yet
-                                                                                                                  routed
+          registers over 50 ps, and clock slew at 223 ps at   run beside a macro, and SRAM clock pins 50 to 60    r16 sign-off: port registers within
+          TT                                                  ps ahead at FF                                      32.5, 26.1 and 34.1 ps at SS, TT and
+                                                                                                                  FF, clock slew 23.0 ps at TT; every
+                                                                                                                  clocks item passes
+P5        setup was met with no margin at global route, and   margins derived from r06's endpoint slack (30 ps    run r16 sign-off after the ECO:
+          hold missed by 9.6 ps at FF after routing           and 15 ps at global route, 12 and 6 ps in the       setup +17.2 ps at SS, hold +1.2 ps
+                                                              ECO); a scripted ECO stage (``make eco``) swaps     at FF in both modes, 0 pins over the
+                                                              threshold voltages and repairs setup and hold on    slew or capacitance limit at any
+                                                              the extracted routed design; the margins measured   corner; the ECO cleared -3.7 ps at
+                                                              again on r12's clean route                          SS and -7.2 ps at FF
 P6        setup -120.2 ps and slew up to 0.72 ns on           on r08's clean route ``pt_in`` still missed by      run r10 at global route: 1.027 m of
           ``pt_in`` inputs                                    40.4 ps: design repair after global placement had   wire against r09's 1.212 m, setup
                                                               buffered every input out to where the placer left   +22.6 ps against +7.6 ps; run r12s
@@ -195,12 +195,16 @@ P6        setup -120.2 ps and slew up to 0.72 ns on           on r08's clean rou
                                                               e5ebeaa)
 P7        135 registers constant or copies of another bit     the RTL stores only the informative bits, and       ``signoff run --only rtl`` on the
           stood under ``[[retimed]]``                         ``[[retimed]]`` is empty                            new synthesis: all points proved
-P8        the ring's 256 tag counts spread over the north     not moved; the specification states their place     open: a placed region for the tags
-          band, far from the launch and release pins          and the worst paths of run r07
-P9        run r06's sign-off ran without ``--record``, so     each run that decided something has its record in   records r07 to r14 and ct8; run
-          ``runs/signoff.csv`` has no row for ``psu`` and     ``runs/`` (the tool's lines, cause, fix, figures    r14's sign-off wrote
-          the record check has nothing to compare with        before and after, stage times) and a line in the    ``runs/signoff.csv`` (``--record``);
-                                                              run index, and every README figure names its run    open: ``make signoff
-                                                              and commit                                          SIGNOFF_ARGS=--record`` in one run
-                                                                                                                  from a clean checkout
+P8        the ring's 256 tag counts spread over the north     not moved; the specification (floorplan) says why,  run r16: launch and release ports
+          band, far from the launch and release pins          with the launch, release and tag paths of run       +197.7 and +198.1 ps over 74.2 and
+                                                              r16's final database and each net's routed length   29.6 um; the tag path +17.2 ps over
+                                                              (``make report-tags``)                              550.5 um, the design's worst setup
+                                                                                                                  path (``runs/r16-tag-paths.txt``);
+                                                                                                                  no region planned
+P9        run r06's sign-off ran without ``--record``, so     each run that decided something has its record in   records r07 to r16 and ct8; run r16
+          ``runs/signoff.csv`` has no row for ``psu`` and     ``runs/`` (the tool's lines, cause, fix, figures    is ``make signoff
+          the record check has nothing to compare with        before and after, stage times) and a line in the    SIGNOFF_ARGS=--record`` in one run
+                                                              run index, and every README figure names its run    from a clean checkout, which wrote
+                                                              and commit                                          ``runs/signoff.csv``, and its build
+                                                                                                                  passed ``signoff run --release``
 ========  ==================================================  ==================================================  ====================================

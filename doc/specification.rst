@@ -1093,20 +1093,34 @@ depth plane in the west and the broadcast stage and lanes in the east, above
 their ring pairs. Macros keep a halo of 1 um, and tap cells stand every 25 um.
 
 The ring's 256 tag slots (3,698 named cells and their counts' logic, about
-24,800 cells in all) have no region of their own. The ring-control column has
-room for about a fifth of them at 54%, and the placer spreads them over the
-north band above the ring pairs: in run r07 the slots' cells lie between x = 144 and
-244 um and y = 71 and 139 um (tenth to ninetieth percentile), while the launch
-and release pins sit on the south edge at x = 104 to 122 um. The launch and
-release ports reach their first registers with 186 and 199 ps to spare at SS.
-The binding path runs from the release tag register through the decode to all
-256 slots into the open-tag register, -56.6 ps at global route in a one-corner
-session: four buffers of the fanout tree drive 24 to 55 fF each, and the
-capturing flop's clock arrives 100 ps before the launching one's. The flow's
-own two-corner repair read +0.2 ps there. A region sized from the slots' area
-between the pins and the retire logic would shorten the fanout tree, and a
-clock tree that brings the two registers together would recover most of the
-100 ps. Neither is done yet.
+24,800 cells in all) have no region of their own, and stay where the placer
+puts them, in the north band above the ring pairs. A region between the
+launch and release pins (south edge, x = 104 to 122 um) and the retire logic
+would have to lie in the macro band's ring-control column, 20.2 um wide,
+which holds about a fifth of the slots' cells at 54%; the rest would need the
+ring macros moved. The paths do not call for it. On run r16's final database at SS, with extracted
+wires and propagated clocks (``make report-tags``, runs/r16-tag-paths.txt):
+
+- the tag logic's named cells lie between x = 145.0 and 247.8 um and y = 65.5
+  and 137.8 um (tenth to ninetieth percentile);
+- the launch ports reach their first registers, beside the pins at the south
+  edge, with 197.7 ps to spare over 74.2 um of wire in eight nets, and the
+  release ports with 198.1 ps over 29.6 um in nine;
+- the binding path runs from the launch tag register at (195.7, 22.3) um
+  through the decode's fanout tree (nets of 35.9, 202.8, 118.3 and 83.1 um,
+  the last three driving 9, 24 and 35 loads) to the slots and back to the
+  open-tag register at (194.7, 88.7) um: 550.5 um of wire in 17 nets, 852 ps
+  from the launching clock pin, +17.2 ps at SS. It is the design's worst setup
+  path in run r16's sign-off. The capturing flop's clock arrives 97 ps before
+  the launching one's, which the path pays for.
+
+A region for the slots beside the pins would shorten the 203 um net of the
+fanout tree, and a clock tree that brought the two registers' clocks together
+would recover most of the 97 ps; neither has been tried. The block meets
+timing with the slots where they are, so no region is planned, and the path's
+slack is read in every sign-off run. In run r07's global route the release
+side of the same path read -56.6 ps in a one-corner session, and in run r14's
+sign-off +16.7 ps.
 
 Pins are placed by interface on tracks with a free track between any two pins:
 the distributor on the north edge on M5 (attribute vertex v over its ring pair),

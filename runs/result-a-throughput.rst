@@ -30,9 +30,16 @@ source                                          seed  cycles measured (whole run
                                                                                                         1,000 cycles
 ==============================================  ====  ===========================  ===================  =================
 RTL                                             1     8,674 (9,349)                2,122 (24.5%)        249.8
+final netlist of run r16 (``final.v``)          1     8,674 (9,349)                2,122 (24.5%)        249.8
 final netlist of run r14 (``final.v``)          1     8,674 (9,349)                2,122 (24.5%)        249.8
 final netlist of run r06 (``final.v``)          1     8,674 (9,349)                2,122 (24.5%)        249.8
 ==============================================  ====  ===========================  ===================  =================
+
+Run r16's row, the release's, comes from ``make throughput
+NETLIST=build/flow/final.v`` in run r16's clean clone of commit a8c5694,
+beside its sign-off: ``final.v`` with md5 1886360e3cbf, 395 s at two threads.
+``make throughput`` on the RTL in the same clone read 249.8 with the same
+window and counts, in 36 s (``runs/r16-signoff.rst``).
 
 The RTL row and run r14's row come from ``make throughput`` in checkouts of
 commits 9712980 and 1dfcd35, whose RTL, bench and cell models are those of
