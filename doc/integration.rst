@@ -8,9 +8,9 @@ specification (Stonecrop-PSU specification, Stonecrop-PSU interface). These
 notes say what the top level receives, what it must provide and what the views
 leave out.
 
-Every figure below names the run that made it. The figures are of run r14's
-final database, and those of the release run replace them. Pin positions,
-budgets and the supply scheme do not depend on the route.
+Every figure below names the run that made it. The figures are of run r16's
+final database, which release 1.0 signed off. Pin positions, budgets and the
+supply scheme do not depend on the route.
 
 Views
 -----
@@ -37,7 +37,7 @@ The kit ships no layout for ``fakeram_256x128`` or ``fakeram7_64x256``, only
 their LEF and Liberty views. In ``psu.gds`` the six ring macros and the two
 queue macros are therefore references to empty cells of those names, placed as
 in the DEF, and the chip's GDS must bring their layouts in under the same
-names. The views' GDS report lists them (run r14: 6 and 2 instances).
+names. The views' GDS report lists them (run r16: 6 and 2 instances).
 
 The kit's extraction rules hold a single corner, so ``psu_ss.spef`` and
 ``psu_ff.spef`` come from one extraction and are the same file. The cuts are
@@ -53,7 +53,7 @@ north and south edges, M4 on the west edge, and M6 for the pass-through on the
 east and west edges. Pins on M4 and M5 are 0.024 um wide and those on M6
 0.032 um, and each reaches 0.384 um into the block. Positions are along the
 edge from the south-west corner, x on the north and south edges and y on the
-east and west edges (run r14).
+east and west edges (run r16).
 
 =====  =====  ==============================================  ============  ==================================
 edge   layer  ports                                           from, to um   note
@@ -94,20 +94,20 @@ insertion delay below, or convert the budgets by the difference.
 clock       corner  mean arrival    reference register  model's clock tree
                     (sign-off)      late, early         path, least, greatest
 ==========  ======  ==============  ==================  ======================
-clk_core    SS      452.0 ps        487.5, 416.4 ps     336.3, 492.7 ps
-clk_core    FF      278.1 ps        298.5, 257.8 ps     209.8, 317.8 ps
-clk_reg     SS      126.6 ps        138.9, 114.2 ps     94.6, 107.4 ps
-clk_reg     FF      73.4 ps         79.6, 67.2 ps       58.7, 64.9 ps
+clk_core    SS      453.1 ps        487.8, 418.4 ps     337.4, 494.1 ps
+clk_core    FF      279.0 ps        298.9, 259.2 ps     210.4, 327.9 ps
+clk_reg     SS      128.8 ps        141.2, 116.4 ps     94.9, 108.3 ps
+clk_reg     FF      74.4 ps         80.6, 68.1 ps       59.1, 65.7 ps
 ==========  ======  ==============  ==================  ======================
 
-All figures are of run r14 in ``func`` and of rising edges. The reference
+All figures are of run r16 in ``func`` and of rising edges. The reference
 register is the one that the constraints count the budgets from, the register
 nearest the mean, and its arrivals include the 5% derates. The model's clock
 tree paths are the earliest and latest arrival at any clocked pin, without
 derates. Their spread takes in the SRAM clock pins, which the tree puts about
-60 ps ahead of the mean. Run r14's sign-off found every port register of
-``clk_core`` within 31.1 ps of the mean at SS. The clock pins load the top
-level's tree with 2.5 fF (``clk_core``) and 6.5 fF (``clk_reg``) at SS, and the
+60 ps ahead of the mean. Run r16's sign-off found every port register of
+``clk_core`` within 32.5 ps of the mean at SS. The clock pins load the top
+level's tree with 2.5 fF (``clk_core``) and 7.0 fF (``clk_reg``) at SS, and the
 block was timed with a ``BUFx2_ASAP7_75t_L`` driving each of them.
 
 Port budgets
@@ -120,35 +120,35 @@ These are where setup and hold bind. Both files take the references of
 ``func``, since the tree is the same in ``shift`` and sign-off finds the same
 mean arrival in both modes. Timed on the flat design with its SPEF, the
 ``func`` file gives the source SDC's setup slack at SS and hold slack at FF to
-within 0.01 ps at all 2,009 timed ports (run r14). At the other corner each
+within 0.01 ps at all 2,009 timed ports (run r16). At the other corner each
 check is off by up to 189 ps, so a check there must use the budgets of the
 interface specification against that corner's arrival.
 
 The ``shift`` file is checked the same way on the 598 ports that OpenSTA times
 in ``shift``. OpenSTA passes no clock through a clock gate whose test enable is
 held at 1, so it leaves the gated registers unclocked there, and its mean
-arrival in ``shift`` is that of the ungated registers (3.9 ps later at SS than
-in ``func`` for ``clk_core``, run r14). Every port's slack then differs from the
+arrival in ``shift`` is that of the ungated registers (2.9 ps later at SS than
+in ``func`` for ``clk_core``, run r16). Every port's slack then differs from the
 source SDC's by exactly that offset, to within 0.01 ps.
 
 ==================  =====  ======  ==============  =============  ===============  ==============
 interface           edge   budget  input max, SS   input min, FF  output max, SS   output min, FF
 ==================  =====  ======  ==============  =============  ===============  ==============
-distributor         north  400 ps  887.49 ps       257.77 ps      -87.49 ps        -257.77 ps
-rasterizer          south  400 ps  887.49 ps       257.77 ps      -87.49 ps        -257.77 ps
-ring read           south  550 ps  1037.49 ps      257.77 ps      62.51 ps         -257.77 ps
-launch and release  south  500 ps  987.49 ps       257.77 ps      12.51 ps         -257.77 ps
-pass-through        east,  450 ps  937.49 ps       257.77 ps      12.51 ps         -257.77 ps
+distributor         north  400 ps  887.79 ps       259.18 ps      -87.79 ps        -259.18 ps
+rasterizer          south  400 ps  887.79 ps       259.18 ps      -87.79 ps        -259.18 ps
+ring read           south  550 ps  1037.79 ps      259.18 ps      62.21 ps         -259.18 ps
+launch and release  south  500 ps  987.79 ps       259.18 ps      12.21 ps         -259.18 ps
+pass-through        east,  450 ps  937.79 ps       259.18 ps      12.21 ps         -259.18 ps
                     west   in,
                            500 ps
                            out
-register port       west   1.6 ns  1738.94 ps      67.22 ps       1461.06 ps       -67.22 ps
+register port       west   1.6 ns  1741.21 ps      68.14 ps       1458.79 ps       -68.14 ps
 ==================  =====  ======  ==============  =============  ===============  ==============
 
 The scan ports take 400 ps on ``clk_core`` (chains 0 to 14) and 1.6 ns on
 ``clk_reg`` (chain 15) in ``func``, and 40% of the 10 ns period in ``shift``.
 Every input has a ``BUFx2_ASAP7_75t_L`` driver and every output a load of
-4 fF in both SDC files. Figures are of run r14.
+4 fF in both SDC files. Figures are of run r16.
 
 Resets and the partners' rules
 ------------------------------
@@ -186,16 +186,16 @@ layer.
 =======  =====  ========  =============  ======
 net      layer  shapes    width          run
 =======  =====  ========  =============  ======
-VDD      M9     17        2.0 um         r14
-VSS      M9     18        2.0 um         r14
-VDD      M8     980       0.4 um         r14
-VSS      M8     1,033     0.4 um         r14
+VDD      M9     17        2.0 um         r16
+VSS      M9     18        2.0 um         r16
+VDD      M8     980       0.4 um         r16
+VSS      M8     1,033     0.4 um         r16
 =======  =====  ========  =============  ======
 
 The grid has M9 straps of 2.0 um with one VDD and one VSS strap in every
 8.64 um, and M8 straps of 0.40 um with one of each net in every 2.16 um, also
 over the macros (Stonecrop-PSU specification, section Power grid). The views'
-pin report lists the shapes of each build; the table above is r14's.
+pin report lists the shapes of each build; the table above is r16's.
 
 The static drop analysis feeds each rail at bumps 50 um apart on its M9
 straps, VDD and VSS interleaved, as a fine-pitch bump array over the block
@@ -213,7 +213,7 @@ The top level must provide:
 - a source at each of these points, or a denser set. The analysis takes each
   point as an ideal source on the strap, so the resistance of the bump and its
   via stack belongs to the top level's share of the drop;
-- the current: run r14's sign-off power of 105.5 mW at TT is 151 mA on each
+- the current: run r16's sign-off power of 105.5 mW at TT is 151 mA on each
   rail at 0.7 V, about 8.4 mA at each of the 18 bumps of either net
   if the bumps share it evenly (an estimate; the analysis does not report the
   current of each point);
@@ -221,9 +221,9 @@ The top level must provide:
   block's alone, counted from the feed points, and the top level's drop up to
   them adds to it.
 
-Run r14's sign-off read a static drop of 3.442% on VDD, over the
-specification's limit, and 2.945% on VSS. Power and drop are estimates, because
-the SRAMs' power is only what their Liberty views state.
+Run r16's sign-off read a static drop of 2.609% on VDD (18.3 mV) and 2.083%
+on VSS (14.6 mV), within the specification's limit of 3%. Power and drop are
+estimates, because the SRAMs' power is only what their Liberty views state.
 
 Obstructions
 ------------
@@ -251,11 +251,11 @@ What the models leave out:
 - Derates. The arcs carry none. The top level's derates reach the delay arcs
   but not the setup and hold checks, which makes the inputs' checks
   optimistic by about 5% of the internal data path and clock insertion, up to
-  36 ps at SS (run r14).
+  39 ps at SS (run r16).
 - The short paths. A pin has one clock-to-output arc and one hold check, both
   from its longest path, so a hold check at the top level is optimistic where
   a port's shortest path is shorter. The spread is widest at ``attr_ready``
-  (263.9 ps at SS and 155.6 ps at FF), run r14.
+  (285.2 ps at SS and 162.3 ps at FF), run r16.
 - The reset assertion. The models have no arc from ``rst_core_n`` to the ready
   and valid outputs, and they turn the release into a setup check against the
   clock with the insertion delay in it, where the SDC bounds the pin's path
@@ -283,19 +283,19 @@ slack less the flat design's, positive where the model is optimistic).
 ======================  ================  ================  ========================
 check                   SS                FF                SS, FF without derates
 ======================  ================  ================  ========================
-input setup             +3 to +36 ps      +3 to +23 ps      -4 to +3 ps
-input hold              +16 to +34 ps     +6 to +22 ps      +1 to +8 ps
+input setup             +3 to +39 ps      +3 to +22 ps      -3 to +4 ps
+input hold              +16 to +35 ps     +7 to +20 ps      +0 to +9 ps
 clock to output, setup  -7 to -2 ps       -4 to -2 ps       -7 to -2 ps
-clock to output, hold   +16 to +187 ps    +9 to +102 ps     +9 to +197 ps
+clock to output, hold   +15 to +202 ps    +9 to +109 ps     +9 to +213 ps
 ======================  ================  ================  ========================
 
-The largest difference is +187.4 ps, the hold of ``attr_ready`` at SS, and it
-stays +197.2 ps without derates. In the flat design ``attr_ready`` leaves
-548.2 ps after the clock edge at the earliest and 812.1 ps at the latest; the
-model gives 735.6 and 817.0 ps, both from its one arc, which follows the
+The largest difference is +202.4 ps, the hold of ``attr_ready`` at SS, and it
+is +213.1 ps without derates. In the flat design ``attr_ready`` leaves
+550.6 ps after the clock edge at the earliest and 835.9 ps at the latest; the
+model gives 753.1 and 840.8 ps, both from its one arc, which follows the
 longest path. The inputs' differences go almost entirely with the derates.
-Run r14, all in ``func``, with the full table in the views' model check
-report.
+Run r16, all in ``func``, with the full table in the views' model check
+report (``runs/r16-views-model-check.txt``).
 
 We therefore use the models for setup and for the floorplan of the top level,
 and time hold at the block's boundary on the netlist with the SPEF.
@@ -310,7 +310,7 @@ only an inverted output, so each chain inverts at every flop. ``make
 check-scan`` traces each chain's length and inversions from the netlist.
 
 =========  ========  ===============================
-chains     clock     flops per chain (run r14)
+chains     clock     flops per chain (run r16)
 =========  ========  ===============================
 0 to 14    clk_core  995 to 1,023, 15,124 in all
 15         clk_reg   65
@@ -338,21 +338,21 @@ new database rebuilds every view, and a second ``make views`` with nothing
 changed runs no tool. ``VIEWS_DB`` names another database than
 ``final.odb``. Logs and each step's wall time and peak memory are in
 ``logs/``, the pin, GDS and model check reports in ``reports/`` and the
-intermediate files in ``work/``. On run r14's database, at two threads on a
-shared machine:
+intermediate files in ``work/``. On run r16's database, at two threads,
+beside its sign-off:
 
 ===========================  =========================================  =================  ========
 views                        made by                                    time               memory
 ===========================  =========================================  =================  ========
-psu.lef, psu.v, psu_pg.v     flow/views_abstract.tcl                    30 s               1.1 GB
-psu.gds                      KLayout with the flow's def2stream.py,     28 s               1.2 GB
+psu.lef, psu.v, psu_pg.v     flow/views_abstract.tcl                    22 s               1.1 GB
+psu.gds                      KLayout with the flow's def2stream.py,     22 s               1.2 GB
                              then flow/views_gds.py
-psu_ss.spef, psu_ff.spef     flow/views_spef.tcl                        80 s               0.8 GB
-psu_ss.lib, psu_ff.lib       flow/views_model.tcl, once per corner      173 to 211 s       2.3 GB
-psu_func.sdc, psu_shift.sdc  flow/views_timing.tcl in func at SS and    204 to 216 s       2.8 GB
+psu_ss.spef, psu_ff.spef     flow/views_spef.tcl                        53 s               0.8 GB
+psu_ss.lib, psu_ff.lib       flow/views_model.tcl, once per corner      126 to 132 s       2.3 GB
+psu_func.sdc, psu_shift.sdc  flow/views_timing.tcl in func at SS and    97 to 104 s        2.8 GB
                              FF, then flow/views_sdc.py                 each
-model check                  flow/views_timing.tcl in 12 more           14 to 237 s each,  2.8 GB
-                             sessions, then flow/views_model_check.py   about 22 min
+model check                  flow/views_timing.tcl in 12 more           6 to 78 s each,    2.8 GB
+                             sessions, then flow/views_model_check.py   8.6 min in all
 ===========================  =========================================  =================  ========
 
-The logged steps other than the GDS took 37 minutes in all.
+The logged steps other than the GDS took 17.5 minutes in all (run r14's, on the machine before: 37 minutes).

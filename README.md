@@ -10,26 +10,44 @@ texture unit's 272-bit return bus from east to west. It is one flat ASAP7 hard
 macro, `psu`, at 1.0 GHz at SS (0.63 V, 100 C), with six `fakeram_256x128` and
 two `fakeram7_64x256` macros.
 
-**The design is not signed off.** Run r15 (`runs/r15-signoff.rst`), a
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit ddf8ad2,
-took 5 h 55 min and gave SIGNOFF FAIL with 27 classes passed and one miss:
-static drop on VDD, 3.2086% against 3% (22.5 mV at a clock buffer on the
-clock ladders' row at the east edge), which stands in `signoff/pending` with
-its cause and earlier attempts. Setup (+10.0 ps at SS), hold (+0.2 ps),
-electrical (run r14's slew miss is gone), routing, DRC, LVS, clocks, power,
-mutants and coverage pass, and the own checks and `make views` passed in the
-same run. `runs/signoff.csv` is r15's record. The release run and the model
-check of r15's views have not run, so release 1.0 is not declared. The table
-below still carries run r14's figures where r15's are not given here; the
-other runs are named in it.
+**Signed off: SIGNOFF PASS at `psu`.** Run r16 (`runs/r16-signoff.rst`), a
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit a8c5694
+with an empty build folder, took 2 h 30 min and gave SIGNOFF PASS with 28
+classes passed and none open (frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge). `signoff run signoff/psu.toml --release` on the
+same build gave SIGNOFF PASS with 29 classes passed, the record check
+included. `signoff/pending` is empty. The own checks and `make views` passed
+in the same run, and the model check of the views passed beside it.
+`runs/signoff.csv` is r16's record. Release 1.0 is declared below.
 
-![Routed design, signal wires coloured by layer](runs/r15-route-layout.png)
+![Routed design, signal wires coloured by layer](runs/r16-route-layout.png)
 
-The picture shows run r15's final database, the one that sign-off read: M2
+The picture shows run r16's final database, the one that sign-off read: M2
 blue, M3 green, M4 orange, M5 red, M6 purple, M7 teal. M6 carries the
-pass-through bus east to west over the macros, which block M1 to M4. Run r12's
-route is `runs/r12-route-layout.png`, run r08's `runs/r08-route-layout.png`
-and run r06's, after one router round, `runs/r06-layout.png`.
+pass-through bus east to west over the macros, which block M1 to M4. Run
+r15's route is `runs/r15-route-layout.png`, run r12's
+`runs/r12-route-layout.png`, run r08's `runs/r08-route-layout.png` and run
+r06's, after one router round, `runs/r06-layout.png`.
+
+## Release 1.0
+
+Release 1.0 is the landed main at the commit that carries this section; its
+flow, constraints, RTL and sign-off configuration are those of commit a8c5694,
+which run r16 built, and the commits after a8c5694 change the own reports
+`report-stall` and `report-tags` (re-run on r16's final database), documents
+and records. `doc/release.rst` is the release note.
+
+- Signed off: every class of `signoff run` at `psu`, in the verdict of run
+  r16 and in its release run (`runs/r16-signoff.txt`,
+  `runs/r16-release.txt`).
+- Open: nothing in `signoff/pending`. What the checks leave out is listed
+  under Closed and open and in the release note.
+- Hand-off views, built from the final database by `make views` (none
+  committed; `doc/integration.rst`, section Rebuilding the views): `psu.gds`
+  (the SRAM macros as references, since the kit has no layout for them),
+  `psu.lef`, `psu.v`, `psu_pg.v`, `psu_ss.spef`, `psu_ff.spef`, `psu_ss.lib`,
+  `psu_ff.lib`, `psu_func.sdc`, `psu_shift.sdc`. `make views-check` times the
+  models against the flat design (`runs/r16-views-model-check.txt`).
 
 ## RTL freeze and outline
 
@@ -51,81 +69,72 @@ them, and the locked limits hold the die area as a goal.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS in `func` | not negative, extracted parasitics | +16.7 ps at SS (release tag register to the open-tag register of the ring, `runs/r14-worst-paths.txt`), +162.2 ps at TT, +225.8 ps at FF; `shift` +309.8 ps at SS (r14 sign-off). Earlier: met in both modes on r12's route before the ECO (r12s); -120.2 ps on 207 endpoints on a route with 39,051 violations (r06) | r14, `runs/r14-route-signoff.rst`; r12s; r06 |
-| hold slack at SS and FF, both modes | not negative, extracted parasitics | +0.8 ps at FF, +3.5 ps at TT, +8.3 ps at SS in both modes, after the ECO swapped one hold buffer to RVT (r14 sign-off; before the swap -1.0 ps at SS on one scan input, the ECO's extraction). r12s and r12t, before any ECO: -0.97 ps at FF on 1 endpoint; r06: -9.6 ps on 14 | r14; r12s; r12t; r06 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 classes passed (r16); release run SIGNOFF PASS, 29 passed (r16's build). r15: FAIL on VDD drop only; r14: two misses | r16, `runs/r16-signoff.rst` |
+| setup slack at SS in `func` | not negative, extracted parasitics | +17.2 ps at SS (launch tag register through the tag slots to the open-tag register, `runs/r16-worst-paths.txt`), +174.8 ps at TT, +232.2 ps at FF; `shift` +317.8 ps at SS. r15: +10.0 ps; r06: -120.2 ps on 207 endpoints on a route with 39,051 violations | r16; r15; r06 |
+| hold slack at SS and FF, both modes | not negative, extracted parasitics | +1.2 ps at FF, +5.5 ps at TT, +11.3 ps at SS in both modes, after the ECO (before it: -3.7 ps at SS, -7.2 ps at FF on the ECO's extraction). r15: +0.2 ps; r06: -9.6 ps on 14 | r16; r15; r06 |
 | SRAM clock pins ahead of the registers' mean arrival | about 60 ps | own tree, placement estimates: 52.4 to 56.2 ps at FF, 63.9 to 69.3 ps at TT, 84.7 to 92.8 ps at SS | ct8 (commit 5d38151 on r08's placement), `runs/ct8-clock-tree.rst` |
-| port registers against their mean arrival | within 50 ps | 31.1 ps at SS, 25.0 ps at TT, 36.5 ps at FF, 0 of 3,521 over (`clk_reg`: 4.7 ps) (r14 sign-off); r12t: 32.4, 23.6 and 34.9 ps. r06, builder's tree: 121.7 ps at SS, 307 of 3,520 over | r14; r12t, `runs/r12t-signoff.rst`; r06 |
-| clock slew | at most 60 ps at TT | 23.8 ps, 0 of 15,195 pins over (r14 sign-off); r12t: 25.2 ps. r06, builder's tree: 223 ps on 56 clock pins | r14; r12t; r06 |
-| global-route overflow | none | none with no extra round, 1,034,274 um (r14); none after 10 extra rounds, 1.24 m (r07); none after 11, 1.22 m (r08); none after 10, 1.21 m (r09); none with no extra round, 1.03 m (r10) | r14, `runs/r14-tree-grt.rst`; r07 to r10 |
-| detailed route | no violation | no violation after four rounds of the repair schedule (26,302, 309, 12, 0) in 2 h 16 min at twelve threads, 35.8 GB (r14, router's count); sign-off's routing check: 0 violations, 0 shorts, 0 of 119,524 nets open, 850,880 um, nothing above M7 (r14). r12: 26,233, 425, 9, 0 in 2 h 05 min; r08: seven rounds of the router's own schedule, 4 h 46 min | r14, `runs/r14-route-signoff.rst`; r12, `runs/r12-clean-flow.rst` |
-| LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | pass, 7 of 7 items: 0 shorts, 0 of 119,526 nets open, with the ECO's RVT and SLVT cells (r14) | r14; r12s |
-| DRC (the kit's deck in `signoff`) | no judged marker | pass on 100 of the die's 496 windows, 0 judged markers; 32,957 markers in 20 rules that the kit's own cells break too are not judged (r14). The grid with the rail end taps of commit 1c39155: pass on 100 windows with r14's placed cells, no signal wires (`runs/r14-rail-taps.txt`) | r14; r12s |
-| static IR drop | at most 3% a rail | VDD 3.442% (24.1 mV at x 265.8, y 83.4 um, the east end of the channel between the ring macros at x = 247 and 267 um), VSS 2.945% (20.6 mV) (r14 sign-off). r12t, before the ladder fixes: 5.48% and 3.48%, both on the clock ladders' row; r06: 11.98% and 11.46%. The channel's cause is fixed in commit 1c39155 (estimate there 11.4 to 7.9 mV), not yet routed | r14; r12t; `runs/r14-rail-taps.txt`; r06 |
-| slew and capacitance | Liberty's and the SDC's limits | slew over 0.32 ns on 12 pins at SS, 9 at TT, 26 at FF in both modes, worst 0.341 ns, all sinks of one BUFx5 net of 65 sinks; no capacitance miss; every output port buffered (r14 sign-off). r12s and r12t: 3 pins up to 0.3307 ns and 14 unbuffered `scan_out` ports; r06: 373 pins up to 0.72 ns | r14; r12s; r12t |
-| throughput with `rast_ready` low on a quarter of cycles, result (a) | at least 245 | 249.8 on the RTL and on run r14's final netlist (and r06's), seed 1, ready low in 2,122 of 8,674 cycles | `make throughput`, `runs/result-a-throughput.rst` |
-| synthesized cells | about 50,000 planned, at most 100,000 | 91,678 (r14 sign-off; r06: 91,425) | r14 |
-| starting utilization | 54% | 54.07% | r14, final database (check-db) |
-| SLVT share | at most 28% of cells | 0.45% (526 of 116,985, fill left out) | r14, final database (check-db) |
-| RTL line and branch coverage | 90% each | 99.6% and 99.1% | r14 sign-off; clean-clone CI runs of commits 1069261 and 99e35b7 |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r14 sign-off; clean-clone CI runs of commits 1069261 and 99e35b7 |
-| scan flush, four-state reset, final database | pass | check-scan and check-db pass on r14's final netlist and database; check-reset-x failed there on its own cell models (the ECO's RVT buffer met the kit's module of the same name) and passes on the same netlist with the fix of commit 03863f2 | r14 |
-| result (b), stall copies and broadcast | reported | stall copies: fanout 1 to 30, depth 1 to 2 buffers, worst slack out +350.0 ps (the input region's copy); broadcast registers at most fanout 10, depth 5, worst slack out +232.6 ps (`d1_a0`), on r14's extracted final database. r06 (dirty route): fanout 1 to 30, depth 1 to 6, +370.6 ps; broadcast +247.8 ps | r14, `runs/r14-stall-broadcast.txt`; r06 |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 1,019 s beside a model check of the views (commit 99e35b7, whose code is this README's commit's); 841 s beside run r14's sign-off (commit 1069261); 956 s on its own (commit 44247a4) | commits 99e35b7, 1069261, 44247a4 |
+| port registers against their mean arrival | within 50 ps | 32.5 ps at SS, 26.1 ps at TT, 34.1 ps at FF, 0 of 3,521 over (`clk_reg`: 4.9 ps). r06, builder's tree: 121.7 ps at SS, 307 of 3,520 over | r16; r06 |
+| clock slew | at most 60 ps at TT | 23.0 ps, 0 of 15,195 pins over. r06, builder's tree: 223 ps on 56 clock pins | r16; r06 |
+| global-route overflow | none | none after one extra round, 1,033,787 um (r16); none after 10 extra rounds, 1.24 m (r07) | r16; r07 |
+| detailed route | no violation | no violation after six rounds of the repair schedule (26,081, 303, 13, 2, 2, 0) in 61 min at twelve threads, 35.8 GB (router's count); sign-off's routing check: 0 violations, 0 shorts, 0 of 119,549 nets open, 851,226 um, nothing above M7. r15: six rounds in 2 h 13 min on the machine before; r08: seven rounds of the router's own schedule, 4 h 46 min | r16; r15; r08 |
+| LVS (`signoff` traces the GDS's metal to the cells' pins) | no short or open | pass, 7 of 7 items: 0 shorts, 0 of 119,551 nets open | r16 |
+| DRC (the kit's deck in `signoff`) | no judged marker | pass on 100 of the die's 496 windows, 0 judged markers; 34,073 markers in 19 rules that stock blocks break too are not judged | r16 |
+| static IR drop | at most 3% a rail | VDD 2.6093% (18.3 mV beside the west queue macro), VSS 2.0834% (14.6 mV at queue macro `u_cq0`); at r15's spot on the east edge 9.0 mV. r15: VDD 3.2086% (22.5 mV at the east edge, 12 um past the rail's last stack); r14: 3.442%; r06: 11.98% | r16; r15; r14; r06 |
+| slew and capacitance | Liberty's and the SDC's limits | 0 pins over at SS, TT and FF in both modes, worst slew 0.2965 ns against 0.32; every output port buffered. r14: 12 pins up to 0.341 ns; r06: 373 pins up to 0.72 ns | r16; r14; r06 |
+| throughput with `rast_ready` low on a quarter of cycles, result (a) | at least 245 | 249.8 on r16's final netlist and on the RTL, seed 1, ready low in 2,122 of 8,674 cycles | r16, `make throughput`, `runs/result-a-throughput.rst` |
+| synthesized cells | about 50,000 planned, at most 100,000 | 91,678 (117,010 placed with fill; r06: 91,425) | r16 |
+| starting utilization | 54% | 54.07% | r16, final database (check-db) |
+| SLVT share | at most 28% of cells | 0.33% (383 of 117,010) | r16, final database (check-db) |
+| power | reported | 105.5 mW at TT on the workload (macros 45.3 mW, clock 15.8 mW); the SRAMs' power is what their Liberty views state | r16 |
+| RTL line and branch coverage | 90% each | 99.6% and 99.1% (sign-off's coverage check passed) | r16 sign-off; CI |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r16 sign-off; CI |
+| scan flush, four-state reset, final database | pass | check-scan, check-reset-x and check-db pass on r16's final netlist and database | r16 |
+| result (b), stall copies and broadcast | reported | on r16's extracted final database with propagated clocks: stall copies fanout 1 to 30, depth 1 to 2 buffers, worst slack out +206.6 ps (the input region's copy); broadcast registers fanout at most 10, depth at most 5, worst slack out +63.5 ps (`d2_a2`). The reports of r06 and r14 had no wire parasitics and ideal clocks (see Closed and open) | r16, `runs/r16-stall-broadcast.txt` |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 352 s (commit a8c5694, beside run r16's synthesis) | commit a8c5694 |
 
 ## Closed and open
 
 Closed: the specification with its reviews (findings R1 to R25, and points P1
-to P9 of the review of run r06), the bit-exact model and vectors, the Murphi
-models of the ring, the RTL at four lanes, the self-checking bench (twelve
-runs, all passing), coverage and mutants in CI, the constraints for both
-modes, the flow from synthesis to GDS with an ECO stage on the routed
-database, the hand-off views and their model check (`runs/r06-views-model-check.rst`; on run r14's final database `runs/r14-views-model-check.txt`),
-the integration notes, and result (a). Run r14 routed with no violation and
-its final database after the ECO passed every sign-off class but two misses:
-setup and hold at every corner in both modes, routing, DRC, LVS, clocks,
-power, SDC, exceptions, mutants and coverage among them. `runs/signoff.csv`
-holds its figures, so the `record` check of the next run has them to compare
-with.
+to P9 of the review of run r06, `doc/design_review.rst`), the bit-exact model
+and vectors, the Murphi models of the ring, the RTL at four lanes, the
+self-checking bench (twelve runs, all passing), coverage and mutants in CI,
+the constraints for both modes, the flow from synthesis to GDS with its ECO
+stage, `make signoff` from a clean checkout with SIGNOFF PASS and the release
+run (r16), the hand-off views and their model check, the integration notes,
+and results (a) and (b) on r16's final database.
 
-Open (r14's two misses had their rows in `signoff/pending` until run r15):
+The last miss, run r15's static drop of 3.2086% on VDD, had its cause in the
+grid: the rails grid taps every second M9 strap of a net from the first one
+on, which left each whole-width VDD rail hanging 13 um from its last stack at
+x = 285.12 um to the core's east edge, while VSS is tapped at the edge.
+Commit a8c5694 puts a stack under the VDD strap at 293.76 um on those rails
+(specification, power grid), and r16 read 9.0 mV there.
 
-- Slew on one net (r14): a BUFx5 of the placement stage's design repair
-  drives 65 sinks over 13.7 x 34.0 um; the global-route stage's repair left
-  its pins at 320.4 ps against 320 on the router's estimates, and extraction
-  read up to 344.7 ps. The ECO's swap of the driver to SLVT was not enough,
-  and its repair stopped at EST-0104 after the swaps. Since then the
-  global-route repair keeps 10% of slew and capacitance for extraction
-  (commit 1dfcd35), and the ECO repairs in a session of its own after the
-  swaps (commit 1069261), which on r14's route put one buffer on this net and
-  four hold buffers (probe). Neither has been through a route.
-- Static drop on VDD, 3.442% against 3% (r14), at the east end of the channel
-  between the ring macros at x = 247 and 267 um. Cause: the grid script took
-  the mesh's M8 to M9 via for a rail stack, so one rail in four that ends at a
-  macro hung from one stack. Commit 1c39155 adds the 671 missing stacks
-  (OpenROAD's estimate in that channel: 11.4 to 7.9 mV; sign-off's drc on the
-  grid passes), not yet routed. VSS reads 2.945%, within the limit.
-- `make signoff` from a clean checkout inside six and a half hours, and the
-  release run. Run r14's stage times add up to about 5 h 40 min: 72.6 min to
-  global route (run r13), 2 h 16 min of detailed routing, 17 min of ECO, 2 min
-  to the GDS, 92.5 min of sign-off (its two timing audits run about 70 min
-  each on one thread), then the own checks and views. It was not one run from
-  a clean checkout. Since commit 1069261 the final report runs beside
-  sign-off, and since commit 03863f2 `make signoff` stops the ECO after its
-  swaps (`SIGNOFF_ECO_ROUTE=0`), because its incremental route cost 25 min of
-  pin access and 20 min for a tenth of its first round for six cells on r14's
-  route (two threads, 27 GB); a miss that needs a new wire then goes to
-  sign-off as it stands.
-- The ring's 256 tag slots have no region of their own and spread over the
-  north band; the path from the release tag register to the open-tag
-  register is the design's worst setup path in run r14's sign-off, +16.7 ps at
-  SS (r07's global route, one corner: -56.6 ps; specification, floorplan).
-- Release 1.0 (issue 10): results (a) and (b) are made from run r14's final
-  database, but `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  the landed main and `signoff run --release` have not run.
-- Output hold in the Liberty models is up to 197 ps optimistic on run r14's
-  views (r06: 231 ps), because OpenROAD's `write_timing_model` keeps one arc
-  per output (`runs/r14-views-model-check.txt`, whose check passes otherwise);
-  the integration notes say to time output hold on the netlist.
+Open, and what the checks leave out:
+
+- Result (b) as first recorded for runs r06 and r14 timed the final database
+  with ideal clocks and no wire parasitics: `extract_parasitics` alone does not
+  pass the extracted wires to the timer, and the report never propagated the
+  clocks. Commit 16fcd54 and the commit before it fix both; r16's figures
+  (above) come from the fixed script, and the old records
+  (`runs/r06-stall-broadcast.txt`, `runs/r14-stall-broadcast.txt`) are kept as
+  they were and overstate the slack: the old script on r16's database read
+  +350.0 ps for the stall copies and +232.6 ps for the broadcast registers,
+  r14's recorded figures to the tenth, against +206.6 and +63.5 ps
+  (`runs/r16-stall-broadcast-unfixed.txt`).
+- DRC ran on 100 of the die's 496 windows, as the sign-off command draws them,
+  and 34,073 markers in 19 rules that the kit's own cells break too are not
+  judged. LVS traces metal to the cells' pins; the kit has no LVS deck, so no
+  device was extracted.
+- Power and static drop rest on the SRAMs' Liberty power and the sign-off
+  configuration's macro power, and timing through the SRAMs on their typical
+  view only: estimates, as sign-off notes.
+- Output hold in the Liberty models is optimistic, because OpenROAD's
+  `write_timing_model` keeps one arc per output
+  (`runs/r16-views-model-check.txt`); the integration notes say to time
+  output hold on the netlist.
+- The tag slots have no region of their own; the specification says why, and
+  their path is the worst setup path, +17.2 ps at SS (point P8).
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
   of 100,000 holds. The ring's 256 tags (about 24,800 cells) and the three FMA
   units are the largest items.
@@ -181,7 +190,7 @@ command `signoff`.
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
 | `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`: threshold-voltage swaps first, then, in a session of its own, buffers and an incremental route only where a miss is left; `ECO_ROUTE=0` stops after the swaps), the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
-| `make signoff` | every stage to GDS with the ECO stopped after its swaps (`SIGNOFF_ECO_ROUTE=0`; 1 routes what the swaps leave, for more than an hour), `signoff run signoff/psu.toml` with the final report and picture beside it, the own checks above, result (b), the hand-off views and the run table; it takes hours and runs outside CI (run r14's stages add up to about 5 h 40 min, of which 92.5 min are sign-off) |
+| `make signoff` | every stage to GDS with the ECO stopped after its swaps (`SIGNOFF_ECO_ROUTE=0`; 1 routes what the swaps leave, for more than an hour), `signoff run signoff/psu.toml` with the final report and picture, the own checks above, result (b) and the tag paths beside it, then the hand-off views and the run table; it takes hours and runs outside CI (run r16: 2 h 30 min from a clean checkout, of which 45 min are sign-off; run r15 on the machine before: 5 h 55 min) |
 | `make clock-report CLOCK_DB=9_cts.odb` | latency, port registers by edge, SRAM lead and clock slew of a database in `build/flow`, one session a corner; `CLOCK_ROUTE=1` reads a tree on global-route wires. A report only: it fails when a session fails, not on a limit |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
@@ -203,5 +212,6 @@ own schedule. Every tool call adds its wall time and peak memory to
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/integration.rst`: the hand-off views, pins, clocks, budgets, supplies and
   what the top level must provide
+- `doc/release.rst`: release 1.0, what it delivers and its known limitations
 - `runs/`: the run table and a record of each run that decided something
 - `signoff/pending`: every open sign-off item with its figure
