@@ -90,7 +90,7 @@ them, and the locked limits hold the die area as a goal.
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r16 sign-off; CI |
 | scan flush, four-state reset, final database | pass | check-scan, check-reset-x and check-db pass on r16's final netlist and database | r16 |
 | result (b), stall copies and broadcast | reported | on r16's extracted final database with propagated clocks: stall copies fanout 1 to 30, depth 1 to 2 buffers, worst slack out +206.6 ps (the input region's copy); broadcast registers fanout at most 10, depth at most 5, worst slack out +63.5 ps (`d2_a2`). The reports of r06 and r14 had no wire parasitics and ideal clocks (see Closed and open) | r16, `runs/r16-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 352 s (commit a8c5694, beside run r16's synthesis) | commit a8c5694 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 409 s (commit 16fcd54, the last commit with code, beside run r17's placement); 352 s (commit a8c5694, beside run r16's synthesis) | commits 16fcd54, a8c5694 |
 
 ## Closed and open
 
