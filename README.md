@@ -115,7 +115,7 @@ Open, and what the checks leave out:
 - Result (b) as first recorded for runs r06 and r14 timed the final database
   with ideal clocks and no wire parasitics: `extract_parasitics` alone does not
   pass the extracted wires to the timer, and the report never propagated the
-  clocks. Commit 16fcd54 and the commit before it fix both; r16's figures
+  clocks. Commits 99d9b79 and 16fcd54 fix both; r16's figures
   (above) come from the fixed script, and the old records
   (`runs/r06-stall-broadcast.txt`, `runs/r14-stall-broadcast.txt`) are kept as
   they were and overstate the slack: the old script on r16's database read
