@@ -1,14 +1,13 @@
 Stonecrop-PSU release 1.0
 =========================
 
-Release 1.0 of ``psu`` is signed off by the sign-off command's verdict
-SIGNOFF PASS. Run r16, ``make signoff SIGNOFF_ARGS=--record`` in a clean
-clone of commit a8c5694 with an empty build folder, took 2 h 30 min and gave
-SIGNOFF PASS with 28 classes passed, and ``signoff run signoff/psu.toml
---release`` on its build gave SIGNOFF PASS with 29 (runs/r16-signoff.rst). The
-commits after a8c5694 fix the own stall and tag reports, which were run again
-on r16's final database, and carry documents and records; the README names
-the release commit and the run that built it.
+Release 1.0 of ``psu`` is commit 16fcd54, signed off by the sign-off
+command's verdict SIGNOFF PASS. Run r17, ``make signoff SIGNOFF_ARGS=--record``
+in a clean clone of that commit with an empty build folder, gave SIGNOFF PASS (28 classes passed),
+and ``signoff run signoff/psu.toml --release`` on its build gave SIGNOFF PASS (29 classes passed)
+(runs/r17-signoff.rst). It repeats run r16 (commit a8c5694, runs/r16-signoff.rst),
+which has the same flow, constraints, RTL and sign-off configuration, to the
+byte in its final DEF and netlist, so r16's figures below are r17's.
 
 Delivered
 ---------

@@ -31,15 +31,18 @@ r06's, after one router round, `runs/r06-layout.png`.
 
 ## Release 1.0
 
-Release 1.0 is the landed main at the commit that carries this section; its
-flow, constraints, RTL and sign-off configuration are those of commit a8c5694,
-which run r16 built, and the commits after a8c5694 change the own reports
-`report-stall` and `report-tags` (re-run on r16's final database), documents
-and records. `doc/release.rst` is the release note.
+Release 1.0 is commit 16fcd54, the last commit with code; the commits after
+it carry documents and records only. Run r17 (`runs/r17-signoff.rst`) built
+it with `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty
+build folder: SIGNOFF PASS (28 classes passed), and `signoff run signoff/psu.toml --release` on its
+build: SIGNOFF PASS (29 classes passed). Run r17 repeats run r16 (commit a8c5694, whose flow,
+constraints, RTL and sign-off configuration it shares) to the byte in its
+final DEF and netlist and to the digit in every recorded figure, so r16's
+record and reports stand for it. `doc/release.rst` is the release note.
 
-- Signed off: every class of `signoff run` at `psu`, in the verdict of run
-  r16 and in its release run (`runs/r16-signoff.txt`,
-  `runs/r16-release.txt`).
+- Signed off: every class of `signoff run` at `psu`, in the verdicts of runs
+  r16 and r17 and their release runs (`runs/r16-signoff.txt`,
+  `runs/r16-release.txt`, `runs/r17-signoff.txt`, `runs/r17-release.txt`).
 - Open: nothing in `signoff/pending`. What the checks leave out is listed
   under Closed and open and in the release note.
 - Hand-off views, built from the final database by `make views` (none
