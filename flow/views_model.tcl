@@ -13,5 +13,6 @@ rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
 # MODEL
+# Release 1.0's model, kept only for make views-check-stock: one arc per pin from the longest path, no derates.
 set name psu_[string tolower $corner]
-write_timing_model -library_name $name -cell_name psu $views_dir/$name.lib
+write_timing_model -library_name $name -cell_name psu $::env(MODEL_OUT)

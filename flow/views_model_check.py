@@ -6,6 +6,11 @@ import sys
 from views_sdc import statements
 
 CORNERS = ("ss", "ff")
+MODES = ("func", "shift")
+KINDS = {"model": "early and late Liberty models", "stock": "release 1.0's write_timing_model"}
+# The bar on each row (model slack less flat slack): the model may be this much optimistic or pessimistic.
+OPTIMISTIC = 5.0                             # ps
+PESSIMISTIC = 25.0                           # ps
 CHECKS = (("input", "max", "input setup"), ("input", "min", "input hold"),
           ("output", "max", "clock to output, setup"), ("output", "min", "clock to output, hold"))
 # The hand-off SDC must give sign-off's slack where each check binds: setup at SS, hold at FF.
@@ -84,129 +89,132 @@ def main():
     parser.add_argument("--sdc", required=True, help="the functional mode's source SDC")
     parser.add_argument("--shift-sdc", required=True, help="the shift mode's source SDC")
     parser.add_argument("--run", default="", help="the run that made the database, for the title")
+    parser.add_argument("--model", default="model", choices=("model", "stock"),
+                        help="the models' tables: the hand-off models, or release 1.0's write_timing_model")
+    parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     arguments = parser.parse_args()
+    sdc_of = {"func": arguments.sdc, "shift": arguments.shift_sdc}
 
     def table(kind, mode, corner):
         return read_timing(os.path.join(arguments.work, f"{kind}_{mode}_{corner}.tsv"))
 
-    flat = {corner: table("source", "func", corner) for corner in CORNERS}
-    model = {corner: table("model", "func", corner) for corner in CORNERS}
-    flat_plain = {corner: table("nderate", "func", corner) for corner in CORNERS}
-    model_plain = {corner: table("modelnd", "func", corner) for corner in CORNERS}
-    names = sorted(flat["ss"]["ports"])
-    groups, order, bounded = interfaces(arguments.sdc, names)
-    sram = flat["ss"]["sram"] | flat["ff"]["sram"]
     failures = []
+    summary = []
+    for mode in arguments.modes:
+        flat = {corner: table("source", mode, corner) for corner in CORNERS}
+        model = {corner: table(arguments.model, mode, corner) for corner in CORNERS}
+        names = sorted(flat["ss"]["ports"])
+        groups, order, bounded = interfaces(sdc_of[mode], names)
+        sram = flat["ss"]["sram"] | flat["ff"]["sram"]
 
-    def slack(tables, corner, name, side):
-        return tables[corner]["ports"].get(name, {}).get(side)
+        def slack(tables, corner, name, side):
+            return tables[corner]["ports"].get(name, {}).get(side)
 
-    # COVERAGE
-    # A port timed in the flat design must have its arc in the model, and the other way round.
-    for corner in CORNERS:
-        for name in names:
-            for side in ("max", "min"):
-                flat_slack = slack(flat, corner, name, side)
-                model_slack = slack(model, corner, name, side)
-                if (flat_slack is None) != (model_slack is None):
-                    failures.append(f"{name} {side} at {corner.upper()}: flat {show(flat_slack, 0)}, "
-                                    f"model {show(model_slack, 0)}")
-    unlisted = [name for name in names if name not in groups and slack(flat, "ss", name, "max") is not None]
-    if unlisted:
-        failures.append(f"{len(unlisted)} timed ports are in no section of {arguments.sdc}: {unlisted[:4]}")
-
-    # MODELS AGAINST THE FLAT DESIGN
-    title = "Port slack in ps, mode func, Liberty models against the flat design with its SPEF"
-    if arguments.run:
-        title += f", run {arguments.run}"
-    print(title)
-    print("=" * len(title))
-    print()
-    header = f"{'interface':34} {'check':24}" + "".join(
-        f" {corner.upper() + ' flat':>8} {corner.upper() + ' model':>8} {'diff':>6} {'plain':>6}" for corner in CORNERS)
-    print(header)
-    print("-" * len(header))
-    largest = None
-    for section in order:
-        members = [name for name in names if groups.get(name) == section]
-        for direction, side, check in CHECKS:
-            ports = [name for name in members if flat["ss"]["ports"][name]["direction"] == direction]
-            cells = []
-            timed = False
-            for corner in CORNERS:
-                flat_worst = worst(slack(flat, corner, name, side) for name in ports)
-                model_worst = worst(slack(model, corner, name, side) for name in ports)
-                plain = None
-                flat_plain_worst = worst(slack(flat_plain, corner, name, side) for name in ports)
-                model_plain_worst = worst(slack(model_plain, corner, name, side) for name in ports)
-                if flat_plain_worst is not None and model_plain_worst is not None:
-                    plain = model_plain_worst - flat_plain_worst
-                difference = None if flat_worst is None or model_worst is None else model_worst - flat_worst
-                timed = timed or flat_worst is not None or model_worst is not None
-                cells.append(f" {show(flat_worst, 8)} {show(model_worst, 8)} {show(difference, 6)} {show(plain, 6)}")
-                for name in ports:
+        # COVERAGE
+        # A port timed in the flat design must have its arc in the model, and the other way round. The bounded
+        # inputs (set_max_delay from the pin) have no arc by design and are reported on their own below.
+        for corner in CORNERS:
+            for name in names:
+                if name in bounded:
+                    continue
+                for side in ("max", "min"):
                     flat_slack = slack(flat, corner, name, side)
                     model_slack = slack(model, corner, name, side)
-                    if name in bounded or flat_slack is None or model_slack is None:
-                        continue
-                    delta = model_slack - flat_slack
-                    if largest is None or abs(delta) > abs(largest[0]):
-                        largest = (delta, name, section, check, corner, side)
-            if not timed:
-                continue
-            mark = " *" if any(name in sram for name in ports) else ""
-            bound = " (bound)" if any(name in bounded for name in ports) else ""
-            print(f"{section + bound:34} {check + mark:24}" + "".join(cells))
-    print()
-    print("Worst slack of the interface's ports. diff is the model's less the flat design's, positive where the model")
-    print("is optimistic, and plain is the same with no derate on either side.")
-    if sram:
-        print(f"* estimate: {len(sram)} ports of these rows reach an SRAM pin, whose model is typical only.")
-    else:
-        print("No port path reaches an SRAM pin, so no row rests on the SRAMs' typical-only model.")
-    if bounded:
-        print("(bound): the flat design bounds these inputs by set_max_delay without clock latency, while the model")
-        print("times them against the clock, so these rows compare different checks and are left out below.")
+                    if (flat_slack is None) != (model_slack is None):
+                        failures.append(f"{mode}: {name} {side} at {corner.upper()}: flat {show(flat_slack, 0)}, "
+                                        f"model {show(model_slack, 0)}")
+        unlisted = [name for name in names if name not in groups and slack(flat, "ss", name, "max") is not None]
+        if unlisted:
+            failures.append(f"{mode}: {len(unlisted)} timed ports are in no section of {sdc_of[mode]}: {unlisted[:4]}")
 
-    # LARGEST DIFFERENCE
-    print()
-    if largest is None:
-        failures.append("no port is timed on both sides")
-    else:
-        delta, name, section, check, corner, side = largest
-        plain = slack(model_plain, corner, name, side) - slack(flat_plain, corner, name, side)
-        print(f"Largest difference: {delta:+.1f} ps at {name} ({section}, {check}, {corner.upper()}).")
-        print(f"With no derate on either side it is {plain:+.1f} ps, so the derates, which the model's arcs do not")
-        print(f"carry, account for {delta - plain:+.1f} ps.")
-        if flat["ss"]["ports"][name]["direction"] == "output":
-            flat_port = flat[corner]["ports"][name]
-            model_port = model[corner]["ports"][name]
-            print(f"Clock to output at {name}: flat design {flat_port['earliest']:.1f} ps earliest, "
-                  f"{flat_port['latest']:.1f} ps latest; model {model_port['earliest']:.1f} and "
-                  f"{model_port['latest']:.1f} ps.")
-        for corner in CORNERS:
-            spreads = []
-            for name in names:
-                flat_port = flat[corner]["ports"][name]
-                model_port = model[corner]["ports"].get(name, {})
-                if None in (flat_port["latest"], flat_port["earliest"], model_port.get("latest"),
-                            model_port.get("earliest")):
+        # MODELS AGAINST THE FLAT DESIGN
+        title = f"Port slack in ps, mode {mode}, {KINDS[arguments.model]} against the flat design with its SPEF"
+        if arguments.run:
+            title += f", run {arguments.run}"
+        print(title)
+        print("=" * len(title))
+        print()
+        header = f"{'interface':34} {'check':24}" + "".join(
+            f" {corner.upper() + ' flat':>8} {corner.upper() + ' model':>8} {'diff':>6}" for corner in CORNERS) + "  bar"
+        print(header)
+        print("-" * len(header))
+        extremes = []
+        for section in order:
+            members = [name for name in names if groups.get(name) == section and name not in bounded]
+            for direction, side, check in CHECKS:
+                ports = [name for name in members if flat["ss"]["ports"][name]["direction"] == direction]
+                cells = []
+                timed = False
+                outside = []
+                for corner in CORNERS:
+                    flat_worst = worst(slack(flat, corner, name, side) for name in ports)
+                    model_worst = worst(slack(model, corner, name, side) for name in ports)
+                    difference = None if flat_worst is None or model_worst is None else model_worst - flat_worst
+                    timed = timed or flat_worst is not None or model_worst is not None
+                    cells.append(f" {show(flat_worst, 8)} {show(model_worst, 8)} {show(difference, 6)}")
+                    if difference is not None:
+                        summary.append((mode, check, corner, difference))
+                        if not -PESSIMISTIC <= difference <= OPTIMISTIC:
+                            outside.append(corner.upper())
+                            failures.append(f"{mode}: {section}, {check} at {corner.upper()}: the model is "
+                                            f"{difference:+.1f} ps off the flat design")
+                    for name in ports:
+                        flat_slack = slack(flat, corner, name, side)
+                        model_slack = slack(model, corner, name, side)
+                        if flat_slack is not None and model_slack is not None:
+                            extremes.append((model_slack - flat_slack, name, check, corner))
+                if not timed:
                     continue
-                spreads.append((flat_port["latest"] - flat_port["earliest"],
-                                model_port["latest"] - model_port["earliest"], name))
-            if spreads:
-                flat_spread = max(spreads)
-                model_spread = max(spreads, key=lambda item: item[1])
-                print(f"Outputs at {corner.upper()}: latest less earliest clock to output up to {flat_spread[0]:.1f} ps "
-                      f"in the flat design ({flat_spread[2]}), up to {model_spread[1]:.1f} ps in the model "
-                      f"({model_spread[2]}).")
-        print("The model has one clock-to-output arc and one hold check for each pin, both taken from the longest")
-        print("path, so an output or input whose shortest path is shorter is optimistic for hold by the difference.")
+                mark = " *" if any(name in sram for name in ports) else ""
+                verdict = "out " + ",".join(outside) if outside else "in"
+                print(f"{section:34} {check + mark:24}" + "".join(cells) + f"  {verdict}")
+        print()
+        print(f"Worst slack of the interface's ports. diff is the model's less the flat design's, positive where the")
+        print(f"model is optimistic; the bar is {OPTIMISTIC:.0f} ps optimistic and {PESSIMISTIC:.0f} ps pessimistic.")
+        if sram:
+            print(f"* estimate: {len(sram)} ports of these rows reach an SRAM pin, whose model is typical only.")
+        else:
+            print("No port path reaches an SRAM pin, so no row rests on the SRAMs' typical-only model.")
+        if extremes:
+            low = min(extremes)
+            high = max(extremes)
+            print(f"Single ports: from {low[0]:+.1f} ps ({low[1]}, {low[2]}, {low[3].upper()}) to {high[0]:+.1f} ps "
+                  f"({high[1]}, {high[2]}, {high[3].upper()}).")
+        else:
+            failures.append(f"{mode}: no port is timed on both sides")
+
+        # BOUNDED INPUTS
+        # The SDC bounds these pins' paths by set_max_delay with the clock latency ignored. The models carry no
+        # arc for them: the top level gets the bound, less the block's own part, which is this slack. Under the
+        # ports-only SDC the bound ends at the model's pin, so the model's slack is the whole bound less the driver.
+        if bounded:
+            print()
+            print("Inputs bounded by set_max_delay from the pin (no arc in the model; the top level's share of the bound):")
+            for name in sorted(bounded):
+                figures = []
+                for corner in CORNERS:
+                    flat_slack = slack(flat, corner, name, "max")
+                    model_slack = slack(model, corner, name, "max")
+                    if flat_slack is None:
+                        failures.append(f"{mode}: the bounded input {name} is not timed at {corner.upper()}")
+                        continue
+                    figures.append(f"{flat_slack:.1f} ps at {corner.upper()}"
+                                   + (f" (the model, which ends the bound at the pin, {model_slack:.1f})"
+                                      if model_slack is not None else ""))
+                print(f"  {name}: {', '.join(figures)}")
+        print()
 
     # HAND-OFF SDC
     # Both hand-off files take func's clock references. Where the source SDC's reference arrival in a session
     # differs, every port's slack moves by exactly that difference, which is what is checked.
-    print()
+    if arguments.model == "model":
+        handoff_check(arguments, table, failures)
+    finish(arguments, failures, summary)
+
+
+def handoff_check(arguments, table, failures):
+    flat = {corner: table("source", "func", corner) for corner in CORNERS}
+    names = sorted(flat["ss"]["ports"])
     title = "Hand-off SDC against the source SDC, flat design"
     print(title)
     print("=" * len(title))
@@ -263,6 +271,20 @@ def main():
     print("The hand-off files give -max delays for SS and -min delays for FF, so only setup at SS and hold at FF")
     print("must agree. The reference offset (clk_core, clk_reg) is the source SDC's reference arrival in that session")
     print("less func's; in shift OpenSTA clocks no register behind a clock gate whose test enable is held at 1.")
+
+
+def finish(arguments, failures, summary):
+    print()
+    print("Range of diff over the interfaces (model less flat, ps):")
+    print()
+    print(f"{'mode':6} {'check':24} " + " ".join(f"{corner.upper():>16}" for corner in CORNERS))
+    for mode in arguments.modes:
+        for _, _, check in CHECKS:
+            cells = []
+            for corner in CORNERS:
+                values = [item[3] for item in summary if item[:3] == (mode, check, corner)]
+                cells.append(f"{min(values):+.1f} to {max(values):+.1f}" if values else "-")
+            print(f"{mode:6} {check:24} " + " ".join(f"{cell:>16}" for cell in cells))
     print()
     if failures:
         for line in failures[:40]:
@@ -270,8 +292,9 @@ def main():
         if len(failures) > 40:
             print(f"FAIL and {len(failures) - 40} more")
         sys.exit(1)
-    print(f"Model check: pass (every port timed on both sides or neither, hand-off SDC within {SDC_TOLERANCE} ps "
-          "of the reference offset where each check binds)")
+    print(f"Model check: pass (every port timed on both sides or neither, every row within {OPTIMISTIC:.0f} ps "
+          f"optimistic and {PESSIMISTIC:.0f} ps pessimistic, hand-off SDC within {SDC_TOLERANCE} ps of the reference "
+          "offset where each check binds)")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,14 @@ if {$::env(DESIGN) eq "flat"} {
   foreach lib $corner_libs($corner) {
     read_liberty $lib
   }
-  read_liberty $views_dir/psu_[string tolower $corner].lib
+  # The late model serves max (setup) analysis and the early one min (hold) analysis, as the integration notes tell
+  # the top level. One library for both sides (MODEL_EARLY equal to MODEL_LATE) is read once.
+  if {$::env(MODEL_EARLY) eq $::env(MODEL_LATE)} {
+    read_liberty $::env(MODEL_LATE)
+  } else {
+    read_liberty -max $::env(MODEL_LATE)
+    read_liberty -min $::env(MODEL_EARLY)
+  }
   read_lef $tech_lef
   read_lef $views_dir/psu.lef
 
@@ -45,9 +52,13 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 source $::env(SDC)
 
-# Without derates, the difference between the model and the flat design is what the model itself leaves out.
-if {[info exists ::env(NO_DERATE)] && $::env(NO_DERATE)} {
-  unset_timing_derate
+# The models carry the block's derates, so the top level takes its own off the block's instance, as the
+# integration notes ask.
+if {$::env(DESIGN) eq "model"} {
+  foreach side {-early -late} {
+    set_timing_derate -cell_delay $side 1.0 [get_cells u_psu]
+    set_timing_derate -cell_check $side 1.0 [get_cells u_psu]
+  }
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -7,8 +7,8 @@ SIGNOFF_JOBS ?= 10
 # The stages run in order; the reports, pictures and the grid check of a stage run beside the stages after it,
 # and the final database's report and picture beside sign-off (in run r14 the report alone took 13.5 min).
 # The own checks and reports of the final database (check-db, check-reset-x, check-scan, report-stall,
-# report-tags) run beside sign-off too, since in run r15 they and the views took 26 min after it; the views
-# follow the verdict.
+# report-tags) run beside sign-off too, since in run r15 they and the views took 26 min after it; the views and
+# their model check follow the verdict.
 SIGNOFF_FLOW_JOBS ?= 3
 # The ECO stage stops after its threshold-voltage swaps (ECO_ROUTE=0): its incremental route took 1 h 32 min for a
 # round on run r12e's route, and on run r14's route, for six changed cells, 25 min of pin access and 20 min for a
@@ -17,6 +17,8 @@ SIGNOFF_FLOW_JOBS ?= 3
 SIGNOFF_ECO_ROUTE ?= 0
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check compares with later.
 SIGNOFF_ARGS ?=
+# The views and their model check follow the verdict, five sessions of two threads at a time.
+SIGNOFF_VIEWS_JOBS ?= 5
 
 .PHONY: signoff
 
@@ -40,8 +42,11 @@ signoff:
 	  test "$$(cat $(REPORTS)/$$check.rc 2>/dev/null)" = 0 \
 	    && echo "$$check: pass" || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory views FLOW_DIR=build/flow > $(REPORTS)/views.txt 2>&1 \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_VIEWS_JOBS) views FLOW_DIR=build/flow > $(REPORTS)/views.txt 2>&1 \
 	  && echo "views: pass" || { echo "views: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_VIEWS_JOBS) views-check FLOW_DIR=build/flow \
+	  > $(REPORTS)/views-check.txt 2>&1 \
+	  && echo "views-check: pass" || { echo "views-check: FAIL"; tail -n 20 $(REPORTS)/views-check.txt; status=1; }; \
 	python3 flow/run_table.py --flow build/flow --signoff $(SIGNOFF_OUT) > $(REPORTS)/run_table.rst || status=1; \
 	cat $(REPORTS)/run_table.rst; \
 	exit $$status

@@ -13,8 +13,11 @@ VIEWS_REPORTS := $(VIEWS_DIR)/reports
 VIEWS_COMMON := flow/views_open.tcl $(COMMON)
 export VIEWS_DIR VIEWS_DB
 
-VIEWS := $(addprefix $(VIEWS_DIR)/,psu.gds psu.lef psu.v psu_pg.v psu_ss.lib psu_ff.lib psu_ss.spef psu_ff.spef \
-  psu_func.sdc psu_shift.sdc)
+# A stem such as func_ss names the mode and the corner; each has an early and a late timing model.
+VIEWS_STEMS := func_ss func_ff shift_ss shift_ff
+VIEWS_LIBS := $(foreach stem,$(VIEWS_STEMS),$(VIEWS_DIR)/psu_$(stem)_late.lib $(VIEWS_DIR)/psu_$(stem)_early.lib)
+VIEWS := $(addprefix $(VIEWS_DIR)/,psu.gds psu.lef psu.v psu_pg.v psu_ss.spef psu_ff.spef psu_func.sdc psu_shift.sdc) \
+  $(VIEWS_LIBS)
 
 # Each tool call adds its step, wall time and peak memory to the views' own stages.txt. A step is named after its
 # first prerequisite, the stamp or the SDC.
@@ -76,12 +79,27 @@ $(VIEWS_DIR)/psu_ss.spef $(VIEWS_DIR)/psu_ff.spef &: $(VIEWS_WORK)/spef.sha
 	$(call views_run,flow/views_spef.tcl,THREADS=$(VIEWS_THREADS))
 
 # TIMING MODELS
-# Each corner in a session of its own, in the functional mode.
-$(VIEWS_WORK)/liberty_%.sha: $(VIEWS_DIR)/psu_%.spef flow/views_model.tcl $(VIEWS_COMMON) $(SDC_FUNC) FORCE
+# Each mode and corner in a session of its own (with both corners loaded, the fast model would take the slow
+# delays): flow/views_liberty.tcl measures every port of the extracted design over a grid of clock slews, input
+# slews and loads, and flow/views_liberty.py writes the early and the late library from the table.
+$(VIEWS_WORK)/measure_%.sha: $(VIEWS_DIR)/psu_$$(call views_corner,$$*).spef flow/views_liberty.tcl $(VIEWS_COMMON) \
+  $$(call views_sdc,$$*) FORCE
 	$(call views_stamp,THREADS=$(VIEWS_THREADS))
 
-$(VIEWS_DIR)/psu_%.lib: $(VIEWS_WORK)/liberty_%.sha
-	$(call views_run,flow/views_model.tcl,CORNER=$* MODE=func SDC=$(SDC_FUNC) THREADS=$(VIEWS_THREADS))
+$(VIEWS_WORK)/measure_%.tsv: $(VIEWS_WORK)/measure_%.sha
+	$(call views_run,flow/views_liberty.tcl,MODE=$(call views_mode,$*) CORNER=$(call views_corner,$*) \
+	  SDC=$(call views_sdc,$*) MEASURE_OUT=$@ THREADS=$(VIEWS_THREADS))
+
+$(VIEWS_DIR)/psu_%_late.lib $(VIEWS_DIR)/psu_%_early.lib: $(VIEWS_WORK)/measure_%.tsv flow/views_liberty.py
+	python3 flow/views_liberty.py $< --late $(VIEWS_DIR)/psu_$*_late.lib --early $(VIEWS_DIR)/psu_$*_early.lib
+
+# OpenROAD's write_timing_model, release 1.0's model (one arc per pin, from the longest path, without derates), is
+# kept out of the hand-off. make views-check-stock runs the model check on it, which must fail.
+$(VIEWS_WORK)/stock_%.sha: $(VIEWS_DIR)/psu_%.spef flow/views_model.tcl $(VIEWS_COMMON) $(SDC_FUNC) FORCE
+	$(call views_stamp,THREADS=$(VIEWS_THREADS))
+
+$(VIEWS_WORK)/psu_%_stock.lib: $(VIEWS_WORK)/stock_%.sha
+	$(call views_run,flow/views_model.tcl,CORNER=$* MODE=func SDC=$(SDC_FUNC) MODEL_OUT=$@ THREADS=$(VIEWS_THREADS))
 
 # FLAT TIMING
 # Each mode and corner with the source SDC, as sign-off times it. The tables give the clock references that the
@@ -104,30 +122,30 @@ $(VIEWS_DIR)/psu_%.sdc: $$(call views_sdc,$$*_ss) $(VIEWS_WORK)/source_func_ss.t
 	python3 flow/views_sdc.py $< --max-timing $(word 2,$^) --min-timing $(word 3,$^) --out $@
 
 # MODEL CHECK
-# The models in a top module of the block's ports, under the flat design's port delays at the same corner, and
-# both again without derates to separate what the derates add. The hand-off SDC is timed on the flat design.
-VIEWS_CHECK_TABLES := $(foreach corner,ss ff,\
-  $(foreach kind,source nderate model modelnd,$(VIEWS_WORK)/$(kind)_func_$(corner).tsv) \
-  $(foreach mode,func shift,$(VIEWS_WORK)/handoff_$(mode)_$(corner).tsv $(VIEWS_WORK)/source_$(mode)_$(corner).tsv))
+# The models in a top module of the block's ports, under the flat design's port delays at the same corner and in
+# the same mode, against the flat design with its SPEF. The hand-off SDC is timed on the flat design.
+VIEWS_CHECK_TABLES := $(foreach stem,$(VIEWS_STEMS),$(VIEWS_WORK)/source_$(stem).tsv $(VIEWS_WORK)/model_$(stem).tsv \
+  $(VIEWS_WORK)/handoff_$(stem).tsv)
+VIEWS_CHECK = python3 flow/views_model_check.py --work $(VIEWS_WORK) --sdc $(SDC_FUNC) --shift-sdc $(SDC_SHIFT) \
+  --run "$(VIEWS_RUN)"
 
 views-check: $(VIEWS_REPORTS)/model_check.txt
 	@cat $<
 
 $(VIEWS_REPORTS)/model_check.txt: $(VIEWS_CHECK_TABLES) flow/views_model_check.py flow/views_sdc.py
 	@mkdir -p $(VIEWS_REPORTS)
-	python3 flow/views_model_check.py --work $(VIEWS_WORK) --sdc $(SDC_FUNC) --shift-sdc $(SDC_SHIFT) \
-	  --run "$(VIEWS_RUN)" > $@.tmp \
-	  || { cat $@.tmp; false; }
+	$(VIEWS_CHECK) > $@.tmp || { cat $@.tmp; false; }
 	mv $@.tmp $@
 
-# These stamps hash the source run's stamp. They list its table as the prerequisite, so that make settles the
-# source run before it looks at them.
-$(VIEWS_WORK)/nderate_%.sha: $(VIEWS_WORK)/source_%.tsv
-	@$(STAMP) $@ -- $(VIEWS_WORK)/source_$*.sha
-
-$(VIEWS_WORK)/nderate_%.tsv: $(VIEWS_WORK)/nderate_%.sha
-	$(call views_run,flow/views_timing.tcl,DESIGN=flat NO_DERATE=1 MODE=$(call views_mode,$*) \
-	  CORNER=$(call views_corner,$*) SDC=$(call views_sdc,$*) TIMING_OUT=$@ THREADS=$(VIEWS_THREADS))
+# The same check on release 1.0's model, in func only. It passes only if the check fails.
+.PHONY: views-check-stock
+views-check-stock: $(foreach corner,ss ff,$(VIEWS_WORK)/source_func_$(corner).tsv $(VIEWS_WORK)/stock_func_$(corner).tsv) \
+  flow/views_model_check.py
+	@mkdir -p $(VIEWS_REPORTS)
+	$(VIEWS_CHECK) --model stock --modes func > $(VIEWS_REPORTS)/model_check_stock.txt; \
+	  status=$$?; cat $(VIEWS_REPORTS)/model_check_stock.txt; \
+	  test $$status = 1 && echo "views-check-stock: the check failed on the stock model, as it must" \
+	  || { echo "views-check-stock: the check did not fail on the stock model (exit $$status)"; false; }
 
 $(VIEWS_WORK)/handoff_%.sha: $(VIEWS_WORK)/source_%.tsv $(VIEWS_DIR)/psu_$$(call views_mode,$$*).sdc
 	@$(STAMP) $@ -- $(VIEWS_WORK)/source_$*.sha $(VIEWS_DIR)/psu_$(call views_mode,$*).sdc
@@ -140,15 +158,12 @@ $(VIEWS_WORK)/handoff_%.tsv: $(VIEWS_WORK)/handoff_%.sha
 $(VIEWS_WORK)/model_%.sdc: $$(call views_sdc,$$*) $(VIEWS_WORK)/source_%.tsv flow/views_sdc.py
 	python3 flow/views_sdc.py $< --max-timing $(word 2,$^) --min-timing $(word 2,$^) --ports-only --out $@
 
-$(VIEWS_WORK)/modelnd_%.sdc: $$(call views_sdc,$$*) $(VIEWS_WORK)/nderate_%.tsv flow/views_sdc.py
-	python3 flow/views_sdc.py $< --max-timing $(word 2,$^) --min-timing $(word 2,$^) --ports-only --out $@
-
-$(VIEWS_WORK)/model_%.tsv: $(VIEWS_WORK)/model_%.sdc $(VIEWS_DIR)/psu_$$(call views_corner,$$*).lib \
+$(VIEWS_WORK)/model_%.tsv: $(VIEWS_WORK)/model_%.sdc $(VIEWS_DIR)/psu_%_late.lib $(VIEWS_DIR)/psu_%_early.lib \
   $(VIEWS_DIR)/psu.lef $(VIEWS_DIR)/psu.v flow/views_timing.tcl
 	$(call views_run,flow/views_timing.tcl,DESIGN=model MODE=$(call views_mode,$*) CORNER=$(call views_corner,$*) \
-	  SDC=$< TIMING_OUT=$@ THREADS=$(VIEWS_THREADS))
+	  SDC=$< MODEL_LATE=$(word 2,$^) MODEL_EARLY=$(word 3,$^) TIMING_OUT=$@ THREADS=$(VIEWS_THREADS))
 
-$(VIEWS_WORK)/modelnd_%.tsv: $(VIEWS_WORK)/modelnd_%.sdc $(VIEWS_DIR)/psu_$$(call views_corner,$$*).lib \
-  $(VIEWS_DIR)/psu.lef $(VIEWS_DIR)/psu.v flow/views_timing.tcl
-	$(call views_run,flow/views_timing.tcl,DESIGN=model NO_DERATE=1 MODE=$(call views_mode,$*) \
-	  CORNER=$(call views_corner,$*) SDC=$< TIMING_OUT=$@ THREADS=$(VIEWS_THREADS))
+$(VIEWS_WORK)/stock_func_%.tsv: $(VIEWS_WORK)/model_func_%.sdc $(VIEWS_WORK)/psu_%_stock.lib $(VIEWS_DIR)/psu.lef \
+  $(VIEWS_DIR)/psu.v flow/views_timing.tcl
+	$(call views_run,flow/views_timing.tcl,DESIGN=model MODE=func CORNER=$* SDC=$< MODEL_LATE=$(word 2,$^) \
+	  MODEL_EARLY=$(word 2,$^) TIMING_OUT=$@ THREADS=$(VIEWS_THREADS))

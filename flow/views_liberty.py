@@ -1,0 +1,265 @@
+"""Write the block's early and late Liberty models from the measurements of flow/views_liberty.tcl.
+
+Both libraries of a mode and corner hold the same pins and arcs:
+- each input with arcs: a setup check (setup_rising) from its longest paths and a hold check (hold_rising) from its
+  shortest, against its clock, over the clock slew and the input's own slew; the same tables in both libraries;
+- each output with arcs: a clock-to-output arc (rising_edge) over the clock slew and the load, from the longest
+  paths in the late library and from the shortest in the early one, with the output slew of the same paths;
+- each input: its capacitance, the least of its net's in the early library and the greatest in the late one.
+The top level reads the late library for max (setup) analysis and the early one for min (hold) analysis. The
+figures carry the block's derates; the clock uncertainty is the top level's.
+"""
+import argparse
+import re
+import sys
+import textwrap
+from collections import defaultdict
+
+# The cell libraries' conventions, which the measurements follow (ps, fF, 50% delays, 10 to 90% slews).
+HEADER = """  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1pW";
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  slew_derate_from_library : 1;
+  default_max_transition : 320;"""
+CONDITIONS = {"SS": (0.63, 100), "FF": (0.77, 0)}
+
+
+def fail(message):
+    sys.exit(f"views_liberty: {message}")
+
+
+def value(text):
+    return None if text == "-" else float(text)
+
+
+def read(path):
+    data = {"ports": {}, "clocks": {}, "grid": {}, "inputs": defaultdict(dict), "outputs": defaultdict(dict)}
+    with open(path) as rows:
+        for line in rows:
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind in ("mode", "corner", "area") and len(fields) == 2:
+                data[kind] = fields[1]
+            elif kind == "clock" and len(fields) == 4:
+                data["clocks"][fields[2]] = (fields[1], float(fields[3]))
+            elif kind == "port" and len(fields) == 7:
+                data["ports"][fields[1]] = {"direction": fields[2], "kind": fields[3],
+                                            "capacitance": {"early": float(fields[4]), "late": float(fields[5])},
+                                            "clock": None if fields[6] == "-" else fields[6]}
+            elif kind == "grid" and len(fields) > 2:
+                data["grid"][fields[1]] = [float(item) for item in fields[2:]]
+            elif kind == "input" and len(fields) == 8:
+                data["inputs"][fields[1]][(float(fields[2]), float(fields[3]))] = [value(item) for item in fields[4:]]
+            elif kind == "output" and len(fields) == 12:
+                data["outputs"][fields[1]][(float(fields[2]), float(fields[3]))] = [value(item) for item in fields[4:]]
+            else:
+                fail(f"{path}: cannot read {line.strip()!r}")
+    for key in ("mode", "corner", "area"):
+        if key not in data:
+            fail(f"{path}: no {key}")
+    for key in ("clock_slews", "input_slews", "loads"):
+        if key not in data["grid"]:
+            fail(f"{path}: no grid of {key}")
+    return data
+
+
+def table(rows, columns, cell):
+    """A Liberty values() body: one quoted row for each point of the first index."""
+    lines = []
+    for row in rows:
+        items = []
+        for column in columns:
+            number = cell(row, column)
+            if number is None:
+                return None
+            items.append(f"{number:.3f}")
+        lines.append('"' + ", ".join(items) + '"')
+    return (", \\\n" + " " * 18).join(lines)
+
+
+def index(values):
+    return '"' + ", ".join(f"{item:g}" for item in values) + '"'
+
+
+def bus_name(name):
+    match = re.match(r"(.+)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def timing_groups(data, name, clock_pin, side):
+    """The timing groups of one pin; side is 'late' or 'early'."""
+    clock_slews = data["grid"]["clock_slews"]
+    port = data["ports"][name]
+    groups = []
+    if port["direction"] == "input":
+        measured = data["inputs"][name]
+        second = data["grid"]["input_slews"]
+        period = data["clocks"][clock_pin][1]
+
+        def cell_of(position, sign, offset):
+            def cell(clock_slew, input_slew):
+                slack = measured[(clock_slew, input_slew)][position]
+                return None if slack is None else offset + sign * slack
+            return cell
+
+        for check, rise, fall, sign, offset in (("setup_rising", 0, 1, -1, period), ("hold_rising", 2, 3, -1, 0.0)):
+            body = []
+            for edge, position in (("rise_constraint", rise), ("fall_constraint", fall)):
+                values = table(clock_slews, second, cell_of(position, sign, offset))
+                if values is None:
+                    if any(measured[key][position] is not None for key in measured):
+                        fail(f"{name}: {edge} of {check} is missing at some grid points only")
+                    continue
+                body.append(f"        {edge} (psu_check) {{\n          values ({values});\n        }}")
+            if body:
+                groups.append(f"      timing () {{\n        related_pin : \"{clock_pin}\";\n"
+                              f"        timing_type : {check};\n" + "\n".join(body) + "\n      }")
+    else:
+        measured = data["outputs"][name]
+        second = data["grid"]["loads"]
+        period = data["clocks"][clock_pin][1]
+        # Late: period less the setup slack with a zero output delay; early: the hold slack.
+        if side == "late":
+            delay = {"cell_rise": (0, -1, period), "cell_fall": (1, -1, period)}
+            slew = {"rise_transition": 4, "fall_transition": 5}
+        else:
+            delay = {"cell_rise": (2, 1, 0.0), "cell_fall": (3, 1, 0.0)}
+            slew = {"rise_transition": 6, "fall_transition": 7}
+        body = []
+        for edge, transition in (("cell_rise", "rise_transition"), ("cell_fall", "fall_transition")):
+            position, sign, offset = delay[edge]
+
+            def arrival(clock_slew, load, position=position, sign=sign, offset=offset):
+                slack = measured[(clock_slew, load)][position]
+                return None if slack is None else offset + sign * slack
+
+            values = table(clock_slews, second, arrival)
+            if values is None:
+                if any(measured[key][position] is not None for key in measured):
+                    fail(f"{name}: {edge} is missing at some grid points only")
+                continue
+            slews = table(clock_slews, second, lambda clock_slew, load: measured[(clock_slew, load)][slew[transition]])
+            body.append(f"        {edge} (psu_delay) {{\n          values ({values});\n        }}")
+            body.append(f"        {transition} (psu_delay) {{\n          values ({slews});\n        }}")
+        if body:
+            groups.append(f"      timing () {{\n        related_pin : \"{clock_pin}\";\n"
+                          f"        timing_type : rising_edge;\n        timing_sense : non_unate;\n"
+                          + "\n".join(body) + "\n      }")
+    return groups
+
+
+def write(data, side, library_name, out):
+    corner = data["corner"].upper()
+    voltage, temperature = CONDITIONS[corner]
+    clock_slews = data["grid"]["clock_slews"]
+    grid = data["grid"]
+    lines = [f"/* Timing model of the block psu, mode {data['mode']}, corner {corner}, {side} behaviour"
+             f" ({'max' if side == 'late' else 'min'} analysis).",
+             "   Generated by flow/views_liberty.py from the measurements of flow/views_liberty.tcl on the extracted",
+             "   design; do not edit. The figures carry the block's derates: the top level sets a derate of 1.0 on",
+             "   the instance of psu. */",
+             f"library ({library_name}) {{", HEADER,
+             f"  nom_process : 1;\n  nom_voltage : {voltage};\n  nom_temperature : {temperature};",
+             f"  operating_conditions (psu_{corner.lower()}) {{\n    process : 1;\n    voltage : {voltage};\n"
+             f"    temperature : {temperature};\n  }}\n  default_operating_conditions : psu_{corner.lower()};",
+             f"  lu_table_template (psu_check) {{\n    variable_1 : related_pin_transition;\n"
+             f"    variable_2 : constrained_pin_transition;\n    index_1 ({index(clock_slews)});\n"
+             f"    index_2 ({index(grid['input_slews'])});\n  }}",
+             f"  lu_table_template (psu_delay) {{\n    variable_1 : input_net_transition;\n"
+             f"    variable_2 : total_output_net_capacitance;\n    index_1 ({index(clock_slews)});\n"
+             f"    index_2 ({index(grid['loads'])});\n  }}"]
+    buses = defaultdict(list)
+    singles = []
+    for name in data["ports"]:
+        base, bit = bus_name(name)
+        if bit is None:
+            singles.append(name)
+        else:
+            buses[base].append(bit)
+    for base, bits in sorted(buses.items()):
+        lines.append(f"  type (psu_{base}_type) {{\n    base_type : array;\n    data_type : bit;\n"
+                     f"    bit_width : {len(bits)};\n    bit_from : {max(bits)};\n    bit_to : {min(bits)};\n"
+                     f"    downto : true;\n  }}")
+        if sorted(bits) != list(range(min(bits), max(bits) + 1)):
+            fail(f"bus {base} has gaps")
+    lines.append("  cell (psu) {")
+    lines.append(f"    area : {float(data['area']):.4f};")
+    lines.append("    interface_timing : true;")
+    lines.append("    dont_touch : true;\n    dont_use : true;")
+    clock_pins = {pin for pin in data["clocks"]}
+
+    def pin_text(name, indent):
+        port = data["ports"][name]
+        body = [f"direction : {port['direction']};"]
+        if port["direction"] == "input":
+            body.append(f"capacitance : {port['capacitance'][side]:.4f};")
+        if name in clock_pins:
+            body.append("clock : true;")
+        kind = port["kind"]
+        groups = []
+        if kind == "plain":
+            clock = port["clock"]
+            if clock is None:
+                fail(f"{name} has arcs but no clock")
+            clock_pin = [pin for pin, (clock_name, _) in data["clocks"].items() if clock_name == clock]
+            if len(clock_pin) != 1:
+                fail(f"clock {clock} of {name} has {len(clock_pin)} source ports")
+            groups = timing_groups(data, name, clock_pin[0], side)
+            if not groups:
+                # Case analysis can block every path of a port that reaches logic (in shift, the scan flops'
+                # data inputs). The model check fails if the flat design times such a port.
+                measured = data["inputs" if port["direction"] == "input" else "outputs"][name]
+                if any(item is not None for values in measured.values() for item in values[:4]):
+                    fail(f"{name} was measured but has no arc")
+                body.append("/* no timed path in this mode: no arc */")
+        else:
+            reason = {"clock": "a clock", "reset": "bounded by set_max_delay from the pin: no arc, see the "
+                      "integration notes", "held": "held by case analysis in this mode: no arc",
+                      "open": "reaches no timed logic: no arc"}[kind]
+            body.append(f"/* {reason} */")
+        pad = " " * indent
+        text = [f"{pad}pin ({name}) {{"] + [f"{pad}  {item}" for item in body]
+        text += [textwrap.indent(group, " " * (indent - 4)) for group in groups]
+        text.append(f"{pad}}}")
+        return "\n".join(text)
+
+    for name in sorted(singles):
+        lines.append(pin_text(name, 4))
+    for base, bits in sorted(buses.items()):
+        direction = data["ports"][f"{base}[{bits[0]}]"]["direction"]
+        lines.append(f"    bus ({base}) {{\n      bus_type : psu_{base}_type;\n      direction : {direction};")
+        for bit in sorted(bits, reverse=True):
+            lines.append(pin_text(f"{base}[{bit}]", 6))
+        lines.append("    }")
+    lines.append("  }")
+    lines.append("}")
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("measurements", help="table written by flow/views_liberty.tcl")
+    parser.add_argument("--late", required=True, help="late (max) library to write")
+    parser.add_argument("--early", required=True, help="early (min) library to write")
+    arguments = parser.parse_args()
+    data = read(arguments.measurements)
+    stem = f"psu_{data['mode']}_{data['corner'].lower()}"
+    write(data, "late", f"{stem}_late", arguments.late)
+    write(data, "early", f"{stem}_early", arguments.early)
+
+
+if __name__ == "__main__":
+    main()
