@@ -5,11 +5,15 @@ Both libraries of a mode and corner hold the same pins and arcs:
   shortest, against its clock, over the clock slew and the input's own slew; the same tables in both libraries;
 - each output with arcs: a clock-to-output arc (rising_edge) over the clock slew and the load, from the longest
   paths in the late library and from the shortest in the early one, with the output slew of the same paths;
-- each input: its capacitance, the least of its net's in the early library and the greatest in the late one.
+- each input: its capacitance, the port net's whole capacitance in the late library and, in the early one, the
+  effective capacitance that gives the SDC's driving cell its delay into the net in the flat design.
 The top level reads the late library for max (setup) analysis and the early one for min (hold) analysis. The
 figures carry the block's derates; the clock uncertainty is the top level's.
 """
 import argparse
+import glob
+import gzip
+import os
 import re
 import sys
 import textwrap
@@ -45,7 +49,8 @@ def value(text):
 
 
 def read(path):
-    data = {"ports": {}, "clocks": {}, "grid": {}, "inputs": defaultdict(dict), "outputs": defaultdict(dict)}
+    data = {"ports": {}, "clocks": {}, "grid": {}, "inputs": defaultdict(dict), "outputs": defaultdict(dict),
+            "loads": {}}
     with open(path) as rows:
         for line in rows:
             fields = line.rstrip("\n").split("\t")
@@ -60,6 +65,8 @@ def read(path):
                                             "clock": None if fields[6] == "-" else fields[6]}
             elif kind == "grid" and len(fields) > 2:
                 data["grid"][fields[1]] = [float(item) for item in fields[2:]]
+            elif kind == "load" and len(fields) == 5:
+                data["loads"].setdefault(fields[1], {})[fields[2]] = (value(fields[3]), value(fields[4]))
             elif kind == "input" and len(fields) == 8:
                 data["inputs"][fields[1]][(float(fields[2]), float(fields[3]))] = [value(item) for item in fields[4:]]
             elif kind == "output" and len(fields) == 12:
@@ -73,6 +80,116 @@ def read(path):
         if key not in data["grid"]:
             fail(f"{path}: no grid of {key}")
     return data
+
+
+def driver_tables(cell, corner):
+    """The cell_rise and cell_fall tables of the SDC's driving cell at the corner, from the kit's Liberty."""
+    pattern = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM", f"asap7sc7p5t_*_{corner}_nldm_*.lib*")
+    for path in sorted(glob.glob(pattern)):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        start = text.find(f"cell ({cell})")
+        if start < 0:
+            continue
+        end = text.find("\n  cell (", start + 1)
+        body = text[start:end if end > 0 else len(text)]
+        tables = {}
+        for kind in ("cell_rise", "cell_fall"):
+            match = re.search(kind + r"\s*\([^)]*\)\s*\{\s*index_1\s*\(\"([^\"]+)\"\);\s*index_2\s*\(\"([^\"]+)\"\);"
+                              r"\s*values\s*\(([^;]+)\);", body)
+            if not match:
+                fail(f"no {kind} table of {cell} in {path}")
+            first = [float(item) for item in match.group(1).split(",")]
+            second = [float(item) for item in match.group(2).split(",")]
+            rows = [[float(item) for item in row.split(",")] for row in re.findall(r'"([^"]+)"', match.group(3))]
+            tables[kind] = (first, second, rows)
+        return tables
+    fail(f"no Liberty of {corner} holds {cell}")
+
+
+def lookup(table, slew, load):
+    """Bilinear interpolation, linear extrapolation beyond the first or last two points, as OpenSTA does."""
+    first, second, rows = table
+
+    def bracket(axis, point):
+        index = 0
+        while index < len(axis) - 2 and point > axis[index + 1]:
+            index += 1
+        return index, (point - axis[index]) / (axis[index + 1] - axis[index])
+
+    i, u = bracket(first, slew)
+    j, v = bracket(second, load)
+    low = rows[i][j] + v * (rows[i][j + 1] - rows[i][j])
+    high = rows[i + 1][j] + v * (rows[i + 1][j + 1] - rows[i + 1][j])
+    return low + u * (high - low)
+
+
+def effective_capacitance(tables, delays, low, high):
+    """The least lumped load, between low and high, that gives the driving cell each measured delay (its delay
+    less its delay at no load, at a zero input slew, as OpenSTA takes a driving cell's delay)."""
+    found = []
+    for kind, delay in zip(("cell_rise", "cell_fall"), delays):
+        if delay is None:
+            continue
+        table = tables[kind]
+
+        def added(load):
+            return lookup(table, 0.0, load) - lookup(table, 0.0, 0.0)
+
+        if delay <= added(low):
+            found.append(low)
+            continue
+        if delay >= added(high):
+            found.append(high)
+            continue
+        lower, upper = low, high
+        for _ in range(60):
+            middle = (lower + upper) / 2
+            lower, upper = (middle, upper) if added(middle) < delay else (lower, middle)
+        found.append((lower + upper) / 2)
+    if not found:
+        fail("a driver with no measured delay")
+    return min(found)
+
+
+def sdc_driver(path):
+    """The SDC's driving cell and its early cell derate, each from the one command that sets it for all inputs."""
+    with open(path) as sdc:
+        text = sdc.read()
+    cells = re.findall(r"^set_driving_cell -lib_cell (\S+) -pin \S+ \[all_inputs\]$", text, re.M)
+    derates = re.findall(r"^set_timing_derate -early -cell_delay ([\d.]+)$", text, re.M)
+    if len(cells) != 1 or len(derates) != 1:
+        fail(f"{path}: expected one driving cell for all inputs and one early cell derate, found {cells}, {derates}")
+    return cells[0], float(derates[0])
+
+
+def read_flat(path):
+    """The earliest arrival at each input net's loads and each clock's early reference arrival, from the flat
+    design's timing table (flow/views_timing.tcl)."""
+    flat = {"loads": {}, "early": {}}
+    with open(path) as rows:
+        for line in rows:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "load" and len(fields) == 5:
+                flat["loads"].setdefault(fields[1], {})[fields[2]] = (value(fields[3]), value(fields[4]))
+            elif fields[0] == "clock" and len(fields) == 5:
+                flat["early"][fields[1]] = float(fields[4])
+    if not flat["loads"] or not flat["early"]:
+        fail(f"{path} holds no load arrival or no clock reference")
+    return flat
+
+
+def driver_delays(flat_loads, measured_loads, offset, derate):
+    """The driving cell's delay into the net, rising and falling, without derate: the least difference over the
+    net's loads between the flat design's earliest arrival and the measurement's (whose port has no delay and an
+    ideal slew), less the port's delay."""
+    delays = []
+    for edge in (0, 1):
+        differences = [flat[edge] - measured_loads[pin][edge] for pin, flat in flat_loads.items()
+                       if pin in measured_loads and flat[edge] is not None and measured_loads[pin][edge] is not None]
+        delays.append((min(differences) - offset) / derate if differences else None)
+    return delays
 
 
 def table(rows, columns, cell):
@@ -252,10 +369,32 @@ def write(data, side, library_name, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("measurements", help="table written by flow/views_liberty.tcl")
+    parser.add_argument("--flat", required=True, help="the flat design's timing table in the same mode and corner")
+    parser.add_argument("--sdc", required=True, help="the mode's SDC")
     parser.add_argument("--late", required=True, help="late (max) library to write")
     parser.add_argument("--early", required=True, help="early (min) library to write")
     arguments = parser.parse_args()
     data = read(arguments.measurements)
+    # The early model's input capacitance: the effective load of the SDC's driving cell on the port net, between
+    # the least pin capacitance and the whole net. A Liberty pin has no wire resistance, and in run r18's trials
+    # the whole capacitance made the driver into a long port net up to 14.4 ps slow for hold at SS, the pins'
+    # alone up to 40.1 ps fast. The driver's delay is the flat design's earliest arrival at the net's loads less
+    # the measurement's and less the port's -min delay (its clock's early reference arrival; every -min budget is
+    # 0), with the early cell derate taken off.
+    cell, derate = sdc_driver(arguments.sdc)
+    tables = driver_tables(cell, data["corner"].upper())
+    flat = read_flat(arguments.flat)
+    for name, port in data["ports"].items():
+        if port["direction"] != "input" or port["kind"] not in ("plain", "clock"):
+            continue
+        if name not in flat["loads"] or name not in data["loads"]:
+            fail(f"no load arrivals for the input {name}")
+        offset = 0.0 if port["kind"] == "clock" else flat["early"][port["clock"]]
+        delays = driver_delays(flat["loads"][name], data["loads"][name], offset, derate)
+        if port["kind"] == "clock":
+            delays[1] = None                    # the falling edge comes half a period later
+        port["capacitance"]["early"] = effective_capacitance(tables, delays, port["capacitance"]["early"],
+                                                             port["capacitance"]["late"])
     stem = f"psu_{data['mode']}_{data['corner'].lower()}"
     write(data, "late", f"{stem}_late", arguments.late)
     write(data, "early", f"{stem}_early", arguments.early)

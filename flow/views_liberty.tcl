@@ -126,11 +126,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# The load that a driver at the top level sees at an input. A Liberty pin has no wire resistance, so each model
-# takes the bound that is pessimistic for its analysis: the late model the port net's whole capacitance, wire and
-# pins at the greater of rise and fall, and the early model only the least of its pins' capacitances, as if the
-# wire shielded the driver from all of the wire. In run r18's trial the whole capacitance in both made a driver
-# into a long port net up to 14.4 ps slow for hold at SS.
+# The load that a driver at the top level sees at an input: the port net's whole capacitance from the SPEF, wire
+# and pins at the greater of rise and fall, for the late model, and the least of its pins' capacitances, the lower
+# bound of the early model's effective capacitance, which flow/views_liberty.py finds.
 proc views_port_capacitance {port} {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -293,6 +291,14 @@ foreach input_slew $input_slews load $loads {
         lappend values [format %.3f [get_property $pin $property]]
       }
       lappend rows [join [list output [get_full_name $port] $clock_slew $load {*}$values] \t]
+    }
+    # The arrivals at the input nets' loads, at one point of the grid, for the drivers (flow/views_liberty.py).
+    if {$clock_slew == 20 && $input_slew == 20} {
+      foreach port [concat $data_inputs [get_ports $clock_ports]] {
+        foreach arrival [views_load_arrivals $port] {
+          lappend rows [join [list load [get_full_name $port] {*}$arrival] \t]
+        }
+      }
     }
     puts "VIEWS clock slew $clock_slew, input slew $input_slew, load $load: [expr {[clock milliseconds] - $start}] ms"
   }

@@ -37,7 +37,7 @@ def read_timing(path):
                 table["sram"].add(fields[1])
             elif fields[0] == "clock":
                 table["clocks"][fields[1]] = {"late": float(fields[3]), "early": float(fields[4])}
-            elif fields[0] not in ("corner", "mode"):
+            elif fields[0] not in ("corner", "mode", "load"):
                 sys.exit(f"views_model_check: {path}: cannot read {line.strip()!r}")
     if not table["ports"]:
         sys.exit(f"views_model_check: {path} holds no port")

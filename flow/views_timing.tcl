@@ -123,6 +123,16 @@ foreach port [get_ports *] {
   lappend rows [join [list port $name $direction {*}$slacks {*}$arrivals] \t]
 }
 
+# INPUT ARRIVALS
+# The earliest arrival at each pin that an input's net drives: the port delay, the SDC's driving cell and the wire.
+if {$::env(DESIGN) eq "flat"} {
+  foreach port [all_inputs] {
+    foreach load [views_load_arrivals $port] {
+      lappend rows [join [list load [get_full_name $port] {*}$load] \t]
+    }
+  }
+}
+
 # PORTS ON THE SRAMS
 # Paths between a port and an SRAM pin rest on the SRAMs' typical-only model.
 if {$::env(DESIGN) eq "flat"} {

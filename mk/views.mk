@@ -81,7 +81,8 @@ $(VIEWS_DIR)/psu_ss.spef $(VIEWS_DIR)/psu_ff.spef &: $(VIEWS_WORK)/spef.sha
 # TIMING MODELS
 # Each mode and corner in a session of its own (with both corners loaded, the fast model would take the slow
 # delays): flow/views_liberty.tcl measures every port of the extracted design over a grid of clock slews, input
-# slews and loads, and flow/views_liberty.py writes the early and the late library from the table.
+# slews and loads, and flow/views_liberty.py writes the early and the late library from the table and from the
+# flat design's arrivals at the inputs (for the early input capacitance).
 $(VIEWS_WORK)/measure_%.sha: $(VIEWS_DIR)/psu_$$(call views_corner,$$*).spef flow/views_liberty.tcl $(VIEWS_COMMON) \
   $$(call views_sdc,$$*) FORCE
 	$(call views_stamp,THREADS=$(VIEWS_THREADS))
@@ -90,8 +91,10 @@ $(VIEWS_WORK)/measure_%.tsv: $(VIEWS_WORK)/measure_%.sha
 	$(call views_run,flow/views_liberty.tcl,MODE=$(call views_mode,$*) CORNER=$(call views_corner,$*) \
 	  SDC=$(call views_sdc,$*) MEASURE_OUT=$@ THREADS=$(VIEWS_THREADS))
 
-$(VIEWS_DIR)/psu_%_late.lib $(VIEWS_DIR)/psu_%_early.lib: $(VIEWS_WORK)/measure_%.tsv flow/views_liberty.py
-	python3 flow/views_liberty.py $< --late $(VIEWS_DIR)/psu_$*_late.lib --early $(VIEWS_DIR)/psu_$*_early.lib
+$(VIEWS_DIR)/psu_%_late.lib $(VIEWS_DIR)/psu_%_early.lib: $(VIEWS_WORK)/measure_%.tsv $(VIEWS_WORK)/source_%.tsv \
+  flow/views_liberty.py
+	python3 flow/views_liberty.py $< --flat $(word 2,$^) --sdc $(call views_sdc,$*) --late $(VIEWS_DIR)/psu_$*_late.lib \
+	  --early $(VIEWS_DIR)/psu_$*_early.lib
 
 # OpenROAD's write_timing_model, release 1.0's model (one arc per pin, from the longest path, without derates), is
 # kept out of the hand-off. make views-check-stock runs the model check on it, which must fail.

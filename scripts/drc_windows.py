@@ -1,0 +1,55 @@
+"""Count the distinct DRC windows that sign-off's drc check drew over several runs (several --seed values).
+
+Sign-off's reports do not name the windows it checks: each run leaves one clipped GDS a window
+(drc/windowN.gds) in its output folder. This script reads each window's shapes with KLayout and takes, for every
+layer, the shape count and the bounding box as the window's signature; two files with equal signatures hold the
+same window. It prints each run's window count and how many distinct windows the runs checked in all. The
+signature is a reading of the files, not a name that sign-off gave: two windows whose every layer has the same
+shapes' count and box would count once. Run with $PYTHON_EXE (the klayout module):
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff/psu/drc build/signoff/drc-seed2/drc ...
+"""
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+
+def signature(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    parts = []
+    for index in sorted(layout.layer_indexes(), key=lambda item: str(layout.get_info(item))):
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        parts.append((str(layout.get_info(index)), region.count(), str(region.bbox())))
+    if not parts:
+        sys.exit(f"drc_windows: {path} holds no shape")
+    return tuple(parts)
+
+
+def main():
+    folders = sys.argv[1:]
+    if not folders:
+        sys.exit(__doc__)
+    seen = {}
+    for folder in folders:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not paths:
+            sys.exit(f"drc_windows: no window GDS in {folder}")
+        signatures = {signature(path) for path in paths}
+        if len(signatures) != len(paths):
+            print(f"{folder}: {len(paths)} window files, {len(signatures)} distinct")
+        else:
+            print(f"{folder}: {len(paths)} windows")
+        for item in signatures:
+            seen.setdefault(item, []).append(folder)
+    again = sum(1 for folders_of in seen.values() if len(folders_of) > 1)
+    print(f"distinct windows over {len(folders)} runs: {len(seen)}; drawn in more than one run: {again}")
+
+
+if __name__ == "__main__":
+    main()
