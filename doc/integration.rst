@@ -9,8 +9,10 @@ notes say what the top level receives, what it must provide and what the views
 leave out.
 
 Every figure below names the run that made it. The figures are of run r16's
-final database, which release 1.0 signed off. Pin positions, budgets and the
-supply scheme do not depend on the route.
+final database, which release 1.0 signed off, but for the timing models',
+which are of run r18's (whose final netlist and sign-off figures equal
+r16's). Pin positions, budgets and the supply scheme do not depend on the
+route.
 
 Views
 -----
@@ -18,20 +20,21 @@ Views
 ``make views`` writes the views from the final database (see Rebuilding the
 views). None of them is committed.
 
-======================  ========================================================================
-file                    contents
-======================  ========================================================================
-psu.gds                 layout of the final database with the standard cells' layouts; the SRAM
-                        macros are references to empty cells (below)
-psu.lef                 abstract: outline, signal pins, supply pins on M8 and M9, obstructions
-psu_ss.lib, psu_ff.lib  timing models at SS and FF in ``func``
-psu.v                   netlist without fill, decap and tap cells and without supply pins
-psu_pg.v                netlist with every cell and its supply connections
-psu_ss.spef             parasitics for SS (maximum RC)
-psu_ff.spef             parasitics for FF (minimum RC)
-psu_func.sdc            constraints of ``func``, standing alone
-psu_shift.sdc           constraints of ``shift``, standing alone
-======================  ========================================================================
+==========================  ========================================================================
+file                        contents
+==========================  ========================================================================
+psu.gds                     layout of the final database with the standard cells' layouts; the SRAM
+                            macros are references to empty cells (below)
+psu.lef                     abstract: outline, signal pins, supply pins on M8 and M9, obstructions
+psu_MODE_CORNER_late.lib    late (max) timing models, MODE ``func`` or ``shift``, CORNER ``ss`` or ``ff``
+psu_MODE_CORNER_early.lib   early (min) timing models of the same modes and corners (Timing models)
+psu.v                       netlist without fill, decap and tap cells and without supply pins
+psu_pg.v                    netlist with every cell and its supply connections
+psu_ss.spef                 parasitics for SS (maximum RC)
+psu_ff.spef                 parasitics for FF (minimum RC)
+psu_func.sdc                constraints of ``func``, standing alone
+psu_shift.sdc               constraints of ``shift``, standing alone
+==========================  ========================================================================
 
 The kit ships no layout for ``fakeram_256x128`` or ``fakeram7_64x256``, only
 their LEF and Liberty views. In ``psu.gds`` the six ring macros and the two
@@ -237,35 +240,84 @@ layers are not listed, since every cut lies between two obstructed metals.
 Timing models
 -------------
 
-The models are OpenROAD's ``write_timing_model`` of the extracted design in
-``func``, one session per corner (with both corners loaded, the fast model
-would take the slow clock-to-output). The SDC is read without its input
-drivers, because the model would count a driving cell into every arc from its
-port, the clock's included, and the top level has its own. Each model holds,
-for every pin, a setup and a hold check against its clock, a clock-to-output
-table over the load, the least and greatest clock tree path of each clock, and
-the pin capacitance.
+Each mode and corner has two Liberty models of the cell ``psu``, a late one
+for max (setup) analysis and an early one for min (hold) analysis:
+``psu_func_ss_late.lib``, ``psu_func_ss_early.lib``, and the same for
+``func`` at FF and for ``shift`` at SS and FF. They come from the project's
+own writer: ``flow/views_liberty.tcl`` times the extracted design with its
+SPEF, one mode and corner to a session, under the mode's SDC as sign-off reads
+it (the built tree, ``scan_en`` held by case analysis, the block's derates),
+and ``flow/views_liberty.py`` writes the two libraries from its table.
+
+How the figures are measured. Every port delay is set to 0 against the clock
+that the SDC names for the port, with no driver, load or clock uncertainty:
+
+- an input's setup constraint (``setup_rising``) is the clock period less its
+  setup slack, the longest paths with late data and the early capture clock;
+  its hold constraint (``hold_rising``) is its hold slack negated, the
+  shortest paths with early data and the late capture clock; each for a
+  rising and a falling input;
+- an output's clock-to-output arc (``rising_edge``) is, in the late model, the
+  period less its setup slack (longest paths, late launch clock), and in the
+  early model its hold slack (shortest paths, early launch clock), with the
+  output slew of the same paths;
+- the checks are tables over the clock pin's slew (5 to 80 ps) and the input's
+  slew (5 to 80 ps), the clock-to-output arcs over the clock pin's slew and
+  the load (1 to 16 fF); the SDC's own conditions (a ``BUFx2`` driver, 4 fF)
+  lie inside them;
+- an input's capacitance is, in the late model, its net's whole capacitance
+  from the SPEF (wire and pins, the greater of rise and fall), and in the
+  early model the lumped load that gives the SDC's driving cell the delay
+  that it has into the net in the flat design (its effective capacitance,
+  between the pins' least capacitance and the whole net). A Liberty pin has no
+  wire resistance: with the whole capacitance in both, a driver into a long
+  port net was up to 14 ps slow for hold at SS, and with the pins' alone up
+  to 40 ps fast (run r18's trials, ``runs/r18-signoff.rst``).
+
+Before it measures, the writer checks from the timing graph that every
+endpoint reached from an input is a register or clock-gate pin of that
+input's clock, and that every output is reached only from registers of its
+clock, and stops otherwise.
+
+How the top level reads them:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max psu_func_ss_late.lib
+   read_liberty -corner ss -min psu_func_ss_early.lib
+   # ... and the same for ff; psu_shift_*.lib for the shift mode
+   foreach side {-early -late} {
+     set_timing_derate -cell_delay $side 1.0 [get_cells PSU_INSTANCE]
+     set_timing_derate -cell_check $side 1.0 [get_cells PSU_INSTANCE]
+   }
+
+The figures carry the block's derates (5% on cells and wires, 10% on the
+SRAMs), so the top level sets a derate of 1.0 on each instance of ``psu``, for
+cell delays and for checks. They carry no clock uncertainty: the top level's
+own applies. The two models of a mode and corner have the same pins and
+arcs, and the same setup and hold tables; only the clock-to-output tables,
+the output slews and the input capacitances differ.
 
 What the models leave out:
 
-- Derates. The arcs carry none. The top level's derates reach the delay arcs
-  but not the setup and hold checks, which makes the inputs' checks
-  optimistic by about 5% of the internal data path and clock insertion, up to
-  39 ps at SS (run r16).
-- The short paths. A pin has one clock-to-output arc and one hold check, both
-  from its longest path, so a hold check at the top level is optimistic where
-  a port's shortest path is shorter. The spread is widest at ``attr_ready``
-  (285.2 ps at SS and 162.3 ps at FF), run r16.
-- The reset assertion. The models have no arc from ``rst_core_n`` to the ready
-  and valid outputs, and they turn the release into a setup check against the
-  clock with the insertion delay in it, where the SDC bounds the pin's path
-  with the clock latency ignored.
-- ``shift``. ``scan_en`` is held at 0, so it has no arc, and ``test_mode``
-  drives no logic. Shift timing needs the netlist, the SPEF and
-  ``psu_shift.sdc``.
-- The unused inputs: the 96 bits of 1/w in ``prim_data`` and ``reg_wdata``
-  above bit 12 have no arc.
+- The reset inputs. The SDC bounds ``rst_core_n`` and ``rst_reg_n`` from the
+  pin to the clear pins of their reset synchronizers with ``set_max_delay
+  1000 -ignore_clock_latency`` and cuts their removal check; no Liberty check
+  arc matches that, so the models carry none. The block's own part of the
+  bound leaves, in run r18, 992.7 ps of it for ``rst_core_n`` and 988.0 ps
+  for ``rst_reg_n`` at SS (997.1 and 994.2 ps at FF): the top level bounds its
+  own path from the reset's source to the pin by ``set_max_delay 988
+  -ignore_clock_latency`` (the smaller figure, for both pins) and needs no
+  hold check there. Under a ports-only SDC the models end the bound at their
+  pin and would allow the whole 1,000 ps.
+- ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so it has no
+  arc in either; the top level holds it the same way. ``test_mode`` drives no
+  logic.
+- Inputs that reach no timed logic: in ``func`` the 132 unused input bits
+  (of ``prim_data``, ``reg_wdata`` and the like); in ``shift`` also the ports
+  whose every path the held ``scan_en`` blocks. Their pins say so.
 - Slew and capacitance limits, and power.
+- Outside the tables' range the top level's timer extrapolates.
 
 No port path reaches an SRAM pin, so no port figure rests on the SRAMs'
 typical-only model, and the model check would mark one that did.
@@ -273,32 +325,40 @@ typical-only model, and the model check would mark one that did.
 Model check
 ~~~~~~~~~~~
 
-``make views-check`` times the ports of each model in a top module of the
-block's ports, under the same port delays, drivers and loads as the flat
-design's sign-off timing at that corner, and compares them with the flat
-design and its SPEF. It does the same once more with no derate on either side.
-The table gives the range of the difference over the interfaces (model's worst
-slack less the flat design's, positive where the model is optimistic).
+``make views-check`` times each pair of models in a top module of the
+block's ports, read and derated as above, under the same port delays,
+drivers and loads as the flat design's sign-off timing at that corner and in
+that mode, and compares each interface's worst slack with the flat design's
+and its SPEF: input setup, input hold, clock-to-output for setup and for
+hold, at SS and FF, in ``func`` and ``shift``. A row fails if the model is
+more than 5 ps optimistic or more than 25 ps pessimistic. ``make
+views-check-stock`` runs the same check on release 1.0's ``write_timing_model``
+and passes only if the check fails there (run r18: 60 rows and corners
+outside the bar, up to +241.7 ps for clock-to-output hold at SS).
 
-======================  ================  ================  ========================
-check                   SS                FF                SS, FF without derates
-======================  ================  ================  ========================
-input setup             +3 to +39 ps      +3 to +22 ps      -3 to +4 ps
-input hold              +16 to +35 ps     +7 to +20 ps      +0 to +9 ps
-clock to output, setup  -7 to -2 ps       -4 to -2 ps       -7 to -2 ps
-clock to output, hold   +15 to +202 ps    +9 to +109 ps     +9 to +213 ps
-======================  ================  ================  ========================
+On run r18's final database (whose netlist is release 1.0's, md5
+1886360e3cbf), with the models of commit c9d86c2, every row is inside the
+bar, and the range of the difference over the interfaces (model's worst slack
+less the flat design's, positive where the model is optimistic) is:
 
-The largest difference is +202.4 ps, the hold of ``attr_ready`` at SS, and it
-is +213.1 ps without derates. In the flat design ``attr_ready`` leaves
-550.6 ps after the clock edge at the earliest and 835.9 ps at the latest; the
-model gives 753.1 and 840.8 ps, both from its one arc, which follows the
-longest path. The inputs' differences go almost entirely with the derates.
-Run r16, all in ``func``, with the full table in the views' model check
-report (``runs/r16-views-model-check.txt``).
+======  ======================  ================  ================
+mode    check                   SS                FF
+======  ======================  ================  ================
+func    input setup             -1.9 to -0.0 ps   -3.6 to +0.1 ps
+func    input hold              -0.9 to +0.4 ps   -1.1 to +0.2 ps
+func    clock to output, setup  -0.9 to -0.1 ps   -1.1 to -0.1 ps
+func    clock to output, hold   +0.1 to +0.1 ps   +0.0 to +0.2 ps
+shift   input setup             -1.9 to -0.0 ps   -0.1 to +0.1 ps
+shift   input hold              -0.9 to +0.1 ps   -1.1 to +0.0 ps
+shift   clock to output, setup  -0.9 to -0.1 ps   -1.2 to -0.1 ps
+shift   clock to output, hold   +0.1 to +0.1 ps   +0.0 to +0.2 ps
+======  ======================  ================  ================
 
-We therefore use the models for setup and for the floorplan of the top level,
-and time hold at the block's boundary on the netlist with the SPEF.
+Single ports range from -16.4 ps (``attr_data[200]``, input setup at SS: the
+late model's whole capacitance against a driver that the wire shields) to
++1.0 ps (``attr_data[193]``, input hold at SS). The full table is
+``runs/r18-views-model-check.txt``. This is not yet a release run's table:
+release 1.0.1's run is open (README, Release 1.0.1).
 
 Scan
 ----
@@ -331,6 +391,7 @@ final`` (or ``make signoff``) comes first.
 
    make views                                # views in build/views
    make views-check                          # model check, build/views/reports/model_check.txt
+   make views-check-stock                    # the same check on release 1.0's model, which must fail
    make views FLOW_DIR=other/flow VIEWS_DIR=other/views VIEWS_RUN=rNN
 
 Each step is stamped with the hash of the database and of its scripts, so a
@@ -338,21 +399,23 @@ new database rebuilds every view, and a second ``make views`` with nothing
 changed runs no tool. ``VIEWS_DB`` names another database than
 ``final.odb``. Logs and each step's wall time and peak memory are in
 ``logs/``, the pin, GDS and model check reports in ``reports/`` and the
-intermediate files in ``work/``. On run r16's database, at two threads,
-beside its sign-off:
+intermediate files in ``work/``. Each session runs at two threads:
 
 ===========================  =========================================  =================  ========
 views                        made by                                    time               memory
 ===========================  =========================================  =================  ========
-psu.lef, psu.v, psu_pg.v     flow/views_abstract.tcl                    22 s               1.1 GB
-psu.gds                      KLayout with the flow's def2stream.py,     22 s               1.2 GB
+psu.lef, psu.v, psu_pg.v     flow/views_abstract.tcl                    24 s               1.1 GB
+psu.gds                      KLayout with the flow's def2stream.py,     24 s               1.2 GB
                              then flow/views_gds.py
-psu_ss.spef, psu_ff.spef     flow/views_spef.tcl                        53 s               0.8 GB
-psu_ss.lib, psu_ff.lib       flow/views_model.tcl, once per corner      126 to 132 s       2.3 GB
-psu_func.sdc, psu_shift.sdc  flow/views_timing.tcl in func at SS and    97 to 104 s        2.8 GB
-                             FF, then flow/views_sdc.py                 each
-model check                  flow/views_timing.tcl in 12 more           6 to 78 s each,    2.8 GB
-                             sessions, then flow/views_model_check.py   8.6 min in all
+psu_ss.spef, psu_ff.spef     flow/views_spef.tcl                        61 s               0.8 GB
+psu_func.sdc, psu_shift.sdc  flow/views_timing.tcl in each mode at SS   51 to 89 s each    2.9 GB
+                             and FF, then flow/views_sdc.py
+eight Liberty models         flow/views_liberty.tcl, once per mode      257 to 589 s each  2.5 GB
+                             and corner, then flow/views_liberty.py
+model check                  flow/views_timing.tcl in 8 more sessions,  5 to 133 s each    2.8 GB
+                             then flow/views_model_check.py
 ===========================  =========================================  =================  ========
 
-The logged steps other than the GDS took 17.5 minutes in all (run r14's, on the machine before: 37 minutes).
+These are run r18's database with commit c9d86c2's scripts, at three jobs of two threads beside other runs; the
+measurements take 25 timing updates each, with the SPEF read again for each load. ``make views-check-stock``
+adds release 1.0's model (87 s a corner) and two sessions.

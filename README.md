@@ -45,12 +45,54 @@ record and reports stand for it. `doc/release.rst` is the release note.
   `runs/r16-release.txt`, `runs/r17-signoff.txt`, `runs/r17-release.txt`).
 - Open: nothing in `signoff/pending`. What the checks leave out is listed
   under Closed and open and in the release note.
-- Hand-off views, built from the final database by `make views` (none
-  committed; `doc/integration.rst`, section Rebuilding the views): `psu.gds`
-  (the SRAM macros as references, since the kit has no layout for them),
-  `psu.lef`, `psu.v`, `psu_pg.v`, `psu_ss.spef`, `psu_ff.spef`, `psu_ss.lib`,
-  `psu_ff.lib`, `psu_func.sdc`, `psu_shift.sdc`. `make views-check` times the
-  models against the flat design (`runs/r16-views-model-check.txt`).
+- Hand-off views of release 1.0, built from the final database by `make
+  views` at commit 16fcd54 (none committed): `psu.gds` (the SRAM macros as
+  references, since the kit has no layout for them), `psu.lef`, `psu.v`,
+  `psu_pg.v`, `psu_ss.spef`, `psu_ff.spef`, `psu_ss.lib`, `psu_ff.lib`,
+  `psu_func.sdc`, `psu_shift.sdc` (`runs/r16-views-model-check.txt`). Since
+  commit 9c8fdce the timing models are different files; see Release 1.0.1
+  below.
+
+## Release 1.0.1 (not yet released)
+
+Issue 20 replaces release 1.0's timing models, which the top level could
+not trust for hold: OpenROAD's `write_timing_model` keeps one arc per pin
+from the longest path and no derates, so output hold was optimistic by up to
++241.7 ps at SS (`attr_ready`) and inputs up to +38.9 ps (run r18,
+`runs/r18-views-model-check-stock.txt`). No design file changes: RTL,
+constraints, floorplan, grid, tree, routing and ECO stay as released.
+
+- Since commit 9c8fdce, `make views` writes an early and a late Liberty
+  model for each mode (`func`, `shift`) and corner (SS, FF),
+  `psu_MODE_CORNER_early.lib` and `psu_MODE_CORNER_late.lib`, from the
+  project's own writer (`flow/views_liberty.tcl`, `flow/views_liberty.py`):
+  shortest and longest paths apart, the block's derates inside, tables over
+  clock slew, input slew and load. The top level reads the late model with
+  `read_liberty -max`, the early one with `-min`, and sets a derate of 1.0
+  on the instance (`doc/integration.rst`, section Timing models, which also
+  states how the top level times the reset inputs).
+- `make views-check` times every interface's input setup, input hold and
+  clock-to-output for setup and hold, at SS and FF, in both modes, against
+  the flat design with its SPEF, and fails a row more than 5 ps optimistic or
+  25 ps pessimistic; `make views-check-stock` shows it failing on release
+  1.0's model. `make signoff` now runs both `make views` and `make
+  views-check`.
+- Since commit c9d86c2 the early models take the SDC driver's effective load
+  on each input net as its capacitance. On run r18's final database (release
+  1.0's netlist, md5 1886360e3cbf, `runs/r18-signoff.rst`) every row of the
+  check is inside the bar, from -3.6 to +0.4 ps
+  (`runs/r18-views-model-check.txt`). The two trials before it are in the
+  same record: the net's whole capacitance (hold up to +14.4 ps optimistic,
+  and loads that did not reach the outputs' tables) and, at commit 9c8fdce,
+  the pins' alone (two rows of input hold at SS 40.1 and 26.9 ps
+  pessimistic, `runs/r18-views-model-check-9c8fdce.txt`).
+- Open: the release run. Release 1.0.1 needs `make signoff
+  SIGNOFF_ARGS=--record` in a clean clone of the release commit with an
+  empty build folder, with `make views` and `make views-check` passing in
+  it, and `signoff run --release` on its build. Run r19, that command in a clean clone of commit 9c8fdce (trial 2), started at 02:15 on 23 December; its
+  record follows when it ends. The release run of commit c9d86c2 has not been started.
+- DRC draws: `signoff run signoff/psu.toml --only drc --seed N` on run r18's build for N = 2 to 5 is running;
+  seed 2 passed with 0 judged markers (32,669 stock markers not judged).
 
 ## RTL freeze and outline
 
@@ -132,10 +174,10 @@ Open, and what the checks leave out:
 - Power and static drop rest on the SRAMs' Liberty power and the sign-off
   configuration's macro power, and timing through the SRAMs on their typical
   view only: estimates, as sign-off notes.
-- Output hold in the Liberty models is optimistic, because OpenROAD's
-  `write_timing_model` keeps one arc per output
-  (`runs/r16-views-model-check.txt`); the integration notes say to time
-  output hold on the netlist.
+- Release 1.0's Liberty models (`write_timing_model`) are optimistic for
+  hold, by up to +241.7 ps at SS; release 1.0.1's models replace them
+  (section Release 1.0.1, where the model rows still outside the check's bar
+  are listed).
 - The tag slots have no region of their own; the specification says why, and
   their path is the worst setup path, +17.2 ps at SS (point P8).
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
@@ -177,7 +219,7 @@ a bad input made by a script outside the repository.
 | result (a) | `make throughput`, `make throughput NETLIST=...` | the sustained workload with `rast_ready` low on a random quarter of cycles, on the RTL or a netlist, at least 245 primitives per 1,000 cycles | the RTL started from random values, where a `unique case` assertion fires |
 | row power | `python3 scripts/row_power.py INSTANCES.tsv PLACED.def` | each placement row's power from sign-off's instance table, with its clock-buffer share and ladder steps; a report, it judges nothing | a DEF without placed components |
 | timing margins | `scripts/endpoint_slack.tcl`, `python3 scripts/margins.py GLOBAL.tsv EXTRACTED.tsv` | every endpoint's setup and hold slack on global-route estimates and on extracted wires, and the change between them; a report for the specification's margins | a line that does not parse; tables that share under nine in ten endpoints |
-| views and models | `make views`, `make views-check` | every hand-off view from the final database; the Liberty models and the hand-off SDC timed against the flat design | a pin moved off the edge; an SDC the writer has no rule for; a model missing an arc; wrong reference arrivals; a wrong top cell in the GDS |
+| views and models | `make views`, `make views-check`, `make views-check-stock` | every hand-off view from the final database; the early and late Liberty models of both modes against the flat design, every interface within 5 ps optimistic and 25 ps pessimistic, and the hand-off SDC; the model writer's check that each port's paths are of the kind its figure assumes | a pin moved off the edge; an SDC the writer has no rule for; a model missing an arc; wrong reference arrivals; a wrong top cell in the GDS; release 1.0's model (`make views-check-stock`, run r18); an SDC with the register port's delays on the wrong clock (the writer's check, run r18) |
 
 ## Using the repository
 
