@@ -318,6 +318,11 @@ What the models leave out:
   whose every path the held ``scan_en`` blocks. Their pins say so.
 - Slew and capacitance limits, and power.
 - Outside the tables' range the top level's timer extrapolates.
+- The early models' input capacitance is fitted to the SDC's driver, a
+  ``BUFx2``. A driver of another strength sees another effective load on a
+  long port net; the greatest difference is on the inputs whose nets are
+  mostly wire (``attr_data[196]``: 16.5 fF of wire to one 0.38 fF pin).
+- The models were read by OpenSTA (OpenROAD 26Q2) only.
 
 No port path reaches an SRAM pin, so no port figure rests on the SRAMs'
 typical-only model, and the model check would mark one that did.
