@@ -1,15 +1,3 @@
-"""Write the block's early and late Liberty models from the measurements of flow/views_liberty.tcl.
-
-Both libraries of a mode and corner hold the same pins and arcs:
-- each input with arcs: a setup check (setup_rising) from its longest paths and a hold check (hold_rising) from its
-  shortest, against its clock, over the clock slew and the input's own slew; the same tables in both libraries;
-- each output with arcs: a clock-to-output arc (rising_edge) over the clock slew and the load, from the longest
-  paths in the late library and from the shortest in the early one, with the output slew of the same paths;
-- each input: its capacitance, the port net's whole capacitance in the late library and, in the early one, the
-  effective capacitance that gives the SDC's driving cell its delay into the net in the flat design.
-The top level reads the late library for max (setup) analysis and the early one for min (hold) analysis. The
-figures carry the block's derates; the clock uncertainty is the top level's.
-"""
 import argparse
 import glob
 import gzip

@@ -1,23 +1,9 @@
-# TIMING MODEL MEASUREMENTS
-# The extracted design in one mode at one corner, measured at every port over a grid of clock slews, input slews and
-# output loads. flow/views_liberty.py turns the table into an early and a late Liberty model. The figures carry the
-# block's derates (on-chip variation), and the clock uncertainty is left to the top level.
-#
-# At the ports each input and output delay is set to 0 against the clock that the SDC names for the port, so that
-# - an input's setup constraint is the clock period less its setup slack, and its hold constraint its hold slack
-#   negated, for a rising and a falling input, each the worst over the paths from the port;
-# - an output's late clock-to-output time is the clock period less its setup slack, and its early one its hold
-#   slack, for a rising and a falling output.
-# An input or output pin's slack covers every path through it, so each port is first classified (below), and a
-# port whose paths are not all of that one kind stops the script.
 source $::env(FLOW_SCRIPTS)/views_open.tcl
 set mode $::env(MODE)
 set out_path $::env(MEASURE_OUT)
 
 # GRID
-# Clock slews index the clock-to-output tables and the checks' related pin; input slews the checks' constrained
-# pin; loads the clock-to-output tables. Input slews and loads are stepped together, one timing update for each
-# pair. The SDC's own port conditions lie inside the grid (a BUFx2 driver, 4 fF).
+# Input slews and loads are stepped together, one timing update for each pair.
 set clock_slews {5 10 20 40 80}
 set input_slews {5 10 20 40 80}
 set loads {1 2 4 8 16}
@@ -26,11 +12,9 @@ if {[llength $input_slews] != [llength $loads]} {
 }
 
 # CONSTRAINTS AT THE PORTS
-# The mode as sign-off times it, on the built tree, with scan_en held by case analysis and the block's derates. The
-# SDC's port commands are caught as it is read: drivers, loads and uncertainty are dropped, every port delay is set
-# to 0 against its clock, and the bound on the reset inputs (set_max_delay from ports, with the clock latency
-# ignored) becomes a false path here, since no Liberty check arc matches it; the integration notes give the
-# top level that bound instead.
+# The SDC's port commands are caught as it is read. Drivers, loads and uncertainty are dropped and every port delay
+# is set to 0 against its clock, so that a port's slack gives its arc directly. The reset inputs' set_max_delay
+# becomes a false path, because no Liberty check arc matches a bound that ignores the clock latency.
 array set port_clock {}
 set reset_ports {}
 proc views_port_delay {command args} {
@@ -66,7 +50,7 @@ foreach command {set_driving_cell set_load set_clock_uncertainty} {
   rename $command views_real_$command
   proc $command {args} {}
 }
-# The pins that the SDC's exceptions name with -to or -through.
+# Exception pins
 array set exception_pins {}
 proc views_exception_pins {arguments} {
   foreach option {-to -through} {
@@ -126,9 +110,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# The load that a driver at the top level sees at an input: the port net's whole capacitance from the SPEF, wire
-# and pins at the greater of rise and fall, for the late model, and the least of its pins' capacitances, the lower
-# bound of the early model's effective capacitance, which flow/views_liberty.py finds.
+# Input capacitance: least pin load and whole net
 proc views_port_capacitance {port} {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -188,10 +170,9 @@ foreach port [get_ports *] {
 puts "VIEWS [llength $inputs] inputs and [llength $outputs] outputs with arcs, resets: $reset_ports"
 
 # CLASSIFICATION
-# From the timing graph, without a path search (a search from each port took 23 minutes): every endpoint reached
-# from an input must be a data pin of a register of the port's clock, or the enable of a clock gate on that clock's
-# tree, and no exception of the SDC may name it; every startpoint that reaches an output must be a register of the
-# port's clock.
+# A port's slack covers every path through it, so each input may reach only registers and clock gates of its own
+# clock, outside the SDC's exceptions, and each output only be reached from registers of its clock. This is read
+# from the timing graph, since a path search from each port took 23 minutes.
 set start [clock seconds]
 array set data_clock {}
 array set launch_clock {}
@@ -259,9 +240,9 @@ proc views_slack {port property} {
 lappend rows [join [list grid clock_slews {*}$clock_slews] \t]
 lappend rows [join [list grid input_slews {*}$input_slews] \t]
 lappend rows [join [list grid loads {*}$loads] \t]
-# OpenSTA keeps a net's reduced parasitics, and the port load inside them, from the first timing update that reads
-# them: a later set_load below that load changed nothing in run r18's trial (an output buffer kept 9.4 fF, where
-# the flat design with the SDC's 4 fF had 13.4). So the SPEF is read again after each change of the loads.
+# OpenSTA keeps the reduced parasitics of a net, port load included, from the first timing update, so a later
+# set_load is lost (run r18: 9.4 fF on an output buffer against 13.4 fF in the flat design). The SPEF is read
+# again after each change of the loads.
 set spef $views_dir/psu_[string tolower $corner].spef
 set first 1
 foreach input_slew $input_slews load $loads {
@@ -292,7 +273,7 @@ foreach input_slew $input_slews load $loads {
       }
       lappend rows [join [list output [get_full_name $port] $clock_slew $load {*}$values] \t]
     }
-    # The arrivals at the input nets' loads, at one point of the grid, for the drivers (flow/views_liberty.py).
+    # Load arrivals for the early capacitance
     if {$clock_slew == 20 && $input_slew == 20} {
       foreach port [concat $data_inputs [get_ports $clock_ports]] {
         foreach arrival [views_load_arrivals $port] {

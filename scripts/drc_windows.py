@@ -1,20 +1,14 @@
-"""Count the distinct DRC windows that sign-off's drc check drew over several runs (several --seed values).
-
-Sign-off's reports do not name the windows it checks: each run leaves one clipped GDS a window
-(drc/windowN.gds) in its output folder. This script reads each window's shapes with KLayout and takes, for every
-layer, the shape count and the bounding box as the window's signature; two files with equal signatures hold the
-same window. It prints each run's window count and how many distinct windows the runs checked in all. The
-signature is a reading of the files, not a name that sign-off gave: two windows whose every layer has the same
-shapes' count and box would count once. Run with $PYTHON_EXE (the klayout module):
-
-    $PYTHON_EXE scripts/drc_windows.py build/signoff/psu/drc build/signoff/drc-seed2/drc ...
-"""
 import glob
 import os
 import sys
 
 import klayout.db as db
 
+USAGE = "usage: $PYTHON_EXE scripts/drc_windows.py DRC_FOLDER..."
+
+
+# Sign-off's reports do not name the windows it checks, so a window is known by its clipped GDS: the shape count
+# and box of every layer. Two windows alike on every layer would count once.
 
 def signature(path):
     layout = db.Layout()
@@ -34,7 +28,7 @@ def signature(path):
 def main():
     folders = sys.argv[1:]
     if not folders:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     seen = {}
     for folder in folders:
         paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
