@@ -135,7 +135,7 @@ them, and the locked limits hold the die area as a goal.
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | r16 sign-off; CI |
 | scan flush, four-state reset, final database | pass | check-scan, check-reset-x and check-db pass on r16's final netlist and database | r16 |
 | result (b), stall copies and broadcast | reported | on r16's extracted final database with propagated clocks: stall copies fanout 1 to 30, depth 1 to 2 buffers, worst slack out +206.6 ps (the input region's copy); broadcast registers fanout at most 10, depth at most 5, worst slack out +63.5 ps (`d2_a2`). The reports of r06 and r14 had no wire parasitics and ideal clocks (see Closed and open) | r16, `runs/r16-stall-broadcast.txt` |
-| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 409 s (commit 16fcd54, the last commit with code, beside run r17's placement); 352 s (commit a8c5694, beside run r16's synthesis) | commits 16fcd54, a8c5694 |
+| CI (`.ci/run` on a clean clone, empty HOME) | under 20 minutes | 11 of 11 steps in 409 s (commit 16fcd54, beside run r17's placement); 352 s (commit a8c5694, beside run r16's synthesis). Commit c9d86c2 (new views scripts, which CI does not run): 11 of 11 passed, in 3,022 s at the lowest priority beside run r19's route and four other jobs, so that time says nothing of CI's own | commits 16fcd54, a8c5694, c9d86c2 |
 
 ## Closed and open
 
@@ -235,7 +235,7 @@ command `signoff`.
 | `make place` | synthesis, floorplan, pins, power grid, scan replacement, global and detailed placement under `build/flow` |
 | `make final` | the rest of the flow: clock tree, scan stitching, repair at SS and FF, global route, detailed route, fill, the ECO stage on the extracted routed design (`make eco`: threshold-voltage swaps first, then, in a session of its own, buffers and an incremental route only where a miss is left; `ECO_ROUTE=0` stops after the swaps), the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views from the final database into `build/views` (GDS, abstract LEF, netlists, SPEF, Liberty at SS and FF, SDC per mode); `doc/integration.rst` describes them |
-| `make signoff` | every stage to GDS with the ECO stopped after its swaps (`SIGNOFF_ECO_ROUTE=0`; 1 routes what the swaps leave, for more than an hour), `signoff run signoff/psu.toml` with the final report and picture, the own checks above, result (b) and the tag paths beside it, then the hand-off views and the run table; it takes hours and runs outside CI (run r16: 2 h 30 min from a clean checkout, of which 45 min are sign-off; run r15 on the machine before: 5 h 55 min) |
+| `make signoff` | every stage to GDS with the ECO stopped after its swaps (`SIGNOFF_ECO_ROUTE=0`; 1 routes what the swaps leave, for more than an hour), `signoff run signoff/psu.toml` with the final report and picture, the own checks above, result (b) and the tag paths beside it, then the hand-off views, their model check and the run table; it takes hours and runs outside CI (run r16: 2 h 30 min from a clean checkout, of which 45 min are sign-off; run r15 on the machine before: 5 h 55 min) |
 | `make clock-report CLOCK_DB=9_cts.odb` | latency, port registers by edge, SRAM lead and clock slew of a database in `build/flow`, one session a corner; `CLOCK_ROUTE=1` reads a tree on global-route wires. A report only: it fails when a session fails, not on a limit |
 | `make model` | the Murphi models of the ring protocol and the write pipeline (outside CI) |
 
