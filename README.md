@@ -18,7 +18,10 @@ record had nothing to judge). `signoff run signoff/psu.toml --release` on the
 same build gave SIGNOFF PASS with 29 classes passed, the record check
 included. `signoff/pending` is empty. The own checks and `make views` passed
 in the same run, and the model check of the views passed beside it.
-`runs/signoff.csv` is r16's record. Release 1.0 is declared below.
+`runs/signoff.csv` is r16's record. Release 1.0 is declared below. Run r18
+(`runs/r18-signoff.rst`), a clean clone of commit f396c26 (release 1.0's
+code) on a new machine, gave SIGNOFF PASS again with every recorded figure
+equal and the same final netlist.
 
 ![Routed design, signal wires coloured by layer](runs/r16-route-layout.png)
 
