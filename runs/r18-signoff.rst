@@ -89,3 +89,18 @@ kind its figure assumes was run once on a bad input: with the register
 port's input delays moved to ``clk_core`` in a copy of the SDC, it stopped at
 ``reg_req (clk_core) reaches u_reg_port.acknowledge_q$_SDFFE_PN0P_/D, which
 is checked against {clk_reg}`` (on run r18's tree database).
+
+DRC draws
+---------
+
+Sign-off's drc check runs the kit's deck on 100 of the die's 496 windows of
+10 um. On r18's build, ``signoff run signoff/psu.toml --only drc --seed N``
+ran for N = 2 to 5, each in its own output folder, at three jobs
+(``runs/r18-drc-draws.txt``). Every draw passed with 0 judged markers; the
+stock markers, which sign-off does not judge, were 32,669 to 33,692 a draw
+(34,073 in sign-off's own). The reports do not name the windows, so
+``scripts/drc_windows.py`` tells them apart by each clipped window GDS's
+shapes: the five draws covered 302 distinct windows of the 496 (149 were
+drawn more than once). Two windows alike in every layer's shape count and box
+would count once, so 302 is a lower bound. No judged marker was found, so
+nothing went to ``signoff/pending``.

@@ -94,8 +94,10 @@ constraints, floorplan, grid, tree, routing and ECO stay as released.
   empty build folder, with `make views` and `make views-check` passing in
   it, and `signoff run --release` on its build. Run r19, that command in a clean clone of commit 9c8fdce (trial 2), started at 02:15 on 23 December; its
   record follows when it ends. The release run of commit c9d86c2 has not been started.
-- DRC draws: `signoff run signoff/psu.toml --only drc --seed N` on run r18's build for N = 2 to 5 is running;
-  seed 2 passed with 0 judged markers (32,669 stock markers not judged).
+- DRC draws: `signoff run signoff/psu.toml --only drc --seed N` on run
+  r18's build for N = 2 to 5 passed with 0 judged markers each; with
+  sign-off's own draw, at least 302 of the die's 496 windows were checked
+  (`runs/r18-drc-draws.txt`).
 
 ## RTL freeze and outline
 
@@ -170,9 +172,10 @@ Open, and what the checks leave out:
   +350.0 ps for the stall copies and +232.6 ps for the broadcast registers,
   r14's recorded figures to the tenth, against +206.6 and +63.5 ps
   (`runs/r16-stall-broadcast-unfixed.txt`).
-- DRC ran on 100 of the die's 496 windows, as the sign-off command draws them,
-  and 34,073 markers in 19 rules that the kit's own cells break too are not
-  judged. LVS traces metal to the cells' pins; the kit has no LVS deck, so no
+- DRC ran on 100 of the die's 496 windows in each sign-off, as the command
+  draws them; four further draws on run r18's build raised that to at least
+  302 windows, all with 0 judged markers. Markers in the 19 or 20 rules that
+  the kit's own cells break too (32,669 to 34,073 a draw) are not judged. LVS traces metal to the cells' pins; the kit has no LVS deck, so no
   device was extracted.
 - Power and static drop rest on the SRAMs' Liberty power and the sign-off
   configuration's macro power, and timing through the SRAMs on their typical
