@@ -40,6 +40,7 @@ r15    ddf8ad2   GDS, sign-off        0         0         +0.2       0         0
 r16    a8c5694   GDS, sign-off        0         0         +1.2       0         0       27,931       ``r16-signoff``
 r17    16fcd54   GDS, sign-off        0         0         +1.2       0         0       27,931       ``r17-signoff``
 r18    f396c26   GDS, sign-off        0         0         +1.2       0         0       \-           ``r18-signoff``
+r19    9c8fdce   GDS, sign-off        0         0         +1.2       0         0       27,931       ``r19-signoff``
 =====  ========  ===================  ========  ========  =========  ========  ======  ===========  ======================
 
 r12e's line is the ECO stage's repair on r12's route, setup and hold on extracted wires with estimates on the
@@ -50,7 +51,7 @@ r15 and r16 are ``make signoff SIGNOFF_ARGS=--record`` from a clean clone with a
 setup at SS, hold and DRC count, and the run table's placed area. r16 is the first with SIGNOFF PASS, and its build
 also passed ``signoff run --release``; r17, of the release commit, repeats it. r18, release 1.0's code on a new
 machine, repeats it too and has no run table (its area column is empty); its database served the timing models'
-trials of issue 20.
+trials of issue 20. r19 repeats it again from commit 9c8fdce, whose model check failed two rows.
 
 r14's second line is its sign-off after the ECO (run from branch ``r14``, commit e811d9f, whose flow is fb8021d's):
 setup at SS and hold at FF, sign-off's DRC count, and the placed cell and macro area of its final database.

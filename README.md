@@ -92,8 +92,12 @@ constraints, floorplan, grid, tree, routing and ECO stay as released.
 - Open: the release run. Release 1.0.1 needs `make signoff
   SIGNOFF_ARGS=--record` in a clean clone of the release commit with an
   empty build folder, with `make views` and `make views-check` passing in
-  it, and `signoff run --release` on its build. Run r19, that command in a clean clone of commit 9c8fdce (trial 2), started at 02:15 on 23 December; its
-  record follows when it ends. The release run of commit c9d86c2 has not been started.
+  it, and `signoff run --release` on its build. Run r19, that command in a clean clone of commit 9c8fdce
+  (trial 2), gave SIGNOFF PASS (28 classes) and its release run SIGNOFF PASS
+  (29 classes), with DEF and netlist byte-equal to run r18's, but its
+  `make views-check` failed on trial 2's two rows, as on r18
+  (`runs/r19-signoff.rst`). The run of the release commit with trial 3's
+  models has not been started.
 - DRC draws: `signoff run signoff/psu.toml --only drc --seed N` on run
   r18's build for N = 2 to 5 passed with 0 judged markers each; with
   sign-off's own draw, at least 302 of the die's 496 windows were checked
