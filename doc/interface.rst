@@ -75,13 +75,16 @@ each primitive was accepted.
 
 - At most one primitive is accepted in any four cycles. ``prim_ready`` is low
   during a stall, during reset, while the allocation FIFO is full, and in the
-  three cycles after an acceptance, and high otherwise. With two lanes the
-  attribute port sets the rate at 16 scalars, one primitive in eight cycles,
-  through the allocation FIFO.
-- ``attr_ready`` is high only while an accepted primitive still expects beats,
-  and low during a stall and during reset. A primitive's first beat can be
-  accepted from the edge after the primitive's own acceptance. With two lanes
-  ``attr_ready`` is low in the cycle after each accepted beat.
+  first three cycles without a stall after an acceptance, and high otherwise.
+  The allocation FIFO holds four accepted primitives. An entry leaves at the
+  edge that accepts its primitive's last beat. With two lanes the attribute
+  port sets the rate at 16 scalars, one primitive in eight cycles, through the
+  allocation FIFO.
+- ``attr_ready`` is high while an accepted primitive still expects beats, and
+  low otherwise, during a stall and during reset. A primitive's first beat can
+  be accepted from the edge after the primitive's own acceptance. With two
+  lanes ``attr_ready`` is also low in the first cycle without a stall after
+  each accepted beat.
 
 Rasterizer port
 ---------------
@@ -143,8 +146,12 @@ address  name                kind  reset         contents
 0x0000   ID                  RO    0x50530001    block identifier and revision
 0x0001   CONFIG              RW    0x00000400    [1:0] cull_mode, [12:8] attr_count; a count written below 4
                                                  is stored as 4 and one above 16 as 16
-0x0002   RING_ASSERT         RW    0x00000008    [9:0] free-row level at which ring-full asserts
-0x0003   RING_RELEASE        RW    0x00000040    [9:0] free-row level at which ring-full releases
+0x0002   RING_ASSERT         RW    0x00000008    [9:0] free-row level at which ring-full asserts, read back as
+                                                 written; ring-full uses the clamped level (Stonecrop-PSU
+                                                 specification, Allocation and ring-full)
+0x0003   RING_RELEASE        RW    0x00000040    [9:0] free-row level at which ring-full releases, read back as
+                                                 written; ring-full uses the clamped level (Stonecrop-PSU
+                                                 specification, Allocation and ring-full)
 0x0004   COUNTER_CONTROL     RW    0x00000001    [0] enable; [1] write 1 to clear every counter, reads 0
 0x0005   STATUS              RO    0x00000011    [0] idle, [1] ring_full term, [2] conflict term,
                                                  [3] queue_full term, [4] launch_ready
@@ -153,11 +160,13 @@ address  name                kind  reset         contents
 0x0011   CULL_INVALID        RO    0             primitives culled for an invalid coordinate
 0x0012   CULL_ZERO_AREA      RO    0             primitives culled for a zero determinant
 0x0013   CULL_FACE           RO    0             primitives culled by the cull mode
-0x0014   PRIM_ISSUED         RO    0             descriptors taken into the output buffer,
-                                                 counted one edge after they enter it
+0x0014   PRIM_ISSUED         RO    0             descriptors issued to the rasterizer, counted one edge after
+                                                 they enter the output buffer; dropped culled heads are not
+                                                 counted
 0x0015   PRIM_RETIRED        RO    0             tags retired
 0x0016   STALL_RING_FULL     RO    0             cycles with the ring_full term set
-0x0017   STALL_CONFLICT      RO    0             cycles with the conflict term set
+0x0017   STALL_CONFLICT      RO    0             cycles with the conflict term set, also those in which
+                                                 another term stalls the lanes
 0x0018   STALL_QUEUE_FULL    RO    0             cycles with the queue_full term set
 0x0019   DEFERRED_WRITES     RO    0             rows taken into the deferred register
 0x001A   CONFLICT_CYCLES     RO    0             cycles in which the deferred register waits behind a read
@@ -176,35 +185,37 @@ the queue.
 When requests meet
 ------------------
 
-==============================================  ==================================================================
-case                                            outcome
-==============================================  ==================================================================
-a read and a write on one ring half             the read is served; the row waits in the deferred register
-a read of a row still in W or D                 returns the macros' old contents; the row is not forwarded
-launch and release on one tag at one edge       the launch applies first, then the release is tested against the
-                                                count that includes it, so the count is unchanged and nothing is
-                                                dropped
-a launch or release at the tag's issue edge     issue applies first, then the launch or release
-a launch or release at the tag's retire edge    the retire is decided on the count before the edge and takes
-                                                precedence over the rows above; the launch or release is dropped
-                                                and counted as a protocol error
-a launch at a count of 254 or 255               cannot happen, because ``launch_ready`` is low
-a release at count 0, or on a tag not issued    dropped and counted as a protocol error
-a launch on a tag that is not issued, or on an  dropped and counted as a protocol error
+====================================================  ==================================================================
+case                                                  outcome
+====================================================  ==================================================================
+a read and a write on one ring half                   the read is served; the row waits in the deferred register
+a read of a row still in W or D                       returns the macros' old contents; the row is not forwarded
+launch and release on one tag at one edge             the launch applies first, then the release is tested against the
+                                                      count that includes it, so the count is unchanged and nothing is
+                                                      dropped
+a launch or release applied at the tag's issue edge   issue applies first, then the launch or release
+a launch or release at the tag's retire edge          the retire is decided on the count before the edge and takes
+                                                      precedence over the rows above; the launch or release is dropped
+                                                      and counted as a protocol error
+a launch at a count of 254 or 255                     cannot happen, because ``launch_ready`` is low
+a release at count 0, or on a tag not issued          dropped and counted as a protocol error
+a launch on a tag that is not issued, or on an        dropped and counted as a protocol error
 issued tag whose count is 0
-a write of ``CONFIG`` while traffic runs        applies from the first primitive accepted after ``reg_ack`` rises
-a watermark write while traffic runs            applies to the next evaluation of the ring-full term
-a register access during ``rst_core_n``         not acknowledged until the core leaves reset, then performed on
-                                                the reset values
-``rst_core_n`` during an access that the core   the acknowledge may still reach ``reg_ack`` with the write's
-has already performed                           effect cleared by the reset, or the access may be performed a
-                                                second time after the reset, so software rewrites the
-                                                configuration after every core reset
-``rst_reg_n`` during an access                  the access is abandoned. A write takes effect if the core had seen
-                                                its request before the reset reached the port register, and not
-                                                otherwise, so software must read it back
-a counter event in the cycle of a clear         the clear wins; the event is not counted
-==============================================  ==================================================================
+a write of ``CONFIG`` while traffic runs              applies from the first primitive accepted after ``reg_ack`` rises
+a watermark write while traffic runs                  applies to the next evaluation of the ring-full term
+a register access during ``rst_core_n``               not acknowledged until the core leaves reset, then performed on
+                                                      the reset values
+``rst_core_n`` during an access that the core         the acknowledge may still reach ``reg_ack`` with the write's
+has already performed                                 effect cleared by the reset, or the access may be performed a
+                                                      second time after the reset, so software rewrites the
+                                                      configuration after every core reset
+``rst_reg_n`` during an access                        the access is abandoned. The reset reaches the port register at
+                                                      the first ``clk_reg`` edge after its assertion. A write takes
+                                                      effect if the core had seen its request before the reset reached
+                                                      the port register, and not otherwise, so software must read it
+                                                      back
+a counter event in the cycle of a clear               the clear wins; the event is not counted
+====================================================  ==================================================================
 
 Resets
 ------
@@ -221,9 +232,9 @@ and the counters. It leaves the pass-through running and the register port's
 handshake in place. An access in flight waits for the core.
 
 A register-port reset alone returns the port's handshake to idle and drops
-``reg_ack``. The port takes a new request after it has seen the core's
-acknowledge low, at the earliest at the fifth ``clk_reg`` edge after
-``rst_reg_n`` is seen high. Core traffic and the configuration are untouched.
+``reg_ack`` as the reset is asserted. The port takes a new request after it
+has seen the core's acknowledge low, at the earliest at the fifth ``clk_reg``
+edge after ``rst_reg_n`` is seen high. Core traffic and the configuration are untouched.
 
 Integration notes
 -----------------

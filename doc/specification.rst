@@ -261,9 +261,9 @@ count in flip-flops.
 - The head tag (the oldest allocated) retires when it is dropped, or issued
   with a count of 0. The test is registered, with a look-ahead to the next
   tag, so the head retires at the second edge after the edge at which it was
-  dropped or its count reached 0, and no earlier than the edge after the
-  previous tag's retirement. Its rows become free. One tag retires per edge at
-  most.
+  dropped or its count reached 0, or at the edge after the previous tag's
+  retirement if that is later. Its rows become free. One tag retires per edge
+  at most.
 
 ``launch_ready`` is the registered OR of a test of every count. It falls at
 the edge after any count reaches 252 and rises at the edge after every count is
@@ -288,8 +288,10 @@ deferred register D sits beside it. At each clock edge:
 
 The conflict term is computed a cycle ahead from the first read request
 register and registered, so it reaches every stall copy from a register. It is
-exact: it stalls only an edge at which rule 4 would apply. D drains during a
-stall, because the stall freezes only the lane side.
+exact: it stalls only an edge at which rule 4 would apply. The term is set in
+every cycle in which W and D both hold rows of the half that is read, also
+while another term stalls the lanes, and ``STALL_CONFLICT`` counts every such
+cycle. D drains during a stall, because the stall freezes only the lane side.
 
 A conflict cycle is a cycle in which D holds a row and its half is read. Such
 a cycle is counted in ``CONFLICT_CYCLES``. A row that moves into D is counted
@@ -921,7 +923,8 @@ loads in fF.
   the clock latency ignored and the hold check cut: the request and
   acknowledge synchronizers' first stages, the held address and data into
   ``clk_core`` and the held read data into ``clk_reg``. The resets are bounded
-  the same way from their ports. There are no clock groups and no false paths.
+  the same way from their ports. There are no clock groups, and the only false
+  paths are these hold cuts and the setup cut from ``scan_en`` below.
 - ``scan_en`` is 0 in ``func`` and 1 in ``shift``, held there by case analysis
   at sign-off (``test_mode`` drives no logic). The flow leaves ``scan_en`` free,
   so that the shift paths into the scan inputs are timed and get hold repair,
