@@ -56,7 +56,7 @@ record and reports stand for it. `doc/release.rst` is the release note.
   commit 9c8fdce the timing models are different files; see Release 1.0.1
   below.
 
-## Release 1.0.1 (not yet released)
+## Release 1.0.1 (not released; issue 20 is deferred)
 
 Issue 20 replaces release 1.0's timing models, which the top level could
 not trust for hold: OpenROAD's `write_timing_model` keeps one arc per pin
@@ -97,7 +97,8 @@ constraints, floorplan, grid, tree, routing and ECO stay as released.
   (29 classes), with DEF and netlist byte-equal to run r18's, but its
   `make views-check` failed on trial 2's two rows, as on r18
   (`runs/r19-signoff.rst`). The run of the release commit with trial 3's
-  models has not been started.
+  models has not been started: issue 20 was deferred behind defects, so the
+  release stays open with it.
 - DRC draws: `signoff run signoff/psu.toml --only drc --seed N` on run
   r18's build for N = 2 to 5 passed with 0 judged markers each; with
   sign-off's own draw, at least 302 of the die's 496 windows were checked
@@ -155,7 +156,12 @@ self-checking bench (twelve runs, all passing), coverage and mutants in CI,
 the constraints for both modes, the flow from synthesis to GDS with its ECO
 stage, `make signoff` from a clean checkout with SIGNOFF PASS and the release
 run (r16), the hand-off views and their model check, the integration notes,
-and results (a) and (b) on r16's final database.
+and results (a) and (b) on r16's final database. Since commit f44fe9d
+(issue 26) the interface and the specification state the ports' stall-aware
+ready timing, the allocation FIFO's depth, the watermark read-back, what
+`PRIM_ISSUED` and the conflict term count, the issue, retire and
+register-port reset edges, and the constraints' false paths as the block has
+them; that commit changes documents only.
 
 The last miss, run r15's static drop of 3.2086% on VDD, had its cause in the
 grid: the rails grid taps every second M9 strap of a net from the first one
@@ -185,9 +191,10 @@ Open, and what the checks leave out:
   configuration's macro power, and timing through the SRAMs on their typical
   view only: estimates, as sign-off notes.
 - Release 1.0's Liberty models (`write_timing_model`) are optimistic for
-  hold, by up to +241.7 ps at SS; release 1.0.1's models replace them
-  (section Release 1.0.1, where the model rows still outside the check's bar
-  are listed).
+  hold, by up to +241.7 ps at SS. The models of the main line replace them
+  and keep every row of the model check inside its bar on run r18's
+  database, but release 1.0.1, which would hand them off, is not released
+  (section Release 1.0.1).
 - The tag slots have no region of their own; the specification says why, and
   their path is the worst setup path, +17.2 ps at SS (point P8).
 - The cell count is 1.8 times the plan's 50,000 (run r01). The locked ceiling
@@ -208,6 +215,11 @@ Open, and what the checks leave out:
   still survives.
 - `LANES` = 2 is buildable but not tested by the top-level bench, which cannot
   override parameters.
+- Two rows of the interface's table of colliding requests (a launch on a tag
+  that is not issued, and `rst_core_n` during a performed access) wrap their
+  case onto a second line of the first column, which reStructuredText reads
+  as a row of its own with no outcome. The text reads right as plain text;
+  the rendered table splits those two rows.
 
 ## Checks
 
